@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row gives the failing case, the fix
+now in the specification, and the test or run that covers it. Rows R1 to R8
+are serious. Rows N1 to N6 come from a second reading of the plan and were
+entered when they held.
+
+Bench runs are named by their ``+test=`` value. "Pending" means the run
+that covers the row has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - A lane of 1.30 x 1.04 mm at 52% leaves 222,000 um2 for 14,000 cells
+       after the five SRAMs (481,000 um2), while its 2,560 scan flops alone
+       need 162,000 um2.
+     - Lane sized from the flop count, about 1.40 x 1.06 mm, derived again
+       from the first synthesis.
+     - First synthesis counts in runs/, utilization check on the placed lane
+   * - R2
+     - serious
+     - A centre column of 0.18 mm holds 0.187 mm2, which the top's 10,000
+       cells fill to 64-85% before the clock tree and repair.
+     - Centre column about 300 um and a north strip of about 130 um that
+       takes part of the top's logic.
+     - Top placement utilization and global-route overflow (pending)
+   * - R3
+     - serious
+     - Offsets moved in mid-interval apply one error twice at the minimum
+       interval, so a pin 10 bins off oscillates 10, 20, 20, 10, 0.
+     - Offsets load only at a swap and are computed from the offset under
+       which the frozen set was counted, times the scale register.
+     - ``estimator``: pin skewed by 10 bins settles within two intervals
+   * - R4
+     - serious
+     - A clear in the second pass zeroes the set before the ring reads it,
+       and a hold raised mid-clear leaves words uncleared in the next
+       accumulating set.
+     - Clear in the 128 frames before the swap, started only after the
+       passes and with ``seq_hold`` low; the swap waits for every bank's
+       clear; readable status.
+     - ``interval``: hold during passes and mid-clear, reads after result
+       valid
+   * - R5
+     - serious
+     - A ring reset during a histogram read lets the old answer complete and
+       be taken for the next request.
+     - Ring reset synchronized into ``core_clk`` clears the core half, tag
+       on each transaction, no new request until the acknowledge is low.
+     - ``ring_reset``
+   * - R6
+     - serious
+     - After a core reset the ring side accepts requests long before the
+       banks are cleared, and a histogram read returns stale counts.
+     - Error answers until every lane is ready, seen through a synchronizer
+       in ``ring_clk``.
+     - ``core_reset``: access in the first cycle after reset and during the
+       clear
+   * - R7
+     - serious
+     - A stuck pin has an all-zero histogram, a 64-way tie for the peak, an
+       offset that jumps every interval and a width that can pass.
+     - Minimum event count per pin (``MIN_EVENTS``); below it the offset is
+       kept and the pin fails with no transitions.
+     - ``estimator``: stuck-high pin and sparse pin
+   * - R8
+     - serious
+     - SRAM input hold of up to 1.03 ns against a flop clock-to-output of
+       0.3 ns fails about 52 pins per SRAM by 0.8 ns.
+     - SRAM clock pins clocked 0.8 to 1.0 ns early by the lane's tree, which
+       also helps the read path, and channels sized for the hold buffers.
+     - Lane clock tree run, hold at slow and fast (pending)
+   * - R9
+     - minor
+     - The first read of a new frozen set meets old-set writes in flight.
+     - No read of the new frozen set before the next frame's free read.
+     - ``hazards``: same-bin burst just before a swap
+   * - R10
+     - minor
+     - The strobe edge bit is undefined in a cycle without a strobe event.
+     - Stated toggle rule, re-aligned by each strobe event.
+     - ``loops``: strobe with missing edges
+   * - R11
+     - minor
+     - A ring request that arrives during a transaction has no outcome.
+     - Answered busy.
+     - ``ring``: back-to-back requests
+   * - R12
+     - minor
+     - Bins and code steps differ, so a fixed gain is right at one data rate
+       only.
+     - Bins-to-code scale register ``SCALE``.
+     - ``estimator``: two scale values
+   * - R13
+     - minor
+     - The SRAM datasheet requires ``A_DLY`` and ``B_DLY`` tied to 1, which
+       sign-off does not judge.
+     - Tied in the SRAM wrapper.
+     - Netlist check in the floorplan checker
+   * - R14
+     - minor
+     - TopMetal2 straps at the stock pitch, fed from the west and east ends
+       over 6 mm, drop about 4.8%.
+     - Wide, dense TopMetal2 straps, about 100 um of width per rail.
+     - Top IR run fed at the strap ends (pending)
+   * - N1
+     - serious
+     - A ring answer has no safe place among passing words: a full ring
+       either loses a passing word or stalls the answer, and an answer in a
+       gap inside another message corrupts it.
+     - Two-word messages that are never split. An answer starts only at an
+       idle input cycle, and passing words that arrive meanwhile wait in a
+       two-word buffer and leave whole and in order. The order of busy and
+       transaction answers is stated.
+     - ``ring``: answers on a busy ring
+   * - N2
+     - serious
+     - ``seq_hold`` raised during a clear freezes an empty set, blocks the
+       swap, and leaves a sequencer waiting for readable forever.
+     - A started clear always finishes and the swap follows, so a hold
+       always ends on a stable, readable set.
+     - ``interval``: hold raised mid-clear
+   * - N3
+     - serious
+     - The trunk from the north centre to the lanes and the lane tree have no
+       latency budget, so lanes that pass alone can fail hold and output
+       budgets in the top.
+     - Port budgets count from the mean arrival at the registers, and the
+       top's tree balances its registers against the lanes' registers, with
+       the lane's insertion delay taken from its timing views.
+     - Top clock tree run and flat timing (pending)
+   * - N4
+     - serious
+     - Heavy ring reads stretch the passes into the clear, so bins are zeroed
+       before the width pass reads them.
+     - The clear starts only after every lane reports both passes done.
+     - ``interval``: ring reads that delay the passes
+   * - N5
+     - serious
+     - The delay from ``fe_slot`` to the empty window is undefined, so the
+       block can discard a real edge in every frame.
+     - The window two cycles after ``fe_slot`` is the slot window, which
+       the front end reaches with one register.
+     - ``hazards``: edge in the slot window and either side
+   * - N6
+     - serious
+     - After a ring reset a late answer can carry the tag of a new request.
+     - The core half holds its acknowledge high until the outstanding
+       internal answer has returned and been discarded.
+     - ``ring_reset``: histogram read in lane 3 dropped by a ring reset

@@ -1,0 +1,426 @@
+Strobe tracker and eye-search histogram block
+=============================================
+
+The block sits between the SiGe front end (south) and the pattern sequencer
+(north) of the tester pin ASIC. It tracks a source-synchronous bus of 16 data
+pins and 4 strobes, plus one clock pin. For each of the 20 bus pins it keeps
+an eye-search histogram, and for every pin it returns a 10-bit delay code in
+every core cycle. The front end delivers one 64-sample window per pin and
+cycle, spanning two unit intervals around the tracked edge. The block is
+built in IHP SG13G2 as four identical hardened lanes (``sst_lane``) and a
+top (``sst_top``), closed at 140 MHz.
+
+Ports and registers are listed in the interface note. This note is the
+specification: function, cycle budgets, clocking, floorplan and the sizes
+and margins behind them.
+
+Levels
+------
+
+============ ========================== =============== =======
+Level        Instances                  Planned cells   SRAMs
+============ ========================== =============== =======
+``sst_lane`` ``u_lane0`` .. ``u_lane3``  14,000 each     5 each
+``sst_top``  one                        10,000 own      none
+============ ========================== =============== =======
+
+Lane k serves strobe k and data pins 4k to 4k+3, west to east. Inside a lane
+pin p is 0 to 3 for the data pins and 4 for the strobe. The lane parameter
+``KERNEL_TAPS`` (odd, 5 to 15) is the length of the estimator's smoothing
+kernel. It is set from the first synthesis count.
+
+Frames and the slot
+-------------------
+
+Core cycles are grouped in frames of eight. One cycle in each frame is the
+readout-and-clear slot, in which no edge is sampled, so each pin counts at
+most 7 edges per 8 cycles (122.5 M edges/s at 140 MHz).
+
+* The top drives ``fe_slot`` high for one cycle in every eight, from the
+  first cycle after its core reset is released.
+* When ``fe_slot`` is high in cycle n, the window on ``fe_win`` in cycle n+2
+  is the slot window. The block discards it whatever it holds. The front end
+  registers ``fe_slot`` once and leaves that window empty.
+* The frame is the slot window and the seven windows that follow it.
+* ``seq_run``, ``seq_hold`` and ``seq_clear`` are sampled in the cycle in
+  which ``fe_slot`` is high, and apply to the frame that it announces.
+
+Inside the top the slot marker reaches each lane as ``ctl_slot``, one cycle
+before the slot window reaches the lane's ``fe_win``. ``ctl_run``,
+``ctl_swap``, ``ctl_clear`` and ``ctl_restart`` are read only in that cycle.
+
+Window encoder
+--------------
+
+Sample i of a window is bit 64p+i of the pin's field, sample 0 the earliest.
+A transition lies at bin b (1 to 63) when sample b differs from sample b-1.
+Its polarity is rising (1) when sample b is 1. The encoder reports the
+transition nearest bin 32, that is the one with the smallest absolute value
+of b-32. When two lie at the same distance, the lower bin wins. A window
+without a transition is no event. Bin 0 never holds an event.
+
+The event of a window is discarded when the window is a slot window, while
+the lane is not ready, and for counting (not for the loops) when the frame's
+``ctl_run`` was low.
+
+Strobe edge
+-----------
+
+Every event of a cycle is counted under that cycle's strobe edge, which is
+the same for the five banks of a lane:
+
+* in a cycle with a strobe event, the edge is that event's polarity;
+* in a sampled cycle without one, the edge is the inverse of the previous
+  sampled cycle's edge;
+* the slot window does not advance it, and when the lane becomes ready the
+  previous edge is 0 (falling).
+
+Data events are never dropped for lack of a strobe event.
+
+Histogram bank
+--------------
+
+Each bank owns one two-port 256x32 SRAM (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
+behind the wrapper ``sram_2p_256x32``, with ``A_DLY`` and ``B_DLY`` tied to 1
+as its datasheet requires and the BIST pins tied off. Port A reads and port B
+writes. The word address is ``{set, edge, bin[5:0]}``: 64 bins for two strobe
+edges and two sets. One set accumulates while the other is frozen. Counts are
+32 bits and stop at 0xFFFFFFFF.
+
+Pipeline, for a window on ``fe_win`` in cycle t:
+
+===== ============================================ ============
+Edge  Register or pin                              Place
+===== ============================================ ============
+t+1   window register                              south band
+t+2   event register (bin, edge, set, valid)       south band
+t+3   port A samples the read address              SRAM pins
+t+4   read-data register on ``A_DOUT``             SRAM pin edge
+t+5   write register, count plus one               bank channel
+t+6   port B samples the write                     SRAM pins
+===== ============================================ ============
+
+The window's count is therefore in the SRAM 6 cycles after its capture edge,
+the limit of the specification. A read sees only writes sampled on earlier
+edges, and a read and a write of one address on the same edge give undefined
+data. The add stage therefore takes its base from the newest of the three
+events ahead of it with the same address (those whose writes are sampled on
+the read's edge or later), else from the SRAM. Compare, select and increment
+close in one cycle. Back-to-back events on one bin all count.
+
+The slot window's empty event leaves a hole in this pipeline, so port A has
+one free read (at t+3 of the slot window) and port B one free write (at t+6)
+in every frame. The free read serves the ring first, then the estimator. The
+free write serves the clear pass.
+
+Sets and the interval
+---------------------
+
+After core reset each bank writes zero to all 256 words through port B, one
+word per cycle, while windows are ignored. A lane becomes ready at the first
+slot marker after its five banks are done, and samples the windows of that
+frame. The block is ready (``seq_ready``) when all four lanes are. Set 0 then
+accumulates and set 1 is frozen. ``ctl_swap`` and ``ctl_clear`` are ignored
+until ready.
+
+The top counts frames whose ``seq_run`` was high since the last swap. The
+interval sequence, decided by the top at each slot:
+
+1. A swap happens at a slot when at least ``INTERVAL`` counted frames have
+   passed since the previous swap (or since ready) and the clear of the
+   frozen set is done. The sets exchange for all lanes together. The swap
+   frame's windows already count into the new accumulating set, and events
+   still in flight finish in the old one.
+2. In the frame after the swap the estimator starts its two passes over the
+   new frozen set, and ``sts_readable`` rises. No read of the new frozen set
+   happens earlier, so every write of the old set has landed.
+3. When every lane reports both passes done, and ``seq_hold`` is low, the top
+   starts the clear pass at a slot. ``sts_readable`` falls. Each bank writes
+   zero to the 128 words of its frozen set, one per frame through the free
+   write, so the clear takes 128 frames.
+4. A clear that has started always finishes, and the swap then follows when
+   it falls due, whatever ``seq_hold`` is. Holding therefore always ends in a
+   stable, readable set: the one frozen by that swap.
+
+While ``seq_hold`` is high after the passes, no clear starts and so no swap
+happens: the frozen set stays readable. Ring reads of histogram words go on
+in any state and see the word as it is at the read. ``INTERVAL`` is 400 to
+65,535 frames (reset value 400). One frame of guard, two passes of 128 frames
+and the clear of 128 take 385 frames, so 400 leaves 15 frames for ring reads
+that delay the passes. With more delay the swap waits for the clear, and the
+interval stretches.
+
+The throughput follows: with ``seq_run`` high and no hold, each swap comes
+exactly ``INTERVAL`` frames after the previous one, and a pin with an edge in
+every sampled window counts 7 events per frame.
+
+Eye-centre estimator
+--------------------
+
+The estimator reads the frozen set through the free port A read of every
+frame, all five banks of a lane at the same index, and steps only in frames
+in which no ring read took the free read. Word index i (0 to 127) is address
+``{frozen, edge = i[0], bin = i[6:1]}``, so the histogram of bin b,
+h[b] = fall + rise (33 bits), is complete after index 2b+1.
+
+Pass 1 smooths h with the fixed symmetric kernel w_j = K+1-\|j\| for
+j = -K..K, K = (``KERNEL_TAPS``-1)/2, with h taken as 0 outside 0..63:
+
+    s[b] = sum over j of w_j h[b+j]
+
+The crossing c is the bin of the largest s[b]. On a tie the lower bin wins.
+Pass 1 also gives the peak count hmax (the largest h[b]) and the event total
+(the sum of h[b], stopping at 0xFFFFFFFF). The kernel multiplications are
+shift-and-add constants with shared subexpressions, following "Implémentation
+évolutive à faible complexité de circuits de multiplication par matrices
+constantes", chapter 3.
+
+Pass 2 counts the busy bins, those with h[b] greater than hmax shifted right
+by ``WIDTH_SHIFT``. The eye width is 32 minus that count, and 0 if the count
+exceeds 32.
+
+A pin whose event total is below ``MIN_EVENTS`` has no transitions: its
+result carries the flag, its offset is kept, and it fails the eye check.
+
+EVENTS counts up during pass 1 and holds its total until the next pass 1.
+RESULT is loaded when pass 2 ends. The five result words are sent once per
+pass 2, strobe included, and ``sts_passes_done`` rises with the last one.
+
+Offsets
+-------
+
+Each data pin's code carries an offset (10 bits, modulo 1024). Three values
+are kept per data pin: the offset in force, the offset under which the frozen
+set was counted, and the pending offset. After pass 1:
+
+    delta = floor(((c - 32) * SCALE + 8) / 16)
+    pending = counted + delta (modulo 1024)
+
+where ``SCALE`` (8 bits, reset 16) is the bins-to-code-steps scale in
+sixteenths of a code step per bin, because a bin is UI/32 and a code step is
+a fixed delay. A pin without transitions gets pending = in force. At the next
+swap counted takes the value in force, and in force takes pending, so every
+histogram is counted under one offset. A pin 10 bins off at the minimum
+interval settles within two intervals. After reset, and on a restart, all
+three are 0. The pending offset is computed from the counted offset at the
+end of pass 1, so after a restart in mid-pass it starts from 0.
+
+Strobe loop and clock-pin loop
+------------------------------
+
+Both loops use the same bang-bang detector and second-order filter
+(``bang_bang_filter``). The decision of a cycle is +1 (late) for an event
+above bin 32, -1 (early) for one below, and 0 for an event at bin 32 or no
+event. The phase register P has 22 bits, 10 integer and 12 fraction bits,
+and the integral register I is signed 18 bits in the same units, saturating
+at +-131071. With decision d:
+
+    P(next) = P + 1280 * d + I   (modulo 2^22)
+    I(next) = I + 24 * d         (saturating)
+
+The phase's integer part P[21:12] is the loop's code. Reset and restart set
+P to 512 * 4096 and I to 0. The filter updates one cycle after the event
+register, so the new code reaches the code register at t+4 for a window in
+cycle t.
+
+A loop is locked when its lock counter (6 bits) is 63. An event within
+two bins of 32 increments it (stopping at 63), any other event clears it, and
+cycles without an event leave it. A restart clears it.
+
+The strobe loop of each lane gives the lane's base code. The clock-pin loop
+in the top gives the clock pin's code, and its correction
+``corr_value = P[21:12] - 512`` (modulo 1024) goes to every lane.
+
+Codes
+-----
+
+============ ==================================================
+Pin          Code (modulo 1024)
+============ ==================================================
+data pin p   base + offset(p) + correction
+strobe       base + correction
+clock pin    clock-pin loop code
+============ ==================================================
+
+Codes are registered in the south band. For the clock pin's window in cycle
+t, the path is window register (t+1), event register (t+2), filter (t+3),
+correction register in the top centre (t+4), strip register (t+5), lane input
+register (t+6) and code register (t+7), so all 20 codes carry the new
+correction from edge t+7, within the 10 cycles allowed. The clock pin's own
+code register loads at t+4.
+
+Results
+-------
+
+After pass 2 each lane sends five result words on ``res_data`` in five
+consecutive cycles, pins 0 to 4: ``{pin[2:0], no_transitions, width[5:0],
+crossing[5:0]}``. The results unit marks a pin as passing when it has
+transitions, its crossing lies within ``CENTER_TOL`` bins of 32, and its
+width is at least ``MIN_WIDTH``. When all 20 results of a frozen set are in,
+``seq_pass`` and ``seq_fail`` change together and ``seq_result_valid``
+rises. It falls at the next swap, while the old results stay on
+``seq_pass`` and ``seq_fail``. Before the first results both are zero.
+
+Ring
+----
+
+The ring master is the block's station on the chip's 20 MHz ring, and the
+internal ring (master, lane 0, 1, 2, 3, master, in ``core_clk``) carries its
+requests to the lanes. Message formats, the passing rules and the register
+maps are in the interface note. One transaction is in flight at a time.
+
+* A request for this block crosses into ``core_clk`` through a four-phase
+  request/acknowledge handshake with a 5-bit tag. The request word stays
+  stable while the request is high, and the answer while the acknowledge
+  is high.
+* Until the block is ready (seen through a synchronizer in ``ring_clk``)
+  every request for it is answered with an error by the ring side.
+* A histogram read waits in its lane for the next free read, so it takes
+  several ring cycles.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through two-stage synchronizers in the top. Each lane re-times the
+released core reset with its own two stages, so all lanes leave reset in the
+same cycle. In ``test_mode`` the synchronizers are bypassed.
+
+Core reset alone:
+
+* stops tracking: loops, codes and offsets return to their reset values
+  (every code 512), ``fe_slot`` stays low, and windows are ignored;
+* afterwards every bank clears its 256 words, then the block reports ready;
+* the ring keeps passing words; requests for this block are answered with an
+  error until ready, including a transaction whose crossing was under way.
+
+Ring reset alone:
+
+* the ring side drops the transaction in flight, its answers and any words
+  waiting to pass, and sends nothing while in reset;
+* words that arrive while the ring side is in reset, up to and including the
+  second ``ring_clk`` edge after ``ring_rst_n`` rises, are dropped; from the
+  third edge on they are handled normally;
+* the ring reset is synchronized into ``core_clk``, where it clears the core
+  half of the handshake. If an internal-ring transaction is outstanding, the
+  core half holds its acknowledge high until that answer has returned and
+  been discarded;
+* the ring side raises no request until the acknowledge is low, and discards
+  an answer whose tag does not match;
+* tracking, counting and the interval sequence go on.
+
+Restart
+-------
+
+When ``seq_clear`` is high at a slot, the frame it announces starts with
+every offset (in force, counted and pending) at 0 and both loop kinds at
+their reset state. Histograms, results and the interval sequence go on. With
+``ctl_slot`` at a lane in cycle s, the reset loop and offsets reach
+``fe_code`` from edge s+5, the slot window's t+4.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Lanes have 8 chains, the top 4 (3 in
+``core_clk``, 1 in ``ring_clk``), each within one clock domain and none
+ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
+behind the wrapper ``clock_gate``, with ``scan_en`` as test enable. The
+SRAMs' memory enables are held off while ``scan_en`` is high. Scan ports are
+declared in the RTL with the outputs tied low, and the chains are stitched
+in the layout.
+
+Sizes and floorplan
+-------------------
+
+The lane's flops set its size. At 9 taps we expect about 2,600 scan flops
+(63.5 um2 each with scan and reset, about 165,000 um2) and about 280,000 um2
+of cells in all, beside the five SRAMs (96,267 um2 each, 481,000 um2). At 52%
+utilization, macros included, the lane needs about 1.46 mm2, so we plan
+1.40 x 1.06 mm. These figures are derived again from the first synthesis
+count in runs/.
+
+The lane's height follows from its SRAM column. Each SRAM is 702.8 um wide
+and 137.0 um high with every signal pin on its bottom edge, and it blocks
+Metal1 to Metal4. The column stands at the west side in two face-to-face
+pairs and a fifth SRAM:
+
+* a south band of about 100 um under the 370 south pins, holding the 320
+  window registers, the encoders and the code registers, so only 8-bit
+  events leave it;
+* above it, per pair, a mirrored SRAM with its pins facing up, a bank channel
+  of about 90 um, and an upright SRAM with its pins facing down. The channel
+  holds both banks' pipelines and their hold buffers;
+* the fifth SRAM faces its own channel.
+
+That gives 100 + 2 x (137 + 90 + 137) + 90 + 137 = 1,055 um. The east region
+(about 700 um wide) holds the estimator, the strobe loop, the ring node and
+control. Events run north beside the SRAM column and read data runs east out
+of the channels.
+
+The top's outline is 5:1 with its long edges north and south. The lanes
+stand in a row along the south edge, ``u_lane0`` and ``u_lane1`` west of a
+centre column of about 300 um, ``u_lane2`` and ``u_lane3`` east of it, with
+plain channels of at most 30 um. A north strip of about 130 um carries the
+top's horizontal wiring (correction, internal ring, results, control, ring
+in and out), its strip registers and repeaters. The width is 4 x 1.40 + 0.30
++ 2 x 0.03 = 5.96 mm and the height 1.06 + 0.13 = 1.19 mm, so the outline is
+about 6.0 x 1.2 mm. The centre column holds the clock-pin loop at its south
+end, under the clock pin's window pins, and the results unit and the ring
+master at its north end, under the sequencer pins. Top pins on the south
+edge stand under the lane pins that they feed.
+
+Clocking and budgets
+--------------------
+
+=========== ==================== ========= ======== ===========================
+Clock       Port                 Func      Shift    Reaches
+=========== ==================== ========= ======== ===========================
+core_clk    north centre         7.14 ns   40 ns    lanes and top
+ring_clk    west                 50 ns     40 ns    ring side of the master
+=========== ==================== ========= ======== ===========================
+
+The clocks are asynchronous. Uncertainty is 0.21 ns for setup and 0.05 ns
+for hold, with 5% OCV derates. Setup is signed off at ``slow_1p08V_125C``,
+hold at slow and ``fast_1p32V_m40C``. The SRAM's only fast view is
+``fast_1p32V_m55C``.
+
+SRAM read and hold. The SRAM's clock-to-output is 5.3 to 5.6 ns at the slow
+corner with OCV, which leaves about 1 ns for the read-data register's setup
+and skew, so that register sits against the ``A_DOUT`` pins. The SRAM's input
+hold is up to 1.03 ns at the slow corner against a flop clock-to-output of
+about 0.3 ns. The lane's tree therefore clocks the SRAMs about 0.8 to 1.0 ns
+before its flops, which helps the read path and the input hold together. The
+address and write paths have several ns of setup to spare.
+
+Port budgets count from the mean clock arrival at the registers. The top's
+tree balances its own registers against the lanes' registers, clocking each
+lane's clock pin early by the lane's insertion delay as the lane's timing
+views give it. Lane budgets therefore count from the same mean arrival:
+
+============================ ======== ========= =============================
+Lane port                    In (ns)  Out (ns)  Reason
+============================ ======== ========= =============================
+``fe_win``                   3.2                top budget 2.9 and 0.3 of
+                                                top wiring
+``fe_code``                           3.5       top budget 3.2 and 0.3 of
+                                                top wiring
+north ports (``ctl_``,        3.5      3.5       register to register through
+``corr_``, ``rn_``, ``res_``,                    the north strip's registers
+``sts_``)
+============================ ======== ========= =============================
+
+Minimum delays are 0 at both levels.
+
+Power
+-----
+
+* Lane: Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4
+  supply pins, and TopMetal1 stripes as the lane's supply pins. Signals use
+  Metal1 to Metal5.
+* Top: TopMetal2 straps joined to the lanes' TopMetal1 pins, and its own grid
+  in the strip and the column. Signals go up to TopMetal1.
+* Static IR drop is limited to 3% per rail, shared as 1.5% in a lane and 1.5%
+  in the top, because the drops of the two levels add. The top's straps are
+  fed at their west and east ends, where the chip grid joins. At about 0.2 W
+  over 6 mm that needs about 100 um of TopMetal2 width per rail across the
+  die, so the top's straps are wide and dense.
