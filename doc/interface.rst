@@ -143,15 +143,17 @@ answer. It is 0 in other answers, and ignored in read requests.
   request's tag and address.
 * An answer starts only in a cycle whose incoming word is idle and when no
   passing word is waiting. Words that arrive while it is sent wait, in order,
-  and leave as whole messages right after it, so a passing word can be held
-  up to two more cycles. That extra delay is taken back one cycle at each
-  later idle input cycle. Passing words are never lost or reordered, and no
-  answer is placed inside another message. A ring with no idle cycle gets no
-  answer.
+  and leave as whole messages right after it, so a passing word is held up
+  at most one more cycle. That delay is taken back at the next idle input
+  cycle. Passing words are never lost or reordered, and no answer is placed
+  inside another message. A ring with no idle cycle gets no answer.
+* A request arrives with its header. A header whose next word is not valid
+  is ignored.
 * One transaction is in flight, from the request's arrival until its answer
-  has left. A request that arrives meanwhile is answered busy. One busy answer
-  can wait. A request that arrives while a busy answer is still waiting is
-  dropped without an answer, and the requester must time out.
+  has left. A request that arrives meanwhile is answered busy, before ready
+  too. One busy answer can wait, until its header leaves. A request that
+  arrives while a busy answer is still waiting is dropped without an answer,
+  and the requester must time out.
 * When the transaction's answer and a busy answer both wait, the
   transaction's answer leaves first.
 * Until ready, every request for the block is answered with an error.
@@ -197,7 +199,7 @@ Address  Name          Type  Content (reset value)
 0x004    MIN_WIDTH     RW    5..0 least eye width in bins (8)
 0x005    PASS          RO    19..0 as ``seq_pass``
 0x006    FAIL          RO    19..0 as ``seq_fail``
-0x007    SWAPS         RO    swaps since ready
+0x007    SWAPS         RO    swaps since core reset, 32 bits, wrapping
 0x008    CLOCK_CODE    RO    9..0 clock pin code
 ======== ============= ===== ==================================================
 
@@ -222,6 +224,9 @@ Address    Name        Type  Content (reset value)
 0x800 +    HIST        RO    count of pin p (0 to 4), edge e, bin b in the
 128p+64e+b                   frozen set
 ========== =========== ===== ================================================
+
+Writes use the listed bits, and unused bits read 0. The interval state reads
+2 before the first swap.
 
 A read of an address not listed, a histogram read of pin 5 to 7, a write to
 a read-only or unlisted address, and any access to station 5 or above are

@@ -36,8 +36,9 @@ Core cycles are grouped in frames of eight. One cycle in each frame is the
 readout-and-clear slot, in which no edge is sampled, so each pin counts at
 most 7 edges per 8 cycles (122.5 M edges/s at 140 MHz).
 
-* The top drives ``fe_slot`` high for one cycle in every eight, from the
-  first cycle after its core reset is released.
+* The top drives ``fe_slot`` high for one cycle in every eight. It is first
+  high in the cycle that begins at the third ``core_clk`` edge after
+  ``core_rst_n`` rises.
 * When ``fe_slot`` is high in cycle n, the window on ``fe_win`` in cycle n+2
   is the slot window. The block discards it whatever it holds. The front end
   registers ``fe_slot`` once and leaves that window empty.
@@ -123,8 +124,10 @@ frame. The block is ready (``seq_ready``) when all four lanes are. Set 0 then
 accumulates and set 1 is frozen. ``ctl_swap`` and ``ctl_clear`` are ignored
 until ready.
 
-The top counts frames whose ``seq_run`` was high since the last swap. The
-interval sequence, decided by the top at each slot:
+The top counts frames whose ``seq_run`` was high, once the block is ready,
+since the last swap (16 bits, stopping at 65,535). The swap frame counts
+toward the next interval. The interval sequence, decided by the top at each
+slot:
 
 1. A swap happens at a slot when at least ``INTERVAL`` counted frames have
    passed since the previous swap (or since ready) and the clear of the
@@ -258,8 +261,9 @@ crossing[5:0]}``. The results unit marks a pin as passing when it has
 transitions, its crossing lies within ``CENTER_TOL`` bins of 32, and its
 width is at least ``MIN_WIDTH``. When all 20 results of a frozen set are in,
 ``seq_pass`` and ``seq_fail`` change together and ``seq_result_valid``
-rises. It falls at the next swap, while the old results stay on
-``seq_pass`` and ``seq_fail``. Before the first results both are zero.
+rises. It falls at the end of the ``fe_slot`` cycle of the next swap, while
+the old results stay on ``seq_pass`` and ``seq_fail``. Before the first
+results both are zero. The tolerance and the width limit are inclusive.
 
 Ring
 ----
@@ -277,6 +281,12 @@ maps are in the interface note. One transaction is in flight at a time.
   every request for it is answered with an error by the ring side.
 * A histogram read waits in its lane for the next free read, so it takes
   several ring cycles.
+* The crossing carries the request's own ring tag. On a tag mismatch the
+  ring side lowers its request, waits for the acknowledge to fall, and
+  raises the request again.
+* Before ready the core half answers with an error itself, so nothing enters
+  the internal ring. Unknown kinds and stations 5 and above are refused after
+  the crossing.
 
 Resets
 ------
