@@ -1,0 +1,96 @@
+{
+  "top": "sst_lane",
+  "files": [
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/win_encoder.sv",
+    "rtl/bang_bang_filter.sv",
+    "rtl/hist_bank.sv",
+    "rtl/strobe_loop.sv",
+    "rtl/smoothing_kernel.sv",
+    "rtl/eye_estimator.sv",
+    "rtl/ring_node.sv",
+    "rtl/lane_control.sv",
+    "rtl/code_output.sv",
+    "rtl/sst_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "sst_tb",
+    "files": [
+      "rtl/sync_bit.sv",
+      "rtl/reset_sync.sv",
+      "rtl/clock_gate.sv",
+      "rtl/sram_2p_256x32.sv",
+      "rtl/win_encoder.sv",
+      "rtl/bang_bang_filter.sv",
+      "rtl/hist_bank.sv",
+      "rtl/strobe_loop.sv",
+      "rtl/smoothing_kernel.sv",
+      "rtl/eye_estimator.sv",
+      "rtl/ring_node.sv",
+      "rtl/lane_control.sv",
+      "rtl/code_output.sv",
+      "rtl/sst_lane.sv",
+      "rtl/top_control.sv",
+      "rtl/clkpin_loop.sv",
+      "rtl/results_unit.sv",
+      "rtl/ring_side.sv",
+      "rtl/ring_core.sv",
+      "rtl/ring_master.sv",
+      "rtl/sst_top.sv",
+      "tb/sst_tb_pkg.sv",
+      "tb/sst_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=interval",
+      "+test=estimator",
+      "+test=loops",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sst_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lane.tcl",
+    "sdc": [
+      "constraints/sst_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pin_edge_rate_meps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

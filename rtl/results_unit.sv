@@ -1,0 +1,103 @@
+// Eye checks on the lanes' result words and the pass/fail report.
+module results_unit (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       res_valid,
+  input  logic [3:0][15:0] res_data,
+  input  logic             swap,
+  input  logic             center_tol_write,
+  input  logic             min_width_write,
+  input  logic [5:0]       write_data,
+  output logic [5:0]       center_tol,
+  output logic [5:0]       min_width,
+  output logic [19:0]      seq_pass,
+  output logic [19:0]      seq_fail,
+  output logic             seq_result_valid
+);
+
+  logic [3:0]  word_pass;
+  logic [19:0] arrived;      // result of pin 5k+p in this cycle
+  logic [19:0] received;
+  logic [19:0] passed;
+  logic        complete;
+
+  // EYE CHECK
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] pin;
+      logic       no_transitions;
+      logic [5:0] width;
+      logic [5:0] crossing;
+      logic [5:0] distance;
+
+      pin = res_data[k][15:13];
+      no_transitions = res_data[k][12];
+      width = res_data[k][11:6];
+      crossing = res_data[k][5:0];
+      distance = crossing[5] ? {1'b0, crossing[4:0]} : 6'd32 - crossing;
+      word_pass[k] = ~no_transitions & (distance <= center_tol) & (width >= min_width);
+
+      for (int p = 0; p < 5; p++) begin
+        arrived[5 * k + p] = res_valid[k] & (pin == p[2:0]);
+      end
+    end
+  end
+
+  // COLLECTION
+  assign complete = &received;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received <= 20'd0;
+      passed <= 20'd0;
+    end else begin
+      if (swap || complete) begin
+        received <= 20'd0;
+      end else begin
+        received <= received | arrived;
+      end
+
+      for (int i = 0; i < 20; i++) begin
+        if (arrived[i]) begin
+          passed[i] <= word_pass[i / 5];
+        end
+      end
+    end
+  end
+
+  // REPORT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_pass <= 20'd0;
+      seq_fail <= 20'd0;
+      seq_result_valid <= 1'b0;
+    end else begin
+      if (complete) begin
+        seq_pass <= passed;
+        seq_fail <= ~passed;
+      end
+
+      if (swap) begin
+        seq_result_valid <= 1'b0;
+      end else if (complete) begin
+        seq_result_valid <= 1'b1;
+      end
+    end
+  end
+
+  // LIMIT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      center_tol <= 6'd4;
+      min_width <= 6'd8;
+    end else begin
+      if (center_tol_write) begin
+        center_tol <= write_data;
+      end
+      if (min_width_write) begin
+        min_width <= write_data;
+      end
+    end
+  end
+
+endmodule
