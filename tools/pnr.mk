@@ -1,0 +1,53 @@
+# PLACE AND ROUTE
+PNR_THREADS ?= 4
+PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+TECH_DIR ?= build/tech
+LANE_NETLIST ?= build/synth/sst_lane/sst_lane.v
+TOP_NETLIST ?= build/synth/sst_top/sst_top.v
+LANE_SDC ?= constraints/sst_lane.sdc
+TOP_SDC ?= constraints/sst_top.sdc
+
+PNR_COMMON := flow/kit.tcl flow/load.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc_slow.tcl
+
+# A stage reruns only when the sum over its inputs changes. Each .sum is rewritten only then,
+# so dates from a fresh checkout or a touched file do not count.
+define pnr_stage
+build/$(1)/$(2).sum: FORCE $(filter build/%,$(3))
+	@mkdir -p build/$(1)
+	@md5sum $(3) $(5) $(PNR_COMMON) flow/$(1).tcl $(TECH_DIR)/layers_$(1).tcl >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	LEVEL=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=$(4) SDC=$(5) \
+	  $(PNR) -log build/$(1)/$(2).log $(lastword $(3))
+endef
+
+$(eval $(call pnr_stage,lane,1_floorplan,$(LANE_NETLIST) $(LANE_SDC) flow/pins.tcl flow/lane_floorplan.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,2_scan,build/lane/1_floorplan.odb flow/scan_swap.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,3_grid,build/lane/2_scan.odb flow/lane_grid.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,4_global,build/lane/3_grid.odb flow/global_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,5_stitch,build/lane/4_global.odb flow/scan_stitch.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,6_repair,build/lane/5_stitch.odb flow/repair_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,7_detail,build/lane/6_repair.odb flow/detail_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,8_abstract,build/lane/7_detail.odb flow/lane_abstract.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+
+LANE_VIEWS := build/lane/sst_lane.lef build/lane/sst_lane_slow.lib
+build/lane/sst_lane.lef: build/lane/8_abstract.odb
+
+$(eval $(call pnr_stage,top,1_floorplan,$(LANE_VIEWS) $(TOP_NETLIST) $(TOP_SDC) flow/pins.tcl flow/top_floorplan.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,2_scan,build/top/1_floorplan.odb flow/scan_swap.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,3_grid,build/top/2_scan.odb flow/top_grid.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,4_global,build/top/3_grid.odb flow/global_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,5_stitch,build/top/4_global.odb flow/scan_stitch.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,6_repair,build/top/5_stitch.odb flow/repair_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,7_detail,build/top/6_repair.odb flow/detail_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+
+.PHONY: lane-floorplan lane-place lane-detail-place lane-abstract top-floorplan top-place top-detail-place FORCE
+lane-floorplan: build/lane/3_grid.odb
+lane-place: build/lane/5_stitch.odb
+lane-detail-place: build/lane/7_detail.odb
+lane-abstract: build/lane/8_abstract.odb
+top-floorplan: build/top/3_grid.odb
+top-place: build/top/5_stitch.odb
+top-detail-place: build/top/7_detail.odb
+FORCE:

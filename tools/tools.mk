@@ -1,0 +1,46 @@
+# SYNTHESIS
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+SYNTH_THREADS ?= 4
+SYNTH_DIR ?= build/synth
+TECH_DIR ?= build/tech
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
+
+# The hardened lane's slow view and abstract, once the lane is laid out. Without them the top
+# keeps sst_lane as a black box with guessed pin times.
+LANE_LIB ?=
+LANE_LEF ?=
+
+SYNTH_INPUTS := tools/synth.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc_slow.tcl $(RTL_FILES)
+
+define run_synthesis
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl top $(1) out $(@D) sdc constraints/$(1).sdc tech $(TECH_DIR) \
+		threads $(SYNTH_THREADS) rtl "$(RTL_FILES)" macro_libs "$(2)" macro_lefs "$(3)" blackbox "$(4)" \
+		resets "$(5)" \
+		> $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+endef
+
+$(SYNTH_DIR)/sst_lane/sst_lane.v: $(SYNTH_INPUTS) constraints/sst_lane.sdc
+	$(call run_synthesis,sst_lane,$(SRAM_LIB),$(SRAM_LEF),,core_rst_n)
+
+$(SYNTH_DIR)/sst_top/sst_top.v: $(SYNTH_INPUTS) constraints/sst_top.sdc $(LANE_LIB) $(LANE_LEF)
+	$(call run_synthesis,sst_top,$(LANE_LIB),$(LANE_LEF),sst_lane,core_rst_n ring_rst_n)
+
+.PHONY: synth synth-lane synth-top
+synth: synth-lane synth-top
+synth-lane: $(SYNTH_DIR)/sst_lane/sst_lane.v
+synth-top: $(SYNTH_DIR)/sst_top/sst_top.v
+
+# EQUIVALENCE
+# eqcheck refuses paths through links, and build/ is one, so the job runs in the real folder.
+.PHONY: eqcheck-synth-lane eqcheck-synth-top
+eqcheck-synth-lane: $(SYNTH_DIR)/sst_lane/sst_lane.v
+	cd $$(realpath $(SYNTH_DIR)) && $(EQCHECK) --config sst_lane.eqcheck.yaml
+eqcheck-synth-top: $(SYNTH_DIR)/sst_top/sst_top.v
+	cd $$(realpath $(SYNTH_DIR)) && $(EQCHECK) --config sst_top.eqcheck.yaml
