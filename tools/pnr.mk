@@ -7,12 +7,12 @@ TOP_NETLIST ?= build/synth/sst_top/sst_top.v
 LANE_SDC ?= constraints/sst_lane.sdc
 TOP_SDC ?= constraints/sst_top.sdc
 
-PNR_COMMON := flow/kit.tcl flow/load.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc_slow.tcl
+PNR_COMMON := flow/kit.tcl flow/outline.tcl flow/load.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc_slow.tcl
 
 # A stage reruns only when the sum over its inputs changes. Each .sum is rewritten only then,
 # so dates from a fresh checkout or a touched file do not count.
 define pnr_stage
-build/$(1)/$(2).sum: FORCE $(filter build/%,$(3))
+build/$(1)/$(2).sum: FORCE $(filter build/%,$(3) $(PNR_COMMON) $(TECH_DIR)/layers_$(1).tcl)
 	@mkdir -p build/$(1)
 	@md5sum $(3) $(5) $(PNR_COMMON) flow/$(1).tcl $(TECH_DIR)/layers_$(1).tcl >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
