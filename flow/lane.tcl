@@ -1,0 +1,45 @@
+source flow/outline.tcl
+set design sst_lane
+set macro_lefs [list $sram_lef]
+set slow_libs [list $kit_slow_lib $sram_slow_lib]
+
+# FLOORPLAN
+set core_utilization 0.52
+set die_margin 3.78
+set sram_halo 5.0
+# Column from the south edge up: the fifth SRAM looks down on its own channel, then two face-to-face pairs.
+set sram_column {
+  {band 100} {channel 90} {sram R0}
+  {gap 7.56} {sram MX} {channel 90} {sram R0}
+  {gap 7.56} {sram MX} {channel 90} {sram R0}
+}
+set pin_layer Metal4
+set pin_size {0.20 0.72}
+set south_pins {fe_win fe_code}
+set north_pins {
+  rn_in_valid rn_in_data ctl_slot ctl_run ctl_swap ctl_clear ctl_restart corr_value
+  core_rst_n test_mode scan_en scan_in core_clk scan_out
+  sts_ready sts_locked sts_readable sts_passes_done sts_clear_done
+  res_valid res_data rn_out_valid rn_out_data
+}
+
+# POWER GRID
+set rail_width 0.44
+set supply_pin_layer TopMetal1
+set supply_pin_width 4.0
+set supply_pin_pitch 75.6
+set supply_pin_offset 20.0
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set sram_strap_offset 4.0
+
+# GLOBAL PLACEMENT
+set place_density 0.55
+
+# SCAN
+set scan_chains {core_clk 8}
+set scan_link_max 150.0
+set scan_chain_start 0
+# Synchronizer stages never end a chain, so the scan output is not taken from a crossing.
+set scan_end_exclude {*sync*}

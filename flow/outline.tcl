@@ -1,0 +1,8 @@
+# OUTLINE
+set outline_aspect 5.0
+set lane_count 4
+set lane_channel 24.0
+set column_min 300.0
+set north_strip 130.0
+set south_gap 7.56
+set side_margin 7.68

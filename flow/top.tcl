@@ -1,0 +1,40 @@
+source flow/outline.tcl
+set design sst_top
+set lane_master sst_lane
+set macro_lefs [list build/lane/$lane_master.lef]
+set slow_libs [list $kit_slow_lib build/lane/${lane_master}_slow.lib]
+
+# FLOORPLAN
+set die_margin 3.78
+set lane_halo 12.48
+set pin_layer Metal4
+set side_pin_layer Metal3
+set pin_size {0.20 0.72}
+set column_south_pins {fe_win_ck fe_code_ck fe_slot}
+set column_north_pins {
+  seq_run seq_hold seq_clear core_rst_n test_mode scan_en core_clk
+  seq_ready seq_locked seq_readable seq_result_valid seq_pass seq_fail
+}
+set west_pins {ring_clk ring_rst_n ring_in_valid ring_in_data}
+set east_pins {ring_out_valid ring_out_data}
+
+# POWER GRID
+set rail_width 0.44
+set stripe_layer TopMetal1
+set stripe_width 4.0
+set stripe_pitch 75.6
+set stripe_offset 20.0
+# About 100 um of TopMetal2 per rail over the die height keeps the drop from feeds at both ends within the top's share.
+set strap_layer TopMetal2
+set strap_width 10.0
+set strap_pitch 120.0
+set strap_offset 30.0
+
+# GLOBAL PLACEMENT
+set place_density 0.6
+
+# SCAN
+set scan_chains {core_clk 3 ring_clk 1}
+set scan_link_max 150.0
+set scan_chain_start 32
+set scan_end_exclude {*sync* *u_core_reset.* *u_ring_reset.*}
