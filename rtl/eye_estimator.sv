@@ -1,6 +1,6 @@
 // Eye-centre estimator that makes two passes over the frozen histograms of a lane.
 module eye_estimator #(
-  parameter int KERNEL_TAPS = 9
+  parameter int KERNEL_TAPS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Pipelined triangular smoothing kernel built from shifts and adds.
 module smoothing_kernel #(
-  parameter int KERNEL_TAPS = 9,
+  parameter int KERNEL_TAPS = 5,
   parameter int SMOOTH_WIDTH = 33 + $clog2(((KERNEL_TAPS + 1) / 2) ** 2)
 ) (
   input  logic                        clk,

@@ -1,6 +1,6 @@
 // One lane of the strobe tracker, serving a strobe and its four data pins.
 module sst_lane #(
-  parameter int KERNEL_TAPS = 9
+  parameter int KERNEL_TAPS = 5
 ) (
   input  logic [319:0] fe_win,
   output logic [49:0]  fe_code,
