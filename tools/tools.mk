@@ -44,3 +44,47 @@ eqcheck-synth-lane: $(SYNTH_DIR)/sst_lane/sst_lane.v
 	cd $$(realpath $(SYNTH_DIR)) && $(EQCHECK) --config sst_lane.eqcheck.yaml
 eqcheck-synth-top: $(SYNTH_DIR)/sst_top/sst_top.v
 	cd $$(realpath $(SYNTH_DIR)) && $(EQCHECK) --config sst_top.eqcheck.yaml
+
+# EQUIVALENCE OF THE PLACED LANE
+# The placed netlist carries the stitched chains. The check holds scan_en at 0
+# and compares everything but scan_out, which is taken off both sides.
+EQ_PLACED := build/eq/placed_lane
+SRAM_VERILOG_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
+
+.PHONY: eqcheck-placed-lane
+eqcheck-placed-lane: build/lane/5_stitch.odb
+	@mkdir -p $(EQ_PLACED)/run
+	$(GATESYN) ref --top sst_lane $(addprefix --lib ,$(SRAM_VERILOG_LIBS)) --remove-port scan_out \
+		--findings $(EQ_PLACED)/run/reference.findings -o $(EQ_PLACED)/run/reference.v \
+		$(filter-out rtl/sst_top.sv rtl/top_control.sv rtl/clkpin_loop.sv rtl/results_unit.sv rtl/ring_side.sv rtl/ring_core.sv rtl/ring_master.sv,$(RTL_FILES)) \
+		> $(EQ_PLACED)/ref.log 2>&1 || { tail -n 20 $(EQ_PLACED)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py build/lane/5_stitch.v $(EQ_PLACED)/run/placed.v --port scan_out
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['run/reference.v', 'run/reference.v.boxes']" \
+		"  - ['run/placed.v', 'run/reference.v.boxes']" \
+		"verilog_design1_top: 'sst_lane'" \
+		"verilog_design2_top: 'sst_lane'" \
+		"liberty_files: ['$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(SRAM_LIB)']" \
+		"mode: replace" \
+		"reset: {core_rst_n: 0}" \
+		"reset_cycles: 2" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [core_clk]" \
+		"constants: {scan_en: 0}" \
+		"control_rule: off" \
+		"hints: ['$(realpath $(SYNTH_DIR))/sst_lane/stages']" \
+		"threads: $(SYNTH_THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: 'run/eqcheck.json'" \
+		"log_file: 'run/eqcheck.log'" > $(EQ_PLACED)/placed_lane.eqcheck.yaml
+	cd $$(realpath $(EQ_PLACED)) && $(EQCHECK) --config placed_lane.eqcheck.yaml
+
+# TOOLS PRESENT
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(EQCHECK) laypnr poppy; do \
+	  command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@$(GATESYN) --version | head -n 1
