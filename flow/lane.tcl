@@ -2,6 +2,7 @@ source flow/outline.tcl
 set design sst_lane
 set macro_lefs [list $sram_lef]
 set slow_libs [list $kit_slow_lib $sram_slow_lib]
+set fast_libs [list $kit_fast_lib $sram_fast_lib]
 
 # FLOORPLAN
 set core_utilization 0.52
@@ -43,3 +44,20 @@ set scan_link_max 150.0
 set scan_chain_start 0
 # Synchronizer stages never end a chain, so the scan output is not taken from a crossing.
 set scan_end_exclude {*sync*}
+
+# CLOCK TREE
+set tree_max_skew 0.15
+set tree_cluster_size 8
+set tree_buffer sg13g2_buf_8
+# Lead of the SRAM clock pins over the mean arrival at the flops, at the slow corner
+set sram_lead_min 0.8
+set sram_lead_max 1.0
+set setup_margin 0.1
+set hold_margin 0.1
+
+# ROUTING
+# Metal2 and Metal3 carry most of the pin access under the SRAM strips, so they keep the most room.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set port_buffer sg13g2_buf_4
+set route_top_layer Metal5
+set protect_block_pins 0

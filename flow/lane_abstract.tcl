@@ -1,5 +1,4 @@
-set stage_input 7_detail
+set stage_input final
 source flow/load.tcl
 
 write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-save_stage 8_abstract

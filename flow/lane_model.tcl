@@ -1,16 +1,24 @@
 source flow/kit.tcl
 source flow/lane.tcl
+set corner $::env(CORNER)
+set libs [dict get [dict create \
+  slow_1p08V_125C [list $kit_slow_lib $sram_slow_lib] \
+  typ_1p20V_25C [list $kit_typ_lib $sram_typ_lib] \
+  fast_1p32V_m40C [list $kit_fast_lib $sram_fast_lib]] $corner]
+
 read_lef $kit_tech_lef
 read_lef $kit_cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-foreach lib $slow_libs {
+# One corner a session: with several loaded, every view takes the slow clock-to-output.
+foreach lib $libs {
   read_liberty $lib
 }
 read_def $::env(DEF)
+set clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(TECH_DIR)/rc_slow.tcl
+read_spef $::env(SPEF)
 
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_slow $::env(MODEL)
+report_clock_latency
+write_timing_model -library_name ${design}_$corner $::env(MODEL)

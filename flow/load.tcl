@@ -12,8 +12,19 @@ read_lef $kit_cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-foreach lib $slow_libs {
-  read_liberty $lib
+# From the clock tree on, hold is repaired at the fast corner too.
+if {[info exists fast_corner]} {
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -24,11 +35,19 @@ if {[info exists stage_input]} {
   link_design $design
 }
 read_sdc $::env(SDC)
-source $tech_dir/rc_slow.tcl
+if {[info exists fast_corner]} {
+  source $tech_dir/rc_corners.tcl
+} else {
+  source $tech_dir/rc_slow.tcl
+}
 if {[info exists stage_input]} {
   source $tech_dir/layers_$level.tcl
 }
 set_dont_use $tech_dont_use
+# Settings of the router's own, kept beside its make include
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 
 # SAVE
 proc save_stage {name} {

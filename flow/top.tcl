@@ -3,6 +3,7 @@ set design sst_top
 set lane_master sst_lane
 set macro_lefs [list build/lane/$lane_master.lef]
 set slow_libs [list $kit_slow_lib build/lane/${lane_master}_slow.lib]
+set fast_libs [list $kit_fast_lib build/lane/${lane_master}_fast.lib]
 
 # FLOORPLAN
 set die_margin 3.78
@@ -38,3 +39,20 @@ set scan_chains {core_clk 3 ring_clk 1}
 set scan_link_max 150.0
 set scan_chain_start 32
 set scan_end_exclude {*sync* *u_core_reset.* *u_ring_reset.*}
+
+# CLOCK TREE
+set tree_max_skew 0.15
+set tree_cluster_size 8
+set tree_buffer sg13g2_buf_8
+set lane_clock_pin core_clk
+set lane_latency_file build/lane/clock_latency.tsv
+# Least lead of the lanes' registers over the top's mean arrival, at both corners
+set lane_lead_min 0.0
+set setup_margin 0.1
+set hold_margin 0.1
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set port_buffer sg13g2_buf_4
+set route_top_layer TopMetal1
+set protect_block_pins 1

@@ -1,0 +1,32 @@
+# PORT BUDGETS ON THE BUILT TREE
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# INSERTION DELAY
+set latency [open $build_dir/clock_latency.tsv w]
+puts $latency "clock\tcorner\tmean_arrival_ns"
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  foreach corner {slow fast} {
+    puts $latency [format "%s\t%s\t%.3f" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+close $latency
