@@ -1,13 +1,14 @@
 # PLACE AND ROUTE
 PNR_THREADS ?= 4
-PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR := PNR_SETTINGS=tools/pnr_settings.tcl laypnr -threads $(PNR_THREADS) -no_splash -exit
 TECH_DIR ?= build/tech
 LANE_NETLIST ?= build/synth/sst_lane/sst_lane.v
 TOP_NETLIST ?= build/synth/sst_top/sst_top.v
 LANE_SDC ?= constraints/sst_lane.sdc
 TOP_SDC ?= constraints/sst_top.sdc
 
-PNR_COMMON := flow/kit.tcl flow/outline.tcl flow/load.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc_slow.tcl
+PNR_COMMON := flow/kit.tcl flow/outline.tcl flow/load.tcl tools/pnr_settings.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/tracks.tcl \
+	$(TECH_DIR)/rc_slow.tcl $(TECH_DIR)/rc_corners.tcl
 
 # A stage reruns only when the sum over its inputs changes. Each .sum is rewritten only then,
 # so dates from a fresh checkout or a touched file do not count.
@@ -29,10 +30,8 @@ $(eval $(call pnr_stage,lane,4_global,build/lane/3_grid.odb flow/global_place.tc
 $(eval $(call pnr_stage,lane,5_stitch,build/lane/4_global.odb flow/scan_stitch.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call pnr_stage,lane,6_repair,build/lane/5_stitch.odb flow/repair_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call pnr_stage,lane,7_detail,build/lane/6_repair.odb flow/detail_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
-$(eval $(call pnr_stage,lane,8_abstract,build/lane/7_detail.odb flow/lane_abstract.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 
-LANE_VIEWS := build/lane/sst_lane.lef build/lane/sst_lane_slow.lib
-build/lane/sst_lane.lef: build/lane/8_abstract.odb
+LANE_VIEWS := build/lane/sst_lane.lef build/lane/sst_lane_slow.lib build/lane/sst_lane_fast.lib
 
 $(eval $(call pnr_stage,top,1_floorplan,$(LANE_VIEWS) $(TOP_NETLIST) $(TOP_SDC) flow/pins.tcl flow/top_floorplan.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,top,2_scan,build/top/1_floorplan.odb flow/scan_swap.tcl,$(TOP_NETLIST),$(TOP_SDC)))
@@ -42,12 +41,51 @@ $(eval $(call pnr_stage,top,5_stitch,build/top/4_global.odb flow/scan_stitch.tcl
 $(eval $(call pnr_stage,top,6_repair,build/top/5_stitch.odb flow/repair_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,top,7_detail,build/top/6_repair.odb flow/detail_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 
-.PHONY: lane-floorplan lane-place lane-detail-place lane-abstract top-floorplan top-place top-detail-place FORCE
+.PHONY: lane-floorplan lane-place lane-detail-place top-floorplan top-place top-detail-place FORCE
 lane-floorplan: build/lane/3_grid.odb
 lane-place: build/lane/5_stitch.odb
 lane-detail-place: build/lane/7_detail.odb
-lane-abstract: build/lane/8_abstract.odb
 top-floorplan: build/top/3_grid.odb
 top-place: build/top/5_stitch.odb
 top-detail-place: build/top/7_detail.odb
 FORCE:
+
+# CLOCK TREE, ROUTING AND HAND-OFF
+# A file made by a command outside the stages, stamped like a stage: $(1) the file, $(2) its inputs, $(3) the command.
+define stamped
+$(1).sum: FORCE $(filter build/%,$(2))
+	@mkdir -p $$(@D)
+	@md5sum $(2) >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1): $(1).sum
+	$(3)
+endef
+
+ROUTE_COMMON := flow/clocking.tcl /opt/signoff/sdc.tcl
+
+$(eval $(call pnr_stage,lane,8_clock,build/lane/7_detail.odb $(ROUTE_COMMON) flow/tree_repair.tcl flow/lane_clock.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,9_global,build/lane/8_clock.odb flow/clocking.tcl flow/ports.tcl flow/global_route.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,10_route,build/lane/9_global.odb flow/detail_route.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,11_eco,build/lane/10_route.odb flow/clocking.tcl flow/ports.tcl flow/eco.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,final,build/lane/11_eco.odb $(ROUTE_COMMON) flow/final.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+
+$(eval $(call stamped,build/lane/sst_lane.lef,build/lane/final.odb flow/lane_abstract.tcl $(PNR_COMMON) flow/lane.tcl,\
+	LEVEL=lane BUILD_DIR=build/lane TECH_DIR=$(TECH_DIR) SDC=$(LANE_SDC) \
+	  $(PNR) -log build/lane/abstract.log flow/lane_abstract.tcl))
+
+$(eval $(call pnr_stage,top,8_clock,build/top/7_detail.odb build/lane/clock_latency.tsv $(ROUTE_COMMON) flow/tree_repair.tcl flow/top_clock.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,9_global,build/top/8_clock.odb flow/clocking.tcl flow/ports.tcl flow/global_route.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,10_route,build/top/9_global.odb flow/detail_route.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,11_eco,build/top/10_route.odb flow/clocking.tcl flow/ports.tcl flow/eco.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,final,build/top/11_eco.odb $(ROUTE_COMMON) flow/final.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+
+.PHONY: lane-clock lane-route lane-final lane-abstract top-clock top-route top-final
+lane-clock: build/lane/8_clock.odb
+lane-route: build/lane/10_route.odb
+lane-final: build/lane/final.odb
+lane-abstract: build/lane/sst_lane.lef
+top-clock: build/top/8_clock.odb
+top-route: build/top/10_route.odb
+top-final: build/top/final.odb
+build/lane/clock_latency.tsv: build/lane/final.odb ;

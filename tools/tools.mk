@@ -39,10 +39,10 @@ synth-top: $(SYNTH_DIR)/sst_top/sst_top.v
 
 # EQUIVALENCE
 # eqcheck refuses paths through links, and build/ is one, so the job runs in the real folder.
-.PHONY: eqcheck-synth-lane eqcheck-synth-top
-eqcheck-synth-lane: $(SYNTH_DIR)/sst_lane/sst_lane.v
+.PHONY: equiv-synth-lane equiv-synth-top
+equiv-synth-lane: $(SYNTH_DIR)/sst_lane/sst_lane.v
 	cd $$(realpath $(SYNTH_DIR)) && $(EQCHECK) --config sst_lane.eqcheck.yaml
-eqcheck-synth-top: $(SYNTH_DIR)/sst_top/sst_top.v
+equiv-synth-top: $(SYNTH_DIR)/sst_top/sst_top.v
 	cd $$(realpath $(SYNTH_DIR)) && $(EQCHECK) --config sst_top.eqcheck.yaml
 
 # EQUIVALENCE OF THE PLACED LANE
@@ -51,8 +51,8 @@ eqcheck-synth-top: $(SYNTH_DIR)/sst_top/sst_top.v
 EQ_PLACED := build/eq/placed_lane
 SRAM_VERILOG_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
 
-.PHONY: eqcheck-placed-lane
-eqcheck-placed-lane: build/lane/5_stitch.odb
+.PHONY: equiv-placed-lane
+equiv-placed-lane: build/lane/5_stitch.odb
 	@mkdir -p $(EQ_PLACED)/run
 	$(GATESYN) ref --top sst_lane $(addprefix --lib ,$(SRAM_VERILOG_LIBS)) --remove-port scan_out \
 		--findings $(EQ_PLACED)/run/reference.findings -o $(EQ_PLACED)/run/reference.v \
