@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Slack is at ``slow_1p08V_125C`` in
+``func`` with OCV and uncertainty, from the stage's own timer unless the row
+says sign-off. Commit is the commit the run was made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - lane
+     - 89bec61
+     - synthesis, 9 taps
+     - +0.12 (estimate)
+     - 0
+     - not run
+     - none
+     - not run
+     - 838,502 um2 with SRAMs, 19,528 cells
+   * - 001
+     - top
+     - 89bec61
+     - synthesis
+     - +0.01 (estimate)
+     - 0
+     - not run
+     - none
+     - not run
+     - 54,865 um2, 3,019 cells
+   * - 002
+     - lane
+     - 89bec61
+     - detailed placement, 9 taps
+     - +0.50
+     - 0
+     - not run
+     - 0
+     - not run
+     - 1.523 x 1.153 mm, 54.5%
+   * - 002
+     - top
+     - 89bec61
+     - detailed placement
+     - +0.68
+     - 0
+     - not run
+     - 0
+     - not run
+     - 6.464 x 1.293 mm
+   * - 003
+     - lane
+     - 2533b94
+     - synthesis, 5 taps
+     - not read
+     - not read
+     - not run
+     - none
+     - not run
+     - 784,219 um2 with SRAMs, 17,050 cells
