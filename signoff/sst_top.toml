@@ -1,0 +1,30 @@
+include = "signoff/sst_top.limits.toml"
+design = "designs/sst_top.json"
+
+[files]
+synth = "build/synth/sst_top/sst_top.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sst_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sst_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[macro]]
+name = "sst_lane"
+lef = "build/lane/sst_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow_1p08V_125C = "build/lane/sst_lane_slow.lib", typ_1p20V_25C = "build/lane/sst_lane_typ.lib", fast_1p32V_m40C = "build/lane/sst_lane_fast.lib" }
