@@ -32,20 +32,6 @@
   "bench": {
     "top": "sst_tb",
     "files": [
-      "rtl/sync_bit.sv",
-      "rtl/reset_sync.sv",
-      "rtl/clock_gate.sv",
-      "rtl/sram_2p_256x32.sv",
-      "rtl/win_encoder.sv",
-      "rtl/bang_bang_filter.sv",
-      "rtl/hist_bank.sv",
-      "rtl/strobe_loop.sv",
-      "rtl/smoothing_kernel.sv",
-      "rtl/eye_estimator.sv",
-      "rtl/ring_node.sv",
-      "rtl/lane_control.sv",
-      "rtl/code_output.sv",
-      "rtl/sst_lane.sv",
       "rtl/top_control.sv",
       "rtl/clkpin_loop.sv",
       "rtl/results_unit.sv",
