@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+
+# Each stage is timed with the parasitics that its own script used.
+STAGES = [
+    ("1_floorplan", "floorplan", "none"),
+    ("4_global", "placement", "placement"),
+    ("5_stitch", "placement", "placement"),
+    ("6_repair", "placement", "placement"),
+    ("7_detail", "placement", "placement"),
+    ("8_clock", "clock tree", "placement"),
+    ("9_global", "global route", "global_routing"),
+    ("10_route", "detailed route", "extracted"),
+    ("11_eco", "ECO", "extracted"),
+    ("final", "final", "extracted"),
+]
+LIMIT_NS = 0.2
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Worst setup slack of every stage against sign-off's.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--tech", default="build/tech")
+    parser.add_argument("--report", required=True, help="sign-off report.json of the level")
+    parser.add_argument("--router", required=True, help="router command, to which the script is appended")
+    parser.add_argument("--work", required=True)
+    options = parser.parse_args()
+    os.makedirs(options.work, exist_ok=True)
+    build_dir = f"build/{options.level}"
+
+    # STAGES
+    figures = os.path.join(options.work, "stages.tsv")
+    if os.path.exists(figures):
+        os.remove(figures)
+    rows = []
+    for stage, step, parasitics in STAGES:
+        if not os.path.exists(os.path.join(build_dir, f"{stage}.odb")):
+            rows.append([stage, step, parasitics, None])
+            continue
+        environment = dict(os.environ, LEVEL=options.level, BUILD_DIR=build_dir, TECH_DIR=options.tech,
+                           NETLIST=options.netlist, SDC=options.sdc, STAGE=stage, PARASITICS=parasitics, OUT=figures)
+        log = os.path.join(options.work, f"{stage}.log")
+        with open(log, "w") as out:
+            run = subprocess.run(shlex.split(options.router) + ["scripts/stage_slack.tcl"], env=environment,
+                                 stdout=out, stderr=subprocess.STDOUT)
+        if run.returncode:
+            print(f"FAIL  {stage}: the timing session ended with {run.returncode}, see {log}")
+        rows.append([stage, step, parasitics, None])
+    if os.path.exists(figures):
+        slacks = {}
+        for line in open(figures):
+            level, stage, parasitics, slack = line.rstrip("\n").split("\t")
+            slacks[stage] = float(slack)
+        for row in rows:
+            row[3] = slacks.get(row[0])
+
+    # SIGN-OFF
+    signoff = None
+    if os.path.exists(options.report):
+        signoff = json.load(open(options.report)).get("figures", {}).get("setup_slack_ns")
+    failed = signoff is None
+
+    # TABLE
+    table = []
+    for stage, step, parasitics, slack in rows:
+        if slack is None:
+            table.append((stage, step, parasitics, "not built", "", "FAIL"))
+            failed = True
+            continue
+        if signoff is None:
+            table.append((stage, step, parasitics, f"{slack:.3f}", "", "no sign-off"))
+            continue
+        optimism = slack - signoff
+        verdict = "pass" if optimism <= LIMIT_NS else "FAIL"
+        failed |= verdict == "FAIL"
+        table.append((stage, step, parasitics, f"{slack:.3f}", f"{optimism:+.3f}", verdict))
+    header = ("Stage", "Step", "Parasitics", "WNS (ns)", "Over sign-off (ns)", "Verdict")
+    widths = [max(len(row[column]) for row in table + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    reference = "none" if signoff is None else f"{signoff:.3f} ns"
+    lines = [f"Stage setup slack against sign-off, {options.level} (sign-off WNS {reference})", "", rule,
+             "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) for row in table]
+    lines += [rule, ""]
+    if signoff is None:
+        lines.append(f"{options.report} gives no setup_slack_ns, so no stage is judged.")
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(options.work, "table.rst"), "w") as out:
+        out.write(text)
+    print(text, end="")
+    print(f"stage slack {options.level}: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
