@@ -5,6 +5,7 @@ include tech/tech.mk
 include tools/tools.mk
 include tools/pnr.mk
 include flow/views.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -45,7 +46,7 @@ early: build/lane/5_stitch.odb build/synth/sst_top/sst_top.v
 ci:
 	$(MAKE) bench bench-lane
 	$(MAKE) lane-place check-lane-floorplan
-	$(MAKE) eqcheck-placed-lane
+	$(MAKE) equiv-placed-lane
 	$(MAKE) early
 	$(MAKE) mutants
 

@@ -1,0 +1,127 @@
+# OWN CHECKS
+POPPY ?= poppy
+LAYPNR ?= laypnr
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR_CHECKS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_LIBERTY := $(CELL_LIB_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
+CELL_MODELS := $(CELL_LIB_DIR)/verilog/sg13g2_udp.v $(CELL_LIB_DIR)/verilog/sg13g2_stdcell.v \
+	$(SRAM_DIR_CHECKS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR_CHECKS)/verilog/$(SRAM).v
+ROUTER_RUN := $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit
+
+.PHONY: checks
+checks: check-scan check-control-x check-flat-timing check-rc check-stage-slack
+
+# SCAN SHIFT
+# Both levels shift through the placed netlists with stitched chains, the top with the lane's
+# netlist in each of its four places.
+SCAN_SIMULATE := $(POPPY) sim --top scan_tb --threads $(CHECK_THREADS) -nospecify +notimingchecks -f
+SCAN_LANE_NETLIST ?= build/lane/5_stitch.v
+SCAN_TOP_NETLIST ?= build/top/5_stitch.v
+SCAN_COMMON = --simulate "$(SCAN_SIMULATE)" $(addprefix --liberty ,$(CHECK_LIBERTY)) $(addprefix --model ,$(CELL_MODELS))
+SCAN_LANE = $(PYTHON) scripts/scan_shift.py --top sst_lane --chains 8 --clock core_clk=0-7 $(SCAN_COMMON)
+SCAN_TOP = $(PYTHON) scripts/scan_shift.py --top sst_top --chains 36 --clock core_clk=0-34 --clock ring_clk=35 $(SCAN_COMMON)
+
+.PHONY: check-scan check-scan-lane check-scan-top
+check-scan: check-scan-lane check-scan-top
+check-scan-lane:
+	$(SCAN_LANE) $(SCAN_LANE_NETLIST) --work $(CHECKS_DIR)/scan_lane
+check-scan-top:
+	$(SCAN_TOP) $(SCAN_TOP_NETLIST) --block $(SCAN_LANE_NETLIST) --work $(CHECKS_DIR)/scan_top
+
+# CONTROL OUTPUTS AFTER RESET
+# Four-state runs from unknown registers, on the RTL and on the synthesized netlists.
+CONTROL_X_SIMULATE := $(POPPY) sim --top control_x_tb --threads $(CHECK_THREADS) -nospecify +notimingchecks -f
+CONTROL_X = $(PYTHON) scripts/control_x.py --simulate "$(CONTROL_X_SIMULATE)" $(addprefix --model ,$(CELL_MODELS))
+
+.PHONY: check-control-x check-control-x-rtl check-control-x-synth check-control-x-final
+check-control-x: check-control-x-rtl check-control-x-synth check-control-x-final
+check-control-x-rtl:
+	$(CONTROL_X) --design designs/sst_top.json --work $(CHECKS_DIR)/control_x_rtl
+check-control-x-synth:
+	$(CONTROL_X) --netlist $(SYNTH_DIR)/sst_top/sst_top.v --netlist $(SYNTH_DIR)/sst_lane/sst_lane.v \
+		--work $(CHECKS_DIR)/control_x_synth
+check-control-x-final:
+	$(CONTROL_X) --netlist build/top/final.v --netlist build/lane/final.v --work $(CHECKS_DIR)/control_x_final
+
+# FLAT TIMING
+# Each level's parasitics at each corner are sign-off's own where its run has left them, else the
+# flow's extraction, which uses the same rules.
+SIGNOFF_OUT_LANE ?= build/signoff/sst_lane
+SIGNOFF_OUT_TOP ?= build/signoff/sst_top
+corner_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
+FLAT_SDC ?= constraints/sst_top.sdc
+FLAT_ENV = LANE_NETLIST=build/lane/final.v TOP_NETLIST=build/top/final.v SDC=$(FLAT_SDC) \
+	LANE_SPEF_SLOW=$(call corner_spef,$(SIGNOFF_OUT_LANE),slow_1p08V_125C,build/lane/final.spef) \
+	LANE_SPEF_FAST=$(call corner_spef,$(SIGNOFF_OUT_LANE),fast_1p32V_m40C,build/lane/final.spef) \
+	TOP_SPEF_SLOW=$(call corner_spef,$(SIGNOFF_OUT_TOP),slow_1p08V_125C,build/top/final.spef) \
+	TOP_SPEF_FAST=$(call corner_spef,$(SIGNOFF_OUT_TOP),fast_1p32V_m40C,build/top/final.spef)
+FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	$(FLAT_ENV) SIGNOFF_MODE=func OUT_DIR=$(FLAT_DIR) $(ROUTER_RUN) -log $(FLAT_DIR)/func.log scripts/flat_timing.tcl
+	$(FLAT_ENV) SIGNOFF_MODE=shift OUT_DIR=$(FLAT_DIR) $(ROUTER_RUN) -log $(FLAT_DIR)/shift.log scripts/flat_timing.tcl
+
+# PRE-ROUTE RC AGAINST EXTRACTION
+# The placement estimate is made on the routed design, so only the RC model and the wire
+# lengths differ from the extraction.
+.PHONY: check-rc check-rc-lane check-rc-top
+check-rc: check-rc-lane check-rc-top
+check-rc-lane check-rc-top: check-rc-%:
+	@mkdir -p $(CHECKS_DIR)/rc_$*
+	LEVEL=$* BUILD_DIR=build/$* TECH_DIR=$(TECH_DIR) SDC=constraints/sst_$*.sdc OUT_DIR=$(CHECKS_DIR)/rc_$* \
+		$(ROUTER_RUN) -log $(CHECKS_DIR)/rc_$*/estimate.log scripts/rc_estimate.tcl
+	$(PYTHON) scripts/rc_correlation.py --level $* --estimate $(CHECKS_DIR)/rc_$*/estimate.spef \
+		--extracted build/$*/final.spef --lengths $(CHECKS_DIR)/rc_$*/lengths.tsv --table $(CHECKS_DIR)/rc_$*/table.rst
+
+# STAGE SLACK AGAINST SIGN-OFF
+.PHONY: check-stage-slack check-stage-slack-lane check-stage-slack-top
+check-stage-slack: check-stage-slack-lane check-stage-slack-top
+check-stage-slack-lane:
+	$(PYTHON) scripts/stage_slack.py --level lane --netlist $(LANE_NETLIST) --sdc $(LANE_SDC) --tech $(TECH_DIR) \
+		--report $(SIGNOFF_OUT_LANE)/report.json --router "$(ROUTER_RUN)" --work $(CHECKS_DIR)/stage_lane
+check-stage-slack-top:
+	$(PYTHON) scripts/stage_slack.py --level top --netlist $(TOP_NETLIST) --sdc $(TOP_SDC) --tech $(TECH_DIR) \
+		--report $(SIGNOFF_OUT_TOP)/report.json --router "$(ROUTER_RUN)" --work $(CHECKS_DIR)/stage_top
+
+# CHECKS ON BAD INPUTS
+# Each check must fail on an input with one known fault, and say why: $(1) is what its output
+# must contain, $(2) the command.
+BROKEN_DIR := $(CHECKS_DIR)/broken
+BREAK_CHAIN = $(PYTHON) tests/cases/break_chain.py $(addprefix --liberty ,$(CHECK_LIBERTY))
+
+define expect_fault
+	@echo "expecting a failure with '$(1)'"
+	@$(2) >$(BROKEN_DIR)/last.log 2>&1; status=$$?; grep -E -v '^(read|wrote) ' $(BROKEN_DIR)/last.log | tail -n 14; \
+	  test $$status -ne 0 && grep -E -q -- '$(1)' $(BROKEN_DIR)/last.log
+endef
+
+.PHONY: checks-fail-on-faults
+checks-fail-on-faults:
+	@mkdir -p $(BROKEN_DIR)
+	$(BREAK_CHAIN) $(SCAN_LANE_NETLIST) $(BROKEN_DIR)/lane_swapped.v --top sst_lane --swap 2 5
+	$(call expect_fault,shift chain 2: .* wrong,$(SCAN_LANE) $(BROKEN_DIR)/lane_swapped.v --work $(BROKEN_DIR)/scan_swapped)
+	$(BREAK_CHAIN) $(SCAN_LANE_NETLIST) $(BROKEN_DIR)/lane_cut.v --top sst_lane --cut 3 200
+	$(call expect_fault,shift chain 3: .* wrong,$(SCAN_LANE) $(BROKEN_DIR)/lane_cut.v --work $(BROKEN_DIR)/scan_cut)
+	$(BREAK_CHAIN) $(SCAN_TOP_NETLIST) $(BROKEN_DIR)/top_swapped.v --top sst_top --swap 33 34
+	$(call expect_fault,shift chain 33: .* wrong,$(SCAN_TOP) $(BROKEN_DIR)/top_swapped.v --block $(SCAN_LANE_NETLIST) \
+		--work $(BROKEN_DIR)/scan_top_swapped)
+	$(call expect_fault,unknown fe_slot,$(CONTROL_X) --design designs/sst_top.json --patch tests/cases/unreset_phase.patch \
+		--work $(BROKEN_DIR)/control_x_phase)
+	$(call expect_fault,unknown fe_code,$(CONTROL_X) --design designs/sst_top.json --patch tests/cases/unreset_integral.patch \
+		--work $(BROKEN_DIR)/control_x_integral)
+	$(call expect_fault,func +setup slow worst +-,$(MAKE) --no-print-directory check-flat-timing \
+		FLAT_SDC=tests/cases/flat_timing_tight.sdc FLAT_DIR=$(BROKEN_DIR)/flat_timing)
+	$(PYTHON) tests/cases/scale_spef.py build/lane/final.spef $(BROKEN_DIR)/lane_scaled.spef --cap 1.15
+	LEVEL=lane BUILD_DIR=build/lane TECH_DIR=$(TECH_DIR) SDC=$(LANE_SDC) OUT_DIR=$(BROKEN_DIR)/rc_lane \
+		$(ROUTER_RUN) -log $(BROKEN_DIR)/rc_estimate.log scripts/rc_estimate.tcl >/dev/null
+	$(call expect_fault,wire capacitance .*FAIL,$(PYTHON) scripts/rc_correlation.py --level lane \
+		--estimate $(BROKEN_DIR)/lane_scaled.spef --extracted build/lane/final.spef \
+		--lengths $(BROKEN_DIR)/rc_lane/lengths.tsv --table $(BROKEN_DIR)/rc_scaled.rst)
+	$(call expect_fault,^final .*FAIL,$(PYTHON) scripts/stage_slack.py --level lane --netlist $(LANE_NETLIST) \
+		--sdc $(LANE_SDC) --tech $(TECH_DIR) --report tests/cases/signoff_low.json --router "$(ROUTER_RUN)" \
+		--work $(BROKEN_DIR)/stage_lane)
