@@ -97,7 +97,7 @@ proc link_net {inst next} {
     return $net
   }
   set name "[$inst getName]_scan_link"
-  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  set buffer [odb::dbInst_create $::block $::buffer_master "${name}_buffer"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net

@@ -28,3 +28,41 @@ name = "sst_lane"
 lef = "build/lane/sst_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow_1p08V_125C = "build/lane/sst_lane_slow.lib", typ_1p20V_25C = "build/lane/sst_lane_typ.lib", fast_1p32V_m40C = "build/lane/sst_lane_fast.lib" }
+
+# PORT BUDGETS
+# The locked entries give the functional budgets. Shift keeps the same
+# budgets at 40 ns, and the scan ports get 40% of the shift period.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
