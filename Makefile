@@ -52,3 +52,9 @@ ci:
 
 .PHONY: all
 all: lane-detail-place top-detail-place pictures
+
+# LATENCY
+# Event window to SRAM write, measured on the write port of each bank.
+.PHONY: check-latency
+check-latency:
+	scripts/run_latency.sh
