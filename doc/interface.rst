@@ -218,6 +218,7 @@ Address    Name        Type  Content (reset value)
 0x002      SCALE       RW    7..0 bins-to-code scale in 1/16 steps (16)
 0x003      MIN_EVENTS  RW    31..0 least events per pin and interval (64)
 0x004      WIDTH_SHIFT RW    2..0 busy-bin threshold shift (3)
+0x005      KERNEL      RO    3..0 ``KERNEL_TAPS``
 0x010+p    RESULT p    RO    12 no transitions, 11..6 width, 5..0 crossing
 0x018+p    OFFSET p    RO    9..0 offset in force, data pins p = 0 to 3
 0x020+p    EVENTS p    RO    31..0 event total of the frozen set (pass 1)
@@ -225,7 +226,10 @@ Address    Name        Type  Content (reset value)
 128p+64e+b                   frozen set
 ========== =========== ===== ================================================
 
-Writes use the listed bits, and unused bits read 0. The interval state reads
+Writes use the listed bits and ignore the others, and unused bits read 0.
+Requests are served from the fourth ``ring_clk`` edge after ``seq_ready``
+rises. Configuration registers (INTERVAL, CENTER_TOL, MIN_WIDTH, SCALE,
+MIN_EVENTS, WIDTH_SHIFT) return to their reset values on a core reset. The interval state reads
 2 before the first swap.
 
 A read of an address not listed, a histogram read of pin 5 to 7, a write to

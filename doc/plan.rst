@@ -73,8 +73,8 @@ the same for the five banks of a lane:
 * in a cycle with a strobe event, the edge is that event's polarity;
 * in a sampled cycle without one, the edge is the inverse of the previous
   sampled cycle's edge;
-* the slot window does not advance it, and when the lane becomes ready the
-  previous edge is 0 (falling).
+* the slot window does not advance it, only sampled cycles of a ready lane
+  do, and when the lane becomes ready the previous edge is 0 (falling).
 
 Data events are never dropped for lack of a strobe event.
 
@@ -101,8 +101,8 @@ t+5   write register, count plus one               bank channel
 t+6   port B samples the write                     SRAM pins
 ===== ============================================ ============
 
-The window's count is therefore in the SRAM 6 cycles after its capture edge,
-the limit of the specification. A read sees only writes sampled on earlier
+The window's count is therefore in the SRAM at the sixth edge after the
+cycle in which the window is on ``fe_win``, the limit of the specification. A read sees only writes sampled on earlier
 edges, and a read and a write of one address on the same edge give undefined
 data. The add stage therefore takes its base from the newest of the three
 events ahead of it with the same address (those whose writes are sampled on
@@ -125,8 +125,11 @@ accumulates and set 1 is frozen. ``ctl_swap`` and ``ctl_clear`` are ignored
 until ready.
 
 The top counts frames whose ``seq_run`` was high, once the block is ready,
-since the last swap (16 bits, stopping at 65,535). The swap frame counts
-toward the next interval. The interval sequence, decided by the top at each
+since the last swap (16 bits, stopping at 65,535). At the slot of frame F the
+count covers the frames from the last swap frame (or the first frame after
+ready) to F-1, so the swap frame counts toward the next interval. After
+ready the sequence waits for the first swap (interval state 2) with
+``seq_readable`` low. The interval sequence, decided by the top at each
 slot:
 
 1. A swap happens at a slot when at least ``INTERVAL`` counted frames have
@@ -151,7 +154,12 @@ in any state and see the word as it is at the read. ``INTERVAL`` is 400 to
 65,535 frames (reset value 400). One frame of guard, two passes of 128 frames
 and the clear of 128 take 385 frames, so 400 leaves 15 frames for ring reads
 that delay the passes. With more delay the swap waits for the clear, and the
-interval stretches.
+interval stretches. Each histogram read delays only its own lane's passes,
+by one frame, and the clear waits for the slowest lane.
+
+``seq_readable`` and ``seq_result_valid`` change within 12 cycles after the
+``fe_slot`` of the frame in which their cause falls, and ``seq_locked``
+follows the loops within 12 cycles.
 
 The throughput follows: with ``seq_run`` high and no hold, each swap comes
 exactly ``INTERVAL`` frames after the previous one, and a pin with an edge in
@@ -185,8 +193,9 @@ exceeds 32.
 A pin whose event total is below ``MIN_EVENTS`` has no transitions: its
 result carries the flag, its offset is kept, and it fails the eye check.
 
-EVENTS counts up during pass 1 and holds its total until the next pass 1.
-RESULT is loaded when pass 2 ends. The five result words are sent once per
+EVENTS holds the running total during pass 1 and the total until the next
+pass 1. RESULT is loaded when pass 2 ends, with the width and crossing as
+computed even for a pin without transitions. OFFSET changes at the swap. The five result words are sent once per
 pass 2, strobe included, and ``sts_passes_done`` rises with the last one.
 
 Offsets
