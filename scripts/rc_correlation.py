@@ -33,8 +33,8 @@ def read_spef(path):
                 section = "names"
             elif key == "*D_NET":
                 name = plain(names.get(words[1], words[1]))
-                net = {"cap": float(words[2]) * cap_unit, "driver": None, "loads": [], "node_cap": defaultdict(float),
-                       "edges": []}
+                net = {"id": words[1], "cap": float(words[2]) * cap_unit, "driver": None, "loads": [],
+                       "node_cap": defaultdict(float), "edges": []}
                 nets[name] = net
                 section = None
             elif key in ("*CONN", "*CAP", "*RES"):
@@ -55,10 +55,16 @@ def read_spef(path):
                 if len(words) == 3:
                     net["node_cap"][words[1]] += float(words[2]) * cap_unit
                 else:
-                    net["node_cap"][words[1]] += float(words[3]) * cap_unit
+                    # A coupling capacitor is written once for each of its nets, with either node first.
+                    node = words[1] if own_node(net, words[1]) else words[2]
+                    net["node_cap"][node] += float(words[3]) * cap_unit
             elif net is not None and section == "*RES":
                 net["edges"].append((words[1], words[2], float(words[3]) * res_unit))
     return {name: summary(net) for name, net in nets.items()}
+
+
+def own_node(net, node):
+    return node.split(":")[0] == net["id"] or node == net["driver"] or node in net["loads"]
 
 
 def summary(net):

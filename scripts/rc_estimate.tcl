@@ -3,10 +3,11 @@ source flow/load.tcl
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
-# PLACEMENT ESTIMATE
-# The nominal per-layer RC stands against the nominal extraction rules.
+# PER-LAYER ESTIMATE
+# The nominal per-layer RC, vias included, stands against the nominal extraction rules. It is applied to the
+# global routes that the detailed routes were made from, so each net is priced on its own layers and vias.
 source $tech_dir/rc_nominal.tcl
-estimate_parasitics -placement -spef_file $out_dir/estimate.spef
+estimate_parasitics -global_routing -spef_file $out_dir/estimate.spef
 
 # ROUTED LENGTHS
 set block [ord::get_db_block]

@@ -245,9 +245,10 @@ def fmt(value):
 def main():
     parser = argparse.ArgumentParser(description="Writes the technology set-up for the flow from the installed kit.")
     parser.add_argument("--out", default="build/tech", help="output folder")
-    parser.add_argument("--occupancy", type=float, default=0.5,
-                        help="share of routing tracks taken beside a signal wire, for the per-layer capacitance")
-    parser.add_argument("--clock-occupancy", type=float, default=0.25,
+    parser.add_argument("--occupancy", type=float, default=0.2,
+                        help="share of routing tracks taken beside a signal wire, for the per-layer capacitance; "
+                        "routed blocks at our density fill about a fifth")
+    parser.add_argument("--clock-occupancy", type=float, default=0.1,
                         help="the same for clock wires, which the router keeps further apart")
     args = parser.parse_args()
 
@@ -334,9 +335,15 @@ def main():
     # PER-LAYER RC
     tables, resistance = read_rules(RCX_RULES)
     levels = {name: index + 1 for index, name in enumerate(routing)}
+    lowest = max(routing.index(limits["signal"][0]) for limits in LEVELS.values())
+    highest = min(routing.index(limits["signal"][1]) for limits in LEVELS.values())
+    shared_signal = routing[lowest:highest + 1]
+
+    # Only layers that carry signals at both levels cover a wire from above or below. TopMetal1 holds the
+    # lanes' supply straps, which cover a few percent of Metal5.
     coverage = {1: rail_coverage(CELL_LEF)}
     for name in routing[1:]:
-        coverage[levels[name]] = crossing_coverage(args.occupancy)
+        coverage[levels[name]] = crossing_coverage(args.occupancy) if name in shared_signal else 0.0
     nominal = {}
     clock = {}
     for name in routing:
@@ -355,7 +362,8 @@ def main():
         for name in cuts:
             if "cut_resistance" in layers[name]:
                 text.append(f"set_layer_rc{option} -via {name} -resistance {fmt(layers[name]['cut_resistance'] / 1000)}")
-        for level_name, limits in (("signal", ("Metal2", "Metal3")), ("clock", ("Metal3", "Metal4"))):
+        # Long signal nets run on every layer that both levels route on, most of them above Metal3.
+        for level_name, limits in (("signal", shared_signal), ("clock", ("Metal3", "Metal4"))):
             chosen = nominal if level_name == "signal" else clock
             res = sum(chosen[name][0] for name in limits) / len(limits)
             cap = sum(chosen[name][1] for name in limits) / len(limits) * scale
