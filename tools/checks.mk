@@ -67,16 +67,18 @@ check-flat-timing:
 	$(FLAT_ENV) SIGNOFF_MODE=shift OUT_DIR=$(FLAT_DIR) $(ROUTER_RUN) -log $(FLAT_DIR)/shift.log scripts/flat_timing.tcl
 
 # PRE-ROUTE RC AGAINST EXTRACTION
-# The placement estimate is made on the routed design, so only the RC model and the wire
-# lengths differ from the extraction.
+# The per-layer estimate is made on the routed design's own global routes, so only the RC
+# model differs from the extraction. RC_INPUT_DIR holds each level's final database and SPEF.
+RC_INPUT_DIR ?= build
 .PHONY: check-rc check-rc-lane check-rc-top
 check-rc: check-rc-lane check-rc-top
 check-rc-lane check-rc-top: check-rc-%:
 	@mkdir -p $(CHECKS_DIR)/rc_$*
-	LEVEL=$* BUILD_DIR=build/$* TECH_DIR=$(TECH_DIR) SDC=constraints/sst_$*.sdc OUT_DIR=$(CHECKS_DIR)/rc_$* \
+	LEVEL=$* BUILD_DIR=$(RC_INPUT_DIR)/$* TECH_DIR=$(TECH_DIR) SDC=constraints/sst_$*.sdc OUT_DIR=$(CHECKS_DIR)/rc_$* \
 		$(ROUTER_RUN) -log $(CHECKS_DIR)/rc_$*/estimate.log scripts/rc_estimate.tcl
 	$(PYTHON) scripts/rc_correlation.py --level $* --estimate $(CHECKS_DIR)/rc_$*/estimate.spef \
-		--extracted build/$*/final.spef --lengths $(CHECKS_DIR)/rc_$*/lengths.tsv --table $(CHECKS_DIR)/rc_$*/table.rst
+		--extracted $(RC_INPUT_DIR)/$*/final.spef --lengths $(CHECKS_DIR)/rc_$*/lengths.tsv \
+		--table $(CHECKS_DIR)/rc_$*/table.rst
 
 # STAGE SLACK AGAINST SIGN-OFF
 .PHONY: check-stage-slack check-stage-slack-lane check-stage-slack-top
