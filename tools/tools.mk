@@ -26,10 +26,21 @@ define run_synthesis
 	@cat $(@D)/counts.txt
 endef
 
-$(SYNTH_DIR)/sst_lane/sst_lane.v: $(SYNTH_INPUTS) constraints/sst_lane.sdc
+# A netlist is rebuilt only when the sum over its inputs' contents changes.
+define synth_stamp
+$(SYNTH_DIR)/$(1)/inputs.sum: FORCE $(filter build/%,$(2))
+	@mkdir -p $$(@D)
+	@md5sum $(2) >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call synth_stamp,sst_lane,$(SYNTH_INPUTS) constraints/sst_lane.sdc))
+$(eval $(call synth_stamp,sst_top,$(SYNTH_INPUTS) constraints/sst_top.sdc $(LANE_LIB) $(LANE_LEF)))
+
+$(SYNTH_DIR)/sst_lane/sst_lane.v: $(SYNTH_DIR)/sst_lane/inputs.sum
 	$(call run_synthesis,sst_lane,$(SRAM_LIB),$(SRAM_LEF),,core_rst_n)
 
-$(SYNTH_DIR)/sst_top/sst_top.v: $(SYNTH_INPUTS) constraints/sst_top.sdc $(LANE_LIB) $(LANE_LEF)
+$(SYNTH_DIR)/sst_top/sst_top.v: $(SYNTH_DIR)/sst_top/inputs.sum
 	$(call run_synthesis,sst_top,$(LANE_LIB),$(LANE_LEF),sst_lane,core_rst_n ring_rst_n)
 
 .PHONY: synth synth-lane synth-top
