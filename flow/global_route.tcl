@@ -10,8 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 # PINS OF HARDENED BLOCKS
 # The abstract of a hardened block has no antenna values, so a wire that ends on a block input, or one
 # that a block output drives into a gate, is not checked here. Each such gate gets a diode beside it.
-# Nets that only join a port to a block pin are left out: their wire is a short straight drop, and
-# no row lies between the lanes and the south edge to take a diode.
+# A net that joins a block pin to a port alone has no gate on it and is left out.
 if {$protect_block_pins} {
   set diode_master [[ord::get_db] findMaster [lindex $tech_antenna_cell 0]]
   set diode_pin [lindex $tech_antenna_cell 1]

@@ -4,5 +4,6 @@ set lane_count 4
 set lane_channel 24.0
 set column_min 300.0
 set north_strip 130.0
-set south_gap 7.56
+# Die margin, four rows of port buffers and the lane keep-out
+set south_gap 31.38
 set side_margin 7.68

@@ -11,6 +11,10 @@ set lane_halo 12.48
 set pin_layer Metal4
 set side_pin_layer Metal3
 set pin_size {0.20 0.72}
+set port_buffer sg13g2_buf_2
+# Per south lane pin: its port buffer, an antenna diode and one hold cell
+set band_cells {sg13g2_buf_2 sg13g2_antennanp sg13g2_dlygate4sd3_1}
+set band_fill 0.6
 set column_south_pins {fe_win_ck fe_code_ck fe_slot}
 set column_north_pins {
   seq_run seq_hold seq_clear core_rst_n test_mode scan_en core_clk
@@ -46,13 +50,15 @@ set tree_cluster_size 8
 set tree_buffer sg13g2_buf_8
 set lane_clock_pin core_clk
 set lane_latency_file build/lane/clock_latency.tsv
-# Least lead of the lanes' registers over the top's mean arrival, at both corners
-set lane_lead_min 0.0
+set trunk_span 400.0
+set trunk_height 50.0
+set trunk_layers Metal5-TopMetal1
+set balance_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set lane_balance_tolerance 0.02
 set setup_margin 0.1
 set hold_margin 0.1
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set port_buffer sg13g2_buf_4
 set route_top_layer TopMetal1
 set protect_block_pins 1

@@ -27,6 +27,24 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
+set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+
+# SOUTH BAND
+set band_width 0.0
+foreach name $band_cells {
+  set band_width [expr {$band_width + [[[ord::get_db] findMaster $name] getWidth] / double($dbu)}]
+}
+set south_pins [llength [lsearch -all [lmap mterm [$master getMTerms] {$mterm getName}] {fe_*}]]
+set pin_pitch [expr {$lane_width / $south_pins}]
+set band_rows [expr {int(ceil($band_width / ($pin_pitch * $band_fill)))}]
+set rows_free [expr {int(floor(($south_gap - $margin_y - $lane_halo) / $row_height + 1e-6))}]
+puts [format "south band: %d pins at %.2f um, %d rows wanted, %d rows under the keep-out" \
+  $south_pins $pin_pitch $band_rows $rows_free]
+if {$rows_free < $band_rows} {
+  error "the south gap of $south_gap um leaves $rows_free rows for the port buffers, under $band_rows"
+}
+
 set die_height [expr {ceil(($south_gap + $lane_height + $north_strip) / $row_height) * $row_height}]
 set die_width [expr {round($outline_aspect * $die_height / $site_width) * $site_width}]
 set column [expr {$die_width - 4 * $lane_width - 2 * $lane_channel - 2 * $side_margin}]
@@ -35,8 +53,6 @@ puts [format "die %.2f x %.2f um, lanes %.2f x %.2f um, centre column %.2f um" \
 if {$column < $column_min} {
   error "the centre column is [format %.1f $column] um, under $column_min"
 }
-set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -115,5 +131,78 @@ foreach name $east_pins {
 }
 spread_pins $names $side_pin_layer east $strip_from $die_height
 check_pins_placed
+
+# PORT BUFFERS
+# Every port gets a buffer, the two constant test controls too. A lane pin's buffer is fixed straight
+# across the keep-out from it, in the band's lowest row or the strip's highest, so that no repair can
+# pull its wires away.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach name {scan_en test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net [[$block findBTerm $name] getNet] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+proc lane_pins_on {net} {
+  llength [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+}
+
+proc row_at {x y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  error "no row at ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}])"
+}
+
+set band_y [expr {round($margin_y * $dbu)}]
+set strip_y [expr {round(($die_height - $margin_y - $row_height) * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+set fixed 0
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  if {[lane_pins_on $net]} {
+    lappend bare [$bterm getName]
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set other [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
+  if {$other eq "NULL" || ![lane_pins_on [$other getNet]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}]
+  set x [expr {round($x / double($site_dbu)) * $site_dbu}]
+  set y [expr {[$box yMin] < [[$block getDieArea] yMax] / 2 ? $band_y : $strip_y}]
+  $inst setOrient [[row_at $x $y] getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+  incr fixed
+}
+if {[llength $bare]} {
+  error "[llength $bare] lane ports have no buffer, [lrange $bare 0 4] among them"
+}
+puts "port buffers fixed at lane pins: $fixed"
+
+# The other buffers stand where buffer_ports put them, off the rows at the side edges. The placer places them.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 save_stage 1_floorplan
