@@ -51,7 +51,29 @@ ci:
 	$(MAKE) mutants
 
 .PHONY: all
-all: lane-detail-place top-detail-place pictures
+all: views
+
+# HAND-OFF VIEWS
+# The top is synthesized and laid out against the routed lane's abstract and
+# slow view, so the lane is finished first.
+LANE_VIEWS_FOR_TOP := LANE_LIB=build/lane/sst_lane_slow.lib LANE_LEF=build/lane/sst_lane.lef
+
+.PHONY: views
+views:
+	$(MAKE) lane-outputs
+	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-outputs
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level, the lane first because the top needs its pass, then the own checks.
+# A failing step does not stop the later ones; the target fails at the end.
+.PHONY: signoff
+signoff: views
+	status=0; \
+	$(SIGNOFF) run signoff/sst_lane.toml || status=1; \
+	$(SIGNOFF) run signoff/sst_top.toml || status=1; \
+	$(MAKE) -k checks check-latency || status=1; \
+	exit $$status
 
 # LATENCY
 # Event window to SRAM write, measured on the write port of each bank.

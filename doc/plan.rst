@@ -377,16 +377,30 @@ control. Events run north beside the SRAM column and read data runs east out
 of the channels.
 
 The top's outline is 5:1 with its long edges north and south. The lanes
-stand in a row along the south edge, ``u_lane0`` and ``u_lane1`` west of a
-centre column of about 300 um, ``u_lane2`` and ``u_lane3`` east of it, with
-plain channels of at most 30 um. A north strip of about 130 um carries the
-top's horizontal wiring (correction, internal ring, results, control, ring
-in and out), its strip registers and repeaters. The width is 4 x 1.40 + 0.30
-+ 2 x 0.03 = 5.96 mm and the height 1.06 + 0.13 = 1.19 mm, so the outline is
-about 6.0 x 1.2 mm. The centre column holds the clock-pin loop at its south
-end, under the clock pin's window pins, and the results unit and the ring
-master at its north end, under the sequencer pins. Top pins on the south
-edge stand under the lane pins that they feed.
+stand in a row along the south edge, ``u_lane0`` and ``u_lane1`` west of the
+centre column, ``u_lane2`` and ``u_lane3`` east of it, with plain channels of
+24 um. Every top port has a buffer. A lane pin's buffer stands straight across
+the lane's 12.48 um keep-out from it, in a band of rows under the lanes, or in
+the top row of the north strip for the scan ports.
+
+* A lane has 370 south pins over 1,465 um, about 3.96 um apart. Each pin
+  needs a port buffer (``sg13g2_buf_2``, 2.40 um), an antenna diode
+  (1.44 um) and room for one hold cell (``sg13g2_dlygate4sd3_1``, 4.32 um),
+  8.16 um of row in all. At 60% fill that is 8.16 / (3.96 x 0.6) = 3.4 rows,
+  so the band has four rows of 3.78 um, and the south gap is
+  3.78 + 4 x 3.78 + 12.48 = 31.38 um.
+* A north strip of 130 um carries the top's horizontal wiring (correction,
+  internal ring, results, control, ring in and out), its strip registers,
+  its repeaters and the lanes' clock trunk.
+* The height is 31.38 + 1,111.32 + 130 um, rounded up to 337 rows
+  (1,273.86 um), and the width is five times that on the site grid,
+  6,369.12 um. The die area is 8.11 mm2.
+* The centre column takes what the lanes, the channels and the side margins
+  of 7.68 um leave, 6,369.12 - 4 x 1,465.44 - 2 x 24 - 2 x 7.68 = 444 um,
+  against the 300 um it needs, because the lane height is fixed and the
+  outline is held at 5:1. It holds the clock-pin loop at its south end,
+  under the clock pin's window pins, and the results unit and the ring
+  master at its north end, under the sequencer pins.
 
 Clocking and budgets
 --------------------
@@ -412,9 +426,28 @@ before its flops, which helps the read path and the input hold together. The
 address and write paths have several ns of setup to spare.
 
 Port budgets count from the mean clock arrival at the registers. The top's
-tree balances its own registers against the lanes' registers, clocking each
-lane's clock pin early by the lane's insertion delay as the lane's timing
-views give it. Lane budgets therefore count from the same mean arrival:
+own registers get a tree from the tree builder. The lanes' clock pins get a
+fixed H-tree in the north strip: a root under ``core_clk``, a centre midway
+between the lane pairs, a branch point midway between the lanes of each pair
+and a leaf over each lane's clock pin, with ``sg13g2_buf_8`` repeaters at
+most 400 um apart on Metal5 and TopMetal1. Every path from the centre is
+alike, so the lane pins arrive within 20 ps of each other. Cells ahead of the
+top's tree or the trunk then level the lanes' registers (trunk plus the
+lane's own insertion delay, as its timing views give it) with the top's
+registers at both corners. These are the latency budgets, measured with
+sign-off's extraction on the routed layout:
+
+========= ============ ================ ================ ================
+Corner    Trunk (ns)   Lane insertion   Lane registers   Top registers
+                       (ns)             (ns)             (ns)
+========= ============ ================ ================ ================
+slow      1.645        1.397            3.042            3.056
+fast      0.678        0.628            1.306            1.285
+========= ============ ================ ================ ================
+
+The lanes' registers lead by 14 ps at slow and lag by 21 ps at fast. That
+offset comes out of the 0.3 ns of top wiring that each lane budget allows
+over the top's. Lane budgets therefore count from the same mean arrival:
 
 ============================ ======== ========= =============================
 Lane port                    In (ns)  Out (ns)  Reason
@@ -442,4 +475,7 @@ Power
   in the top, because the drops of the two levels add. The top's straps are
   fed at their west and east ends, where the chip grid joins. At about 0.2 W
   over 6 mm that needs about 100 um of TopMetal2 width per rail across the
-  die, so the top's straps are wide and dense.
+  die, so the top's straps are wide and dense: 10 um wide at a 120 um
+  pitch, ten for VDD and eleven for VSS, each fed at both die edges. With
+  0.2 W in the block (45 mW a lane, estimated) a first analysis of our own
+  gives 0.81% on VDD and 0.66% on VSS.
