@@ -68,3 +68,33 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - not run
      - 784,219 um2 with SRAMs, 17,050 cells
+   * - 004
+     - lane
+     - 694946e
+     - routed, quick sign-off
+     - +1.224 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - 4 edges at global route
+     - 0 (router)
+     - 891,928 um2 cells and SRAMs, 55%
+   * - 004
+     - top
+     - 694946e
+     - routed, quick sign-off
+     - +0.466 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 1 edge at global route
+     - 0 (router)
+     - 6.256 x 1.251 mm
+   * - 005
+     - top
+     - ee9ab66
+     - routed, quick sign-off
+     - +0.715 (sign-off)
+     - 0
+     - +0.136 (sign-off)
+     - 1 gcell at global route
+     - 0 (router)
+     - 6.369 x 1.274 mm, 82%
