@@ -1,5 +1,7 @@
 // Internal ring stop of a lane with its registers and histogram reads.
-module ring_node (
+module ring_node #(
+  parameter int KERNEL_TAPS = 5
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -148,6 +150,7 @@ module ring_node (
         read_value = {29'd0, width_shift};
         write_known = 1'b1;
       end
+      12'h005: read_value = {28'd0, 4'(KERNEL_TAPS)};
       12'h010: read_value = {19'd0, results[0 +: 13]};
       12'h011: read_value = {19'd0, results[13 +: 13]};
       12'h012: read_value = {19'd0, results[26 +: 13]};

@@ -189,7 +189,9 @@ module sst_lane #(
     .res_data       (res_data)
   );
 
-  ring_node u_ring_node (
+  ring_node #(
+    .KERNEL_TAPS (KERNEL_TAPS)
+  ) u_ring_node (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
