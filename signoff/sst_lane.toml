@@ -67,3 +67,9 @@ input_ns = [0.0, 16.3]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 16.3]
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out. On the lane
+# two of them ran for over an hour on one core without a marker.
+[decks]
+extra_rules = false

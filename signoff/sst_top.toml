@@ -96,3 +96,9 @@ sources.VSS = [
   ["TopMetal2", 5.0, 1113.78], ["TopMetal2", 6364.12, 1113.78],
   ["TopMetal2", 5.0, 1233.78], ["TopMetal2", 6364.12, 1233.78],
 ]
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out, and on the
+# 8 mm2 die they take several hours on one core.
+[decks]
+extra_rules = false
