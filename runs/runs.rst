@@ -98,3 +98,23 @@ says sign-off. Commit is the commit the run was made from.
      - 1 gcell at global route
      - 0 (router)
      - 6.369 x 1.274 mm, 82%
+   * - 007
+     - lane
+     - a67ae04
+     - whole sign-off, SIGNOFF PASS
+     - +0.619 (sign-off)
+     - 0
+     - +0.127 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1.478 x 1.100 mm, 55.2%
+   * - 007
+     - top
+     - a67ae04
+     - routed, quick sign-off
+     - +0.378 (sign-off)
+     - 0
+     - +0.135 (sign-off)
+     - none
+     - 0 (router)
+     - 6.369 x 1.274 mm
