@@ -40,10 +40,21 @@ $(eval $(call lane_model,slow,slow_1p08V_125C))
 $(eval $(call lane_model,typ,typ_1p20V_25C))
 $(eval $(call lane_model,fast,fast_1p32V_m40C))
 
+define top_model
+$(call stamped,build/top/sst_top_$(1).lib,build/top/final.def build/top/final.spef build/lane/sst_lane_$(1).lib flow/top_model.tcl flow/kit.tcl flow/top.tcl $(TOP_SDC),\
+	CORNER=$(2) DEF=build/top/final.def SPEF=build/top/final.spef SDC=$(TOP_SDC) SDC_CLOCK_DRIVER=0 MODEL=$$@ \
+	  $(OPENROAD_RUN) flow/top_model.tcl >build/top/model_$(1).log 2>&1)
+endef
+
+$(eval $(call top_model,slow,slow_1p08V_125C))
+$(eval $(call top_model,typ,typ_1p20V_25C))
+$(eval $(call top_model,fast,fast_1p32V_m40C))
+
 .PHONY: lane-views lane-outputs top-outputs
 lane-views: build/lane/sst_lane.lef build/lane/final.gds $(foreach corner,slow typ fast,build/lane/sst_lane_$(corner).lib)
 lane-outputs: lane-views build/lane/final.spef build/lane/sst_lane.png
-top-outputs: build/top/final.gds build/top/final.spef build/top/sst_top.png
+top-outputs: build/top/final.gds build/top/final.spef build/top/sst_top.png build/top/sst_top.lef \
+	$(foreach corner,slow typ fast,build/top/sst_top_$(corner).lib)
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
