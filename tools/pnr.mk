@@ -70,9 +70,13 @@ $(eval $(call pnr_stage,lane,10_route,build/lane/9_global.odb flow/detail_route.
 $(eval $(call pnr_stage,lane,11_eco,build/lane/10_route.odb flow/clocking.tcl flow/ports.tcl flow/eco.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call pnr_stage,lane,final,build/lane/11_eco.odb $(ROUTE_COMMON) flow/final.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 
-$(eval $(call stamped,build/lane/sst_lane.lef,build/lane/final.odb flow/lane_abstract.tcl $(PNR_COMMON) flow/lane.tcl,\
+$(eval $(call stamped,build/lane/sst_lane.lef,build/lane/final.odb flow/abstract.tcl $(PNR_COMMON) flow/lane.tcl,\
 	LEVEL=lane BUILD_DIR=build/lane TECH_DIR=$(TECH_DIR) SDC=$(LANE_SDC) \
-	  $(PNR) -log build/lane/abstract.log flow/lane_abstract.tcl))
+	  $(PNR) -log build/lane/abstract.log flow/abstract.tcl))
+
+$(eval $(call stamped,build/top/sst_top.lef,build/top/final.odb flow/abstract.tcl $(PNR_COMMON) flow/top.tcl,\
+	LEVEL=top BUILD_DIR=build/top TECH_DIR=$(TECH_DIR) SDC=$(TOP_SDC) \
+	  $(PNR) -log build/top/abstract.log flow/abstract.tcl))
 
 $(eval $(call pnr_stage,top,8_clock,build/top/7_detail.odb build/lane/clock_latency.tsv $(ROUTE_COMMON) flow/tree_repair.tcl flow/top_clock.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,top,9_global,build/top/8_clock.odb flow/clocking.tcl flow/ports.tcl flow/global_route.tcl,$(TOP_NETLIST),$(TOP_SDC)))
