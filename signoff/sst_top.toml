@@ -102,3 +102,39 @@ sources.VSS = [
 # 8 mm2 die they take several hours on one core.
 [decks]
 extra_rules = false
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage[1]"]
+modes = ["func"]
+reason = "the released ring reset reaches the core half of the handshake through a synchronizer in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.seq_ready", "u_ring.u_ring_core.acknowledge", "u_ring.u_ring_side.request"]
+reason = "ready, request and acknowledge are levels of the four-phase handshake, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ring_core.answer_data", "u_ring.u_ring_core.answer_error", "u_ring.u_ring_core.answer_tag"]
+reason = "the answer is held while the acknowledge is high, and the ring side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ring_side.txn_word", "u_ring.u_ring_side.request_tag", "u_ring.u_ring_side.request_address", "u_ring.u_ring_side.request_kind"]
+reason = "the request word is held while the request is high, and the core half takes it only after the synchronized request"
