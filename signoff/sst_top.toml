@@ -69,32 +69,34 @@ output_ns = [0.0, 16.0]
 
 # POWER
 # The chip grid joins the block at the west and east ends of its TopMetal2
-# straps, so each strap is fed at both die edges.
+# straps, so each strap is fed 5 um inside both die edges. The points follow
+# the die of the current layout (6,312.48 x 1,262.52 um); a point off a strap
+# makes the ir check fail.
 [power]
 sources.VDD = [
-  ["TopMetal2", 5.0, 93.78], ["TopMetal2", 6364.12, 93.78],
-  ["TopMetal2", 5.0, 213.78], ["TopMetal2", 6364.12, 213.78],
-  ["TopMetal2", 5.0, 333.78], ["TopMetal2", 6364.12, 333.78],
-  ["TopMetal2", 5.0, 453.78], ["TopMetal2", 6364.12, 453.78],
-  ["TopMetal2", 5.0, 573.78], ["TopMetal2", 6364.12, 573.78],
-  ["TopMetal2", 5.0, 693.78], ["TopMetal2", 6364.12, 693.78],
-  ["TopMetal2", 5.0, 813.78], ["TopMetal2", 6364.12, 813.78],
-  ["TopMetal2", 5.0, 933.78], ["TopMetal2", 6364.12, 933.78],
-  ["TopMetal2", 5.0, 1053.78], ["TopMetal2", 6364.12, 1053.78],
-  ["TopMetal2", 5.0, 1173.78], ["TopMetal2", 6364.12, 1173.78],
+  ["TopMetal2", 5.0, 93.78], ["TopMetal2", 6307.48, 93.78],
+  ["TopMetal2", 5.0, 213.78], ["TopMetal2", 6307.48, 213.78],
+  ["TopMetal2", 5.0, 333.78], ["TopMetal2", 6307.48, 333.78],
+  ["TopMetal2", 5.0, 453.78], ["TopMetal2", 6307.48, 453.78],
+  ["TopMetal2", 5.0, 573.78], ["TopMetal2", 6307.48, 573.78],
+  ["TopMetal2", 5.0, 693.78], ["TopMetal2", 6307.48, 693.78],
+  ["TopMetal2", 5.0, 813.78], ["TopMetal2", 6307.48, 813.78],
+  ["TopMetal2", 5.0, 933.78], ["TopMetal2", 6307.48, 933.78],
+  ["TopMetal2", 5.0, 1053.78], ["TopMetal2", 6307.48, 1053.78],
+  ["TopMetal2", 5.0, 1173.78], ["TopMetal2", 6307.48, 1173.78],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.0, 33.78], ["TopMetal2", 6364.12, 33.78],
-  ["TopMetal2", 5.0, 153.78], ["TopMetal2", 6364.12, 153.78],
-  ["TopMetal2", 5.0, 273.78], ["TopMetal2", 6364.12, 273.78],
-  ["TopMetal2", 5.0, 393.78], ["TopMetal2", 6364.12, 393.78],
-  ["TopMetal2", 5.0, 513.78], ["TopMetal2", 6364.12, 513.78],
-  ["TopMetal2", 5.0, 633.78], ["TopMetal2", 6364.12, 633.78],
-  ["TopMetal2", 5.0, 753.78], ["TopMetal2", 6364.12, 753.78],
-  ["TopMetal2", 5.0, 873.78], ["TopMetal2", 6364.12, 873.78],
-  ["TopMetal2", 5.0, 993.78], ["TopMetal2", 6364.12, 993.78],
-  ["TopMetal2", 5.0, 1113.78], ["TopMetal2", 6364.12, 1113.78],
-  ["TopMetal2", 5.0, 1233.78], ["TopMetal2", 6364.12, 1233.78],
+  ["TopMetal2", 5.0, 33.78], ["TopMetal2", 6307.48, 33.78],
+  ["TopMetal2", 5.0, 153.78], ["TopMetal2", 6307.48, 153.78],
+  ["TopMetal2", 5.0, 273.78], ["TopMetal2", 6307.48, 273.78],
+  ["TopMetal2", 5.0, 393.78], ["TopMetal2", 6307.48, 393.78],
+  ["TopMetal2", 5.0, 513.78], ["TopMetal2", 6307.48, 513.78],
+  ["TopMetal2", 5.0, 633.78], ["TopMetal2", 6307.48, 633.78],
+  ["TopMetal2", 5.0, 753.78], ["TopMetal2", 6307.48, 753.78],
+  ["TopMetal2", 5.0, 873.78], ["TopMetal2", 6307.48, 873.78],
+  ["TopMetal2", 5.0, 993.78], ["TopMetal2", 6307.48, 993.78],
+  ["TopMetal2", 5.0, 1113.78], ["TopMetal2", 6307.48, 1113.78],
+  ["TopMetal2", 5.0, 1233.78], ["TopMetal2", 6307.48, 1233.78],
 ]
 
 # DECKS
