@@ -12,11 +12,12 @@ PYTHON ?= python3
 SO_DIR := build/signoff-runs
 
 # MODEL AND CASES
-# The vectors in tests/cases are generated and committed; this target checks
-# that the generator still writes exactly what is committed.
+# The vectors in tests/cases are generated and committed. This target writes
+# them again and fails when they differ from what is committed.
 .PHONY: cases
 cases:
-	$(PYTHON) tests/cases/gen_cases.py --check
+	$(PYTHON) tests/cases/gen_cases.py
+	git diff --exit-code -- tests/cases
 
 # FUNCTION
 .PHONY: bench bench-lane mutants

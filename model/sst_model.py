@@ -15,6 +15,7 @@ SET_WORDS = 128
 PASS_FRAMES = 128
 CLEAR_FRAMES = 128
 KERNEL_TAPS_ALLOWED = (5, 7, 9, 11, 13, 15)
+KERNEL_TAPS = 5  # set from the first synthesis count
 
 PHASE_BITS = 22
 PHASE_FRACTION = 12
@@ -244,6 +245,7 @@ LANE_REGISTERS = {
     0x002: ("SCALE", "RW"),
     0x003: ("MIN_EVENTS", "RW"),
     0x004: ("WIDTH_SHIFT", "RW"),
+    0x005: ("KERNEL", "RO"),
 }
 for _pin in range(PINS):
     LANE_REGISTERS[0x010 + _pin] = ("RESULT", "RO")
@@ -254,7 +256,7 @@ for _pin in range(DATA_PINS):
 FIELD_MASKS = {
     "ID": MASK32, "STATUS": 0x7F, "INTERVAL": 0xFFFF, "CENTER_TOL": 0x3F, "MIN_WIDTH": 0x3F,
     "PASS": 0xFFFFF, "FAIL": 0xFFFFF, "SWAPS": MASK32, "CLOCK_CODE": 0x3FF, "BASE": 0x3FF,
-    "SCALE": 0xFF, "MIN_EVENTS": MASK32, "WIDTH_SHIFT": 0x7, "RESULT": 0x1FFF,
+    "SCALE": 0xFF, "MIN_EVENTS": MASK32, "WIDTH_SHIFT": 0x7, "KERNEL": 0xF, "RESULT": 0x1FFF,
     "OFFSET": 0x3FF, "EVENTS": MASK32, "HIST": MASK32,
 }
 
@@ -362,7 +364,7 @@ class Block:
     is not decided must hold no counted event, and the model refuses them.
     """
 
-    def __init__(self, spans, ready_frame=32, kernel_taps=9, kernel_exempt=()):
+    def __init__(self, spans, ready_frame=32, kernel_taps=KERNEL_TAPS, kernel_exempt=()):
         self.spans = spans
         self.kernel_exempt = set(kernel_exempt)
         self.ready_frame = ready_frame
@@ -564,9 +566,12 @@ class Block:
                 return STATUS_DONE, 0, mask
             result = lane.results[pin]
             return STATUS_DONE, result.register, (1 << 12) if result.no_transitions else mask
+        if name == "EVENTS":
+            return STATUS_DONE, lane.events[pin], mask
+        if name == "OFFSET":
+            return STATUS_DONE, lane.in_force[pin], mask
         values = {"SCALE": lane.scale, "MIN_EVENTS": lane.min_events,
-                  "WIDTH_SHIFT": lane.width_shift, "EVENTS": lane.events[pin],
-                  "OFFSET": lane.in_force[pin] if pin < DATA_PINS else 0}
+                  "WIDTH_SHIFT": lane.width_shift, "KERNEL": self.kernel_taps}
         if name == "STATUS":
             value = 1 | (self.readable << 2) | ((1 - self.accumulating) << 5)
             return STATUS_DONE, value, 0x25

@@ -364,7 +364,7 @@ def workload():
     """Every pin has an edge in every sampled window. The pattern repeats every 16
     frames, so any 400 frames hold the same counts. The last window of each frame
     lands anywhere, which puts neighbouring events on words that differ in one bit."""
-    phase = Phase(frames=1700, seed=0x1F2E3D4C)
+    phase = Phase(frames=1740, seed=0x1F2E3D4C)
     centers = [30, 34, 31, 33, 32, 29, 35, 32, 30, 32, 33, 34, 31, 32, 36, 28, 33, 30, 31, 32, 32]
     dense = []
     for pin in range(PIN_COUNT):
@@ -377,7 +377,7 @@ def workload():
             return phase.seed, 0, quiet_profiles()
         return phase.seed, 16, dense
     phase.profiles = profiles
-    phase.hold = lambda f: 850 <= f < 1690
+    phase.hold = lambda f: 850 <= f < 1730
     ops = []
     for lane in range(model.LANES):
         for pin in range(model.PINS):
@@ -387,7 +387,8 @@ def workload():
             ops.append(busiest(lane, pin))
         ops.append(busiest(lane, lane, rank=40))
         ops.append(read(lane + 1, 0x010 + lane))
-    phase.groups = [Group(1110, 1680, ops)]
+        ops.append(read(lane + 1, 0x014))
+    phase.groups = [Group(1110, 1720, ops)]
     return [phase]
 
 
@@ -405,9 +406,10 @@ def traffic(seed, centers=None, density=24, spread=1, glitch=2):
 
 
 def hazards():
-    """Forwarding distances 1 to 4, alternating and constant edges, edges in slot windows and a
-    same-bin burst across the first swap."""
-    phase = Phase(frames=2280, seed=0x2A17C0DE)
+    """Forwarding distances 1 to 4, alternating and constant edges, edges in slot windows, strobe
+    events at every distance from bin 32, a same-bin burst across the first swap, and events
+    one, two and three windows apart on words one bit apart."""
+    phase = Phase(frames=2480, seed=0x2A17C0DE)
     burst = []
     for lane in range(model.LANES):
         for pin in range(model.DATA_PINS):
@@ -423,24 +425,45 @@ def hazards():
             elif pin == 1:
                 burst.append(Profile(kind=RANDOM, center=33, spread=1, density=32, glitch=8,
                                      polarity=RANDOM_POLARITY))
+            elif pin == 2:
+                # only in even windows, where the alternating strobe edge is falling
+                burst.append(Profile(kind=PERIODIC, center=27, density=2, polarity=RISING,
+                                     slot_edge=1))
             else:
-                burst.append(Profile(kind=RANDOM, center=31 + pin, spread=2, density=20,
+                burst.append(Profile(kind=RANDOM, center=36, density=32,
                                      polarity=RANDOM_POLARITY, slot_edge=1))
         strobes = {
             0: Profile(kind=PERIODIC, center=32, density=1, polarity=ALTERNATE, slot_edge=1),
             1: Profile(kind=PERIODIC, center=33, density=1, polarity=RISING, slot_edge=1),
             2: Profile(kind=RANDOM, center=31, spread=1, density=22, polarity=RANDOM_POLARITY,
                        slot_edge=1, glitch=6),
-            3: Profile(kind=RANDOM, center=32, spread=1, density=32, polarity=ALTERNATE),
+            3: Profile(kind=RANDOM, center=31, spread=15, uniform=1, density=32,
+                       polarity=ALTERNATE),
         }
         burst.append(strobes[lane])
     burst.append(Profile(kind=RANDOM, center=32, spread=2, density=32, slot_edge=1))
 
+    # The lane 3 strobe covers bins 1 to 61 in the first half of the set and 3 to 63 after.
+    later_burst = list(burst)
+    later_burst[pin_index(3, 4)] = dataclasses.replace(strobes[3], center=33)
+
+    near_miss = quiet_profiles()
+    for pin in range(model.BUS_PINS):
+        strobe = pin % model.PINS == 4
+        center = 29 if burst[pin].kind == TIE else burst[pin].center
+        near_miss[pin] = Profile(kind=RANDOM, center=center, density=32, flip=1,
+                                 polarity=RISING if strobe else RANDOM_POLARITY)
+
     def profiles(frame, block):
-        if ARM_FRAME <= frame < 1000:
+        if ARM_FRAME <= frame < 250:
             return phase.seed, 0, burst
+        if 250 <= frame < 1000:
+            return phase.seed, 0, later_burst
+        if 1000 <= frame < 1054:
+            return phase.seed, 0, near_miss
         return phase.seed, 0, quiet_profiles()
     phase.profiles = profiles
+    phase.kernel_exempt = ((3, 4),)
     phase.hold = lambda f: 458 <= f < 1700 or f >= 1845
     setup = [write(0, 0x002, 413), read(0, 0x002)]
     picks = []
@@ -459,6 +482,9 @@ def hazards():
     for pin in (0, 1, 2, 4):
         picks.append(busiest(3, pin, 0))
     picks.append(busiest(3, 1, 3))
+    for edge in (0, 1):
+        picks.append(read(4, model.hist_register(2, edge, 27)))
+        picks.append(read(4, model.hist_register(3, edge, 36)))
     picks += [read(lane + 1, 0x020 + pin) for lane in range(model.LANES) for pin in range(model.PINS)]
     later = []
     for lane in (0, 1):
@@ -466,7 +492,8 @@ def hazards():
             center = (20 if lane == 0 else 40) + 2 * pin
             later.append(read(lane + 1, model.hist_register(pin, 1, center)))
     later += [busiest(2, 0, 0), busiest(3, 1, 0), read(0, 0x007)]
-    phase.groups = [Group(41, 120, setup), Group(715, 1695, picks), Group(2095, 2275, later)]
+    later += [read(lane + 1, 0x020 + pin) for lane in range(model.LANES) for pin in range(model.PINS)]
+    phase.groups = [Group(41, 120, setup), Group(715, 1695, picks), Group(2095, 2470, later)]
     return [phase]
 
 
@@ -504,17 +531,21 @@ def interval_and_hold():
 
 
 def estimator():
-    """Closed loop on skewed data pins at SCALE 16 and 8, a stuck pin, sparse pins, a wide
-    eye and a spike that the smoothing must pass over."""
-    phase = Phase(frames=1600, seed=0x0E5717A7)
+    """Closed loop on skewed data pins at SCALE 16 and 8, WIDTH_SHIFT 1 and 4, a stuck pin,
+    sparse pins, a wide eye and a spike that the smoothing must pass over. The fourth swap
+    loads offsets counted under negative offsets, and sparse pins at bin 63 hit the word that
+    the previous clear of their set wrote last."""
+    phase = Phase(frames=1700, seed=0x0E5717A7)
     skews = {(0, 0): 10, (0, 1): -7, (0, 2): 0, (0, 3): 28, (1, 0): 10, (1, 1): 29,
              (1, 2): 6, (1, 3): 3}
     open_loop = {(3, 0): 31, (3, 2): -3, (3, 3): 5}
     bins_per_step = {0: 1, 1: 2}
 
     def data_profile(lane, pin, block, frame):
+        # Five even bins of about 380: the crossing leads its neighbours by less than 512,
+        # while the tap pairs around it sum to either side of 512.
         if (lane, pin) == (2, 0) and frame < 440:
-            return Profile(kind=RANDOM, center=37, spread=3, ordered=1, density=32,
+            return Profile(kind=RANDOM, center=37, spread=1, uniform=1, density=22,
                            polarity=RANDOM_POLARITY)
         if (lane, pin) in skews:
             offset = block.lanes[lane].in_force[pin]
@@ -526,11 +557,11 @@ def estimator():
             return [Profile(kind=QUIET, level=1),
                     Profile(kind=PERIODIC, center=31, spread=0, density=19, polarity=ALTERNATE),
                     Profile(kind=PERIODIC, center=2, spread=0, density=9, polarity=RISING),
-                    Profile(kind=RANDOM, center=63, spread=0, density=32,
+                    Profile(kind=RANDOM, center=63, spread=0, density=20,
                             polarity=RANDOM_POLARITY)][pin]
         if (lane, pin) in open_loop:
             return Profile(kind=RANDOM, center=32 + open_loop[(lane, pin)],
-                           spread=0 if pin == 0 else 3, ordered=1, density=32,
+                           spread=0 if pin == 0 else 3, ordered=1, density=20 if pin == 0 else 32,
                            polarity=RANDOM_POLARITY)
         return Profile(kind=RANDOM, center=41, spread=7, ordered=1, density=32, spike=1,
                        polarity=RANDOM_POLARITY)
@@ -550,7 +581,8 @@ def estimator():
     phase.profiles = profiles
     phase.kernel_exempt = tuple((lane, 4) for lane in range(model.LANES))
     setup = [write(0, 0x004, 20), write(2, 0x002, 8), write(3, 0x003, 200), write(4, 0x004, 1),
-             write(4, 0x002, 24), read(2, 0x002), read(3, 0x003), read(4, 0x004), read(0, 0x004)]
+             write(4, 0x002, 24), write(2, 0x004, 4), read(2, 0x002), read(3, 0x003), read(4, 0x004),
+             read(2, 0x004), read(0, 0x004)]
     groups = [Group(45, 200, setup)]
     reads = [
         [read(1, 0x010), read(2, 0x011), read(3, 0x010), read(3, 0x011), read(3, 0x013),
@@ -558,7 +590,7 @@ def estimator():
         [read(1, 0x010), read(2, 0x010), read(3, 0x012), read(4, 0x010), read(2, 0x01B),
          read(4, 0x01A), read(4, 0x01B), read(3, 0x020), read(3, 0x023), read(0, 0x006)],
         [read(1, 0x010), read(3, 0x018), read(0, 0x005), read(1, 0x014), read(2, 0x014),
-         read(3, 0x014)],
+         read(3, 0x014), read(3, 0x023), read(4, 0x020)],
     ]
     for k, start in enumerate((705, 1105, 1505)):
         groups.append(Group(start, start + 133 if k < 2 else start + 93, reads[k]))
@@ -625,7 +657,8 @@ def register_map_ops():
     ops = [read(0, register) for register in range(0x009)]
     for lane in range(model.LANES):
         station = lane + 1
-        registers = [0x000, 0x001, 0x002, 0x003, 0x004, 0x010, 0x014, 0x018, 0x01B, 0x020, 0x024]
+        registers = [0x000, 0x001, 0x002, 0x003, 0x004, 0x005, 0x010, 0x014, 0x018, 0x01B, 0x020,
+                     0x024]
         if lane in (0, 3):
             registers = sorted(model.LANE_REGISTERS)
         ops += [read(station, register) for register in registers]
@@ -636,7 +669,7 @@ def register_map_ops():
 
 def error_ops():
     ops = []
-    for station, register in ((0, 0x009), (0, 0x0FF), (0, 0x800), (0, 0xFFF), (1, 0x005),
+    for station, register in ((0, 0x009), (0, 0x0FF), (0, 0x800), (0, 0xFFF), (1, 0x006),
                               (1, 0x00F), (2, 0x015), (2, 0x01C), (3, 0x017), (3, 0x025),
                               (4, 0x7FF), (1, 0xA80), (2, 0xB3F), (4, 0xBFF), (3, 0xC00),
                               (5, 0x000), (6, 0x002), (15, 0x800)):
@@ -645,10 +678,12 @@ def error_ops():
                               (0, 0x008), (1, 0x000), (2, 0x001), (3, 0x010), (4, 0x018),
                               (1, 0x020), (2, 0x900), (0, 0x00A), (5, 0x002)):
         ops.append(write(station, register, 0x5A5A5A5A))
+    ops += [write(lane + 1, 0x005, 9 + 2 * lane) for lane in range(model.LANES)]
     ops += [bad_kind(OP_KIND2, 0, 0x000), bad_kind(OP_KIND3, 1, 0x002, 77),
             bad_kind(OP_KIND2, 4, 0x800)]
     ops += [read(0, 0x000), read(0, 0x002), read(1, 0x000), read(2, 0x001), read(3, 0x010),
             read(4, 0x018), read(1, 0x020), read(2, 0x900), read(2, 0x002)]
+    ops += [read(lane + 1, 0x005) for lane in range(model.LANES)]
     return ops
 
 

@@ -46,12 +46,13 @@ class Profile:
     spike: int = 0  # every eighth sampled window goes to center - 20
     uniform: int = 0  # bins spread evenly over center - 2 * spread to center + 2 * spread
     wide_last: int = 0  # the last window of a frame takes a bin from 2 to 62
+    flip: int = 0  # neighbouring windows take bins one bit apart
 
     def word(self):
         return (self.kind | (self.level << 2) | (self.center << 3) | (self.spread << 9)
                 | (self.density << 13) | (self.polarity << 19) | (self.glitch << 21)
                 | (self.slot_edge << 25) | (self.ordered << 26) | (self.spike << 27)
-                | (self.uniform << 28) | (self.wide_last << 29))
+                | (self.uniform << 28) | (self.wide_last << 29) | (self.flip << 30))
 
     @classmethod
     def from_word(cls, word):
@@ -60,7 +61,7 @@ class Profile:
                    polarity=(word >> 19) & 3, glitch=(word >> 21) & 15,
                    slot_edge=(word >> 25) & 1, ordered=(word >> 26) & 1,
                    spike=(word >> 27) & 1, uniform=(word >> 28) & 1,
-                   wide_last=(word >> 29) & 1)
+                   wide_last=(word >> 29) & 1, flip=(word >> 30) & 1)
 
 
 def step_window(bin_, polarity):
@@ -111,6 +112,10 @@ def window(profile, seed, pin, frame, position):
         if profile.uniform:
             bin_ = min(63, max(1, profile.center + ((first >> 5) & 255) % (4 * profile.spread + 1)
                                - 2 * profile.spread))
+        # Bit frame % 6 of the bin is inverted in a pattern of period 2, 4 or 8 windows, so
+        # that events one, two and three windows apart land on words one bit apart.
+        if profile.flip and ((position - 1) >> ((frame // 6) % 3)) & 1:
+            bin_ = (bin_ ^ (1 << (frame % 6))) or bin_
         if profile.wide_last and position == 7:
             bin_ = 2 + ((first >> 5) & 255) % 61
         if profile.spike and sampled % 8 == 0:
