@@ -22,9 +22,9 @@ cases:
 # FUNCTION
 .PHONY: bench bench-lane mutants
 bench:
-	$(SIGNOFF) run signoff/sst_top.toml --only lock,design,bench --out $(SO_DIR)/top-bench
+	$(SIGNOFF) run signoff/sst_top.toml --only lock,design,bench,coverage --out $(SO_DIR)/top-bench
 bench-lane:
-	$(SIGNOFF) run signoff/sst_lane.toml --only lock,design,bench --out $(SO_DIR)/lane-bench
+	$(SIGNOFF) run signoff/sst_lane.toml --only lock,design,bench,coverage --out $(SO_DIR)/lane-bench
 mutants:
 	$(SIGNOFF) run signoff/sst_top.toml --only mutants --out $(SO_DIR)/top-mutants
 	$(SIGNOFF) run signoff/sst_lane.toml --only mutants --out $(SO_DIR)/lane-mutants
@@ -40,9 +40,9 @@ early: build/lane/5_stitch.odb build/synth/sst_top/sst_top.v
 	$(SIGNOFF) run signoff/sst_top.toml --early build/synth/sst_top/sst_top.v --out $(SO_DIR)/top-early
 
 # CI
-# The landing checks: lock, design, bench and mutants at both levels, the
-# lane through global placement with its checks, equivalence of that
-# netlist, and the early constraint checks of both levels.
+# The landing checks: lock, design, bench, coverage and mutants at both
+# levels, the lane through global placement with its checks, equivalence of
+# that netlist, and the early constraint checks of both levels.
 .PHONY: ci
 ci:
 	$(MAKE) bench bench-lane
