@@ -167,7 +167,7 @@ packet is on the internal ring at a time.
 ===== ============================================ ============================
 Flit  Request                                      Answer
 ===== ============================================ ============================
-0     kind (15..14: 1 read, 2 write), hop count     kind 3, status in 13..12
+0     kind (15..14: 1 read, 2 write), hop count    kind 3, status in 13..12
       (13..11), zero                               (0 done, 1 error), zero
 1     register address (11..0)                     zero
 2     write data 31..16                            read data 31..16

@@ -449,19 +449,73 @@ The lanes' registers lead by 14 ps at slow and lag by 21 ps at fast. That
 offset comes out of the 0.3 ns of top wiring that each lane budget allows
 over the top's. Lane budgets therefore count from the same mean arrival:
 
-============================ ======== ========= =============================
-Lane port                    In (ns)  Out (ns)  Reason
-============================ ======== ========= =============================
-``fe_win``                   3.2                top budget 2.9 and 0.3 of
-                                                top wiring
-``fe_code``                           3.5       top budget 3.2 and 0.3 of
-                                                top wiring
-north ports (``ctl_``,        3.5      3.5       register to register through
-``corr_``, ``rn_``, ``res_``,                    the north strip's registers
-``sts_``)
-============================ ======== ========= =============================
+.. list-table::
+   :header-rows: 1
+
+   * - Lane port
+     - In (ns)
+     - Out (ns)
+     - Reason
+   * - ``fe_win``
+     - 3.2
+     -
+     - top budget 2.9 and 0.3 of top wiring
+   * - ``fe_code``
+     -
+     - 3.5
+     - top budget 3.2 and 0.3 of top wiring
+   * - north ports (``ctl_``, ``corr_``, ``rn_``, ``res_``, ``sts_``)
+     - 3.5
+     - 3.5
+     - register to register through the north strip's registers
 
 Minimum delays are 0 at both levels.
+
+Stage setup margins
+-------------------
+
+Every stage of the layout times setup with the parasitics it has: ideal
+wires up to the power grid, the placement estimate through placement and the
+clock tree, global-route parasitics at global route, and extraction from
+detailed routing on. Each stage declares a setup margin in ``setup_margins``
+of ``flow/lane.tcl`` and ``flow/top.tcl``. A stage prints its worst setup
+slack and margin when it saves its database, and the tree, global-route and
+ECO stages repair setup up to their margin. The stage slack check requires
+each stage's worst slack less its margin to stand at most 0.2 ns above the
+sign-off setup slack.
+
+The margins were derived from one measurement of the layout before they were
+introduced, against sign-off slacks of +0.619 ns (lane) and +0.378 ns (top).
+Each margin is the stage's optimism over sign-off, rounded to the nearest
+0.05 ns. A stage that reads pessimistic gets no margin, except that the tree
+and global-route stages keep the 0.1 ns they repaired to before, so that
+they repair no less than they used to.
+
+=========== =========== ========== ========== ======== ========== ========== ========
+Stage       Parasitics  Lane WNS   Lane over  Lane     Top WNS    Top over   Top
+                        (ns)       (ns)       margin   (ns)       (ns)       margin
+=========== =========== ========== ========== ======== ========== ========== ========
+1_floorplan ideal       1.192      +0.573     0.55     -4.342     -4.720     0
+2_scan      ideal       0.941      +0.322     0.30     -4.801     -5.179     0
+3_grid      ideal       0.941      +0.322     0.30     -4.801     -5.179     0
+4_global    placement   0.537      -0.082     0        0.137      -0.241     0
+5_stitch    placement   0.523      -0.096     0        0.097      -0.281     0
+6_repair    placement   0.530      -0.089     0        0.560      +0.182     0.20
+7_detail    placement   0.553      -0.066     0        0.572      +0.194     0.20
+8_clock     placement   0.873      +0.254     0.25     0.257      -0.121     0.10
+9_global    global      0.259      -0.360     0.10     0.202      -0.176     0.10
+            route
+10_route    extracted   0.668      +0.049     0.05     0.380      +0.002     0
+11_eco      extracted   0.668      +0.049     0.05     0.380      +0.002     0
+final       extracted   0.668      +0.049     0.05     0.380      +0.002     0
+=========== =========== ========== ========== ======== ========== ========== ========
+
+The lane's ideal stages are optimistic by the wire delay that they leave
+out, and the floorplan stage also times the flops before they become scan
+flops (0.25 ns). The top's read several ns short because the reset synchronizer's
+output is not buffered until placement repair (11.2 ns through its mux to
+the lanes' ``core_rst_n``). The lane's tree stage has a built tree but
+estimated wires, and reads 0.25 ns better than the routed lane.
 
 Power
 -----

@@ -52,7 +52,6 @@ set tree_buffer sg13g2_buf_8
 # Lead of the SRAM clock pins over the mean arrival at the flops, at the slow corner
 set sram_lead_min 0.8
 set sram_lead_max 1.0
-set setup_margin 0.1
 set hold_margin 0.1
 
 # ROUTING
@@ -61,3 +60,21 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set port_buffer sg13g2_buf_4
 set route_top_layer Metal5
 set protect_block_pins 0
+
+# SETUP MARGINS
+# Each margin is the optimism over sign-off measured at that stage (doc/plan.rst). The tree, global-route
+# and ECO stages repair setup up to it.
+set setup_margins {
+  1_floorplan 0.55
+  2_scan      0.30
+  3_grid      0.30
+  4_global    0.0
+  5_stitch    0.0
+  6_repair    0.0
+  7_detail    0.0
+  8_clock     0.25
+  9_global    0.10
+  10_route    0.05
+  11_eco      0.05
+  final       0.05
+}

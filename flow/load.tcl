@@ -49,8 +49,29 @@ if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
 }
 
+# SETUP SLACK
+# Clock path groups alone, at the slow corner, as sign-off's setup figure counts them.
+proc clock_setup_slack {} {
+  set scenes [expr {[info exists ::fast_corner] ? {-scenes slow} : {}}]
+  set worst ""
+  foreach clock [all_clocks] {
+    foreach end [find_timing_paths -path_delay max -path_group [get_name $clock] -group_path_count 1 {*}$scenes] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # SAVE
+# The slack is read with the parasitics that the stage last estimated or extracted.
 proc save_stage {name} {
+  set slack [clock_setup_slack]
+  set margin [dict get $::setup_margins $name]
+  puts [format "%s: worst setup slack %.3f ns, setup margin %.2f ns, slack less margin %.3f ns" \
+    $name $slack $margin [expr {$slack - $margin}]]
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }

@@ -158,5 +158,6 @@ if {[file size $build_dir/5_stitch.setup.rpt] > 0} {
   error "the constraints leave gaps, see $build_dir/5_stitch.setup.rpt"
 }
 
+estimate_parasitics -placement
 save_stage 5_stitch
 write_verilog $build_dir/5_stitch.v

@@ -55,10 +55,26 @@ set trunk_height 50.0
 set trunk_layers Metal5-TopMetal1
 set balance_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set lane_balance_tolerance 0.02
-set setup_margin 0.1
 set hold_margin 0.1
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route_top_layer TopMetal1
 set protect_block_pins 1
+
+# SETUP MARGINS
+# As in the lane, each margin is the optimism measured at that stage (doc/plan.rst).
+set setup_margins {
+  1_floorplan 0.0
+  2_scan      0.0
+  3_grid      0.0
+  4_global    0.0
+  5_stitch    0.0
+  6_repair    0.20
+  7_detail    0.20
+  8_clock     0.10
+  9_global    0.10
+  10_route    0.0
+  11_eco      0.0
+  final       0.0
+}

@@ -6,9 +6,12 @@ import shlex
 import subprocess
 import sys
 
-# Each stage is timed with the parasitics that its own script used.
+# Each stage is timed with the parasitics that its own script used, and its setup margin is read from
+# the level's flow settings.
 STAGES = [
     ("1_floorplan", "floorplan", "none"),
+    ("2_scan", "scan insertion", "none"),
+    ("3_grid", "power grid", "none"),
     ("4_global", "placement", "placement"),
     ("5_stitch", "placement", "placement"),
     ("6_repair", "placement", "placement"),
@@ -23,7 +26,7 @@ LIMIT_NS = 0.2
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Worst setup slack of every stage against sign-off's.")
+    parser = argparse.ArgumentParser(description="Worst setup slack of every stage less its margin, against sign-off's.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", required=True)
@@ -42,7 +45,7 @@ def main():
     rows = []
     for stage, step, parasitics in STAGES:
         if not os.path.exists(os.path.join(build_dir, f"{stage}.odb")):
-            rows.append([stage, step, parasitics, None])
+            rows.append([stage, step, parasitics, None, None])
             continue
         environment = dict(os.environ, LEVEL=options.level, BUILD_DIR=build_dir, TECH_DIR=options.tech,
                            NETLIST=options.netlist, SDC=options.sdc, STAGE=stage, PARASITICS=parasitics, OUT=figures)
@@ -52,14 +55,17 @@ def main():
                                  stdout=out, stderr=subprocess.STDOUT)
         if run.returncode:
             print(f"FAIL  {stage}: the timing session ended with {run.returncode}, see {log}")
-        rows.append([stage, step, parasitics, None])
+        rows.append([stage, step, parasitics, None, None])
     if os.path.exists(figures):
         slacks = {}
+        margins = {}
         for line in open(figures):
-            level, stage, parasitics, slack = line.rstrip("\n").split("\t")
+            level, stage, parasitics, slack, margin = line.rstrip("\n").split("\t")
             slacks[stage] = float(slack)
+            margins[stage] = float(margin) if margin else None
         for row in rows:
             row[3] = slacks.get(row[0])
+            row[4] = margins.get(row[0])
 
     # SIGN-OFF
     signoff = None
@@ -69,19 +75,23 @@ def main():
 
     # TABLE
     table = []
-    for stage, step, parasitics, slack in rows:
+    for stage, step, parasitics, slack, margin in rows:
         if slack is None:
-            table.append((stage, step, parasitics, "not built", "", "FAIL"))
+            table.append((stage, step, parasitics, "not built", "", "", "FAIL"))
+            failed = True
+            continue
+        if margin is None:
+            table.append((stage, step, parasitics, f"{slack:.3f}", "none", "", "FAIL"))
             failed = True
             continue
         if signoff is None:
-            table.append((stage, step, parasitics, f"{slack:.3f}", "", "no sign-off"))
+            table.append((stage, step, parasitics, f"{slack:.3f}", f"{margin:.2f}", "", "no sign-off"))
             continue
-        optimism = slack - signoff
+        optimism = slack - margin - signoff
         verdict = "pass" if optimism <= LIMIT_NS else "FAIL"
         failed |= verdict == "FAIL"
-        table.append((stage, step, parasitics, f"{slack:.3f}", f"{optimism:+.3f}", verdict))
-    header = ("Stage", "Step", "Parasitics", "WNS (ns)", "Over sign-off (ns)", "Verdict")
+        table.append((stage, step, parasitics, f"{slack:.3f}", f"{margin:.2f}", f"{optimism:+.3f}", verdict))
+    header = ("Stage", "Step", "Parasitics", "WNS (ns)", "Margin (ns)", "Less margin, over sign-off (ns)", "Verdict")
     widths = [max(len(row[column]) for row in table + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     reference = "none" if signoff is None else f"{signoff:.3f} ns"
@@ -91,6 +101,8 @@ def main():
     lines += [rule, ""]
     if signoff is None:
         lines.append(f"{options.report} gives no setup_slack_ns, so no stage is judged.")
+    if any(row[3] is not None and row[4] is None for row in rows):
+        lines.append(f"A stage without a margin in flow/{options.level}.tcl (setup_margins) fails.")
     text = "\n".join(lines) + "\n"
     with open(os.path.join(options.work, "table.rst"), "w") as out:
         out.write(text)

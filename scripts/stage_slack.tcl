@@ -32,18 +32,13 @@ switch $parasitics {
 }
 
 # SLACK
-# Setup paths only, in the path groups of the clocks, as sign-off's setup figure counts them.
-set scenes [expr {[info exists fast_corner] ? {-scenes slow} : {}}]
-set setup ""
-foreach clock [all_clocks] {
-  foreach end [find_timing_paths -path_delay max -path_group [get_name $clock] -group_path_count 1 {*}$scenes] {
-    set slack [get_property $end slack]
-    if {$setup eq "" || $slack < $setup} {
-      set setup $slack
-    }
-  }
-}
+set setup [clock_setup_slack]
+
+# MARGIN
+# Taken from the flow's settings, as the stage itself used it.
+set margin [expr {[dict exists $setup_margins $stage] ? [dict get $setup_margins $stage] : ""}]
 set channel [open $::env(OUT) a]
-puts $channel [format "%s\t%s\t%s\t%.3f" $level $stage $parasitics $setup]
+puts $channel [format "%s\t%s\t%s\t%.3f\t%s" $level $stage $parasitics $setup $margin]
 close $channel
+set scenes [expr {[info exists fast_corner] ? {-scenes slow} : {}}]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 {*}$scenes
