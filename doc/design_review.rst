@@ -7,8 +7,8 @@ now in the specification, and the test or run that covers it. Rows R1 to R8
 are serious. Rows N1 to N6 come from a second reading of the plan and were
 entered when they held.
 
-Bench runs are named by their ``+test=`` value. "Pending" means the run
-that covers the row has not been made yet.
+Bench runs are named by their ``+test=`` value, and numbered runs are the
+records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +26,16 @@ that covers the row has not been made yet.
        need 162,000 um2.
      - Lane sized from the flop count, about 1.40 x 1.06 mm, derived again
        from the first synthesis.
-     - First synthesis counts in runs/, utilization check on the placed lane
+     - Run 001 (first synthesis counts) and the placed-design checker on
+       the lane (52.0% at the floorplan)
    * - R2
      - serious
      - A centre column of 0.18 mm holds 0.187 mm2, which the top's 10,000
        cells fill to 64-85% before the clock tree and repair.
      - Centre column about 300 um and a north strip of about 130 um that
        takes part of the top's logic.
-     - Top placement utilization and global-route overflow (pending)
+     - Runs 005 and 007: column of 444 um, one global-route cell over
+       capacity and none after routing
    * - R3
      - serious
      - Offsets moved in mid-interval apply one error twice at the minimum
@@ -79,7 +81,8 @@ that covers the row has not been made yet.
        0.3 ns fails about 52 pins per SRAM by 0.8 ns.
      - SRAM clock pins clocked 0.8 to 1.0 ns early by the lane's tree, which
        also helps the read path, and channels sized for the hold buffers.
-     - Lane clock tree run, hold at slow and fast (pending)
+     - Run 004 (SRAMs clocked 0.90 ns early) and the lane's sign-off,
+       run 007 (hold +0.127 ns at fast)
    * - R9
      - minor
      - The first read of a new frozen set meets old-set writes in flight.
@@ -106,13 +109,13 @@ that covers the row has not been made yet.
      - The SRAM datasheet requires ``A_DLY`` and ``B_DLY`` tied to 1, which
        sign-off does not judge.
      - Tied in the SRAM wrapper.
-     - Netlist check in the floorplan checker
+     - Tie check in the lane's floorplan stage
    * - R14
      - minor
      - TopMetal2 straps at the stock pitch, fed from the west and east ends
        over 6 mm, drop about 4.8%.
      - Wide, dense TopMetal2 straps, about 100 um of width per rail.
-     - Top IR run fed at the strap ends (pending)
+     - Top sign-off's ir check fed at the strap ends: 1.12% (run 008)
    * - N1
      - serious
      - A ring answer has no safe place among passing words: a full ring
@@ -138,7 +141,8 @@ that covers the row has not been made yet.
      - Port budgets count from the mean arrival at the registers, and the
        top's tree balances its registers against the lanes' registers, with
        the lane's insertion delay taken from its timing views.
-     - Top clock tree run and flat timing (pending)
+     - Run 005 (lanes within 21 ps of the top's registers) and the flat
+       timing check across both levels
    * - N4
      - serious
      - Heavy ring reads stretch the passes into the clear, so bins are zeroed
