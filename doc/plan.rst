@@ -351,30 +351,33 @@ in the layout.
 Sizes and floorplan
 -------------------
 
-The lane's flops set its size. At 9 taps we expect about 2,600 scan flops
-(63.5 um2 each with scan and reset, about 165,000 um2) and about 280,000 um2
-of cells in all, beside the five SRAMs (96,267 um2 each, 481,000 um2). At 52%
-utilization, macros included, the lane needs about 1.46 mm2, so we plan
-1.40 x 1.06 mm. These figures are derived again from the first synthesis
-count in runs/.
+The lane's flops set its size. The plan counted about 2,600 scan flops at 9
+taps. The first synthesis counted 4,371 registers at 9 taps and 3,601 at 5
+taps, so ``KERNEL_TAPS`` is 5 (runs 001 and 003). At 5 taps the synthesized
+lane holds 301,800 um2 of cells beside the five SRAMs (96,267 um2 each,
+481,333 um2). With the scan flops swapped in (63.5 um2 each with scan and
+reset), 52% utilization with the macros gives a core of 1.607 mm2 and a die
+of 1,478.40 x 1,099.98 um, against the 1.40 x 1.06 mm first planned.
 
 The lane's height follows from its SRAM column. Each SRAM is 702.8 um wide
 and 137.0 um high with every signal pin on its bottom edge, and it blocks
-Metal1 to Metal4. The column stands at the west side in two face-to-face
-pairs and a fifth SRAM:
+Metal1 to Metal4. The column stands at the west side, from the south edge
+up:
 
-* a south band of about 100 um under the 370 south pins, holding the 320
-  window registers, the encoders and the code registers, so only 8-bit
-  events leave it;
-* above it, per pair, a mirrored SRAM with its pins facing up, a bank channel
-  of about 90 um, and an upright SRAM with its pins facing down. The channel
-  holds both banks' pipelines and their hold buffers;
-* the fifth SRAM faces its own channel.
+* a south band of 100 um under the 370 south pins, holding the 320 window
+  registers, the encoders and the code registers, so only 8-bit events
+  leave it;
+* a bank channel of 90 um under the fifth SRAM, which stands upright and
+  faces down onto it;
+* two face-to-face pairs, each a mirrored SRAM with its pins facing up, a
+  bank channel of 90 um, and an upright SRAM with its pins facing down. A
+  channel holds both banks' pipelines and their hold buffers. Back-to-back
+  SRAMs stand 7.56 um apart.
 
-That gives 100 + 2 x (137 + 90 + 137) + 90 + 137 = 1,055 um. The east region
-(about 700 um wide) holds the estimator, the strobe loop, the ring node and
-control. Events run north beside the SRAM column and read data runs east out
-of the channels.
+That gives 100 + 90 + 137 + 2 x (7.56 + 137 + 90 + 137) = 1,070 um, inside a
+core of 1,092.42 um. The east region (about 760 um wide) holds the
+estimator, the strobe loop, the ring node and control. Events run north
+beside the SRAM column and read data runs east out of the channels.
 
 The top's outline is 5:1 with its long edges north and south. The lanes
 stand in a row along the south edge, ``u_lane0`` and ``u_lane1`` west of the
@@ -383,21 +386,21 @@ centre column, ``u_lane2`` and ``u_lane3`` east of it, with plain channels of
 the lane's 12.48 um keep-out from it, in a band of rows under the lanes, or in
 the top row of the north strip for the scan ports.
 
-* A lane has 370 south pins over 1,465 um, about 3.96 um apart. Each pin
+* A lane has 370 south pins over 1,478 um, about 4.0 um apart. Each pin
   needs a port buffer (``sg13g2_buf_2``, 2.40 um), an antenna diode
   (1.44 um) and room for one hold cell (``sg13g2_dlygate4sd3_1``, 4.32 um),
-  8.16 um of row in all. At 60% fill that is 8.16 / (3.96 x 0.6) = 3.4 rows,
+  8.16 um of row in all. At 60% fill that is 8.16 / (4.0 x 0.6) = 3.4 rows,
   so the band has four rows of 3.78 um, and the south gap is
   3.78 + 4 x 3.78 + 12.48 = 31.38 um.
 * A north strip of 130 um carries the top's horizontal wiring (correction,
   internal ring, results, control, ring in and out), its strip registers,
   its repeaters and the lanes' clock trunk.
-* The height is 31.38 + 1,111.32 + 130 um, rounded up to 337 rows
-  (1,273.86 um), and the width is five times that on the site grid,
-  6,369.12 um. The die area is 8.11 mm2.
+* The height is 31.38 + 1,099.98 + 130 um, rounded up to 334 rows
+  (1,262.52 um), and the width is five times that on the site grid,
+  6,312.48 um. The die area is 7.97 mm2.
 * The centre column takes what the lanes, the channels and the side margins
-  of 7.68 um leave, 6,369.12 - 4 x 1,465.44 - 2 x 24 - 2 x 7.68 = 444 um,
-  against the 300 um it needs, because the lane height is fixed and the
+  of 7.68 um leave, 6,312.48 - 4 x 1,478.40 - 2 x 24 - 2 x 7.68 =
+  335.52 um, against the 300 um it needs, because the lane height is fixed and the
   outline is held at 5:1. It holds the clock-pin loop at its south end,
   under the clock pin's window pins, and the results unit and the ring
   master at its north end, under the sequencer pins.
@@ -533,3 +536,15 @@ Power
   pitch, ten for VDD and eleven for VSS, each fed at both die edges. With
   0.2 W in the block (45 mW a lane, estimated) a first analysis of our own
   gives 0.81% on VDD and 0.66% on VSS.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares this section. Later changes
+need a reason from a sign-off report, a review finding or a failing test.
+The outline that the frozen RTL gives:
+
+* lane: 1,478.40 x 1,099.98 um (1.626 mm2), 52% utilization at the start
+  with the SRAMs, 55.2% after routing;
+* top: 6,312.48 x 1,262.52 um, 5:1 with its long edges north and south, a
+  die area of 7,969,520 um2 (7.97 mm2).
