@@ -1,15 +1,15 @@
 name,figure,value
 sst_lane,bench_clock_pin_latency_cycles,7
 sst_lane,bench_pin_edge_rate_meps,122.55
-sst_lane,cell_area_um2,405165
+sst_lane,cell_area_um2,405266
 sst_lane,core_area_um2,1.60664e+06
 sst_lane,die_area_um2,1.62621e+06
 sst_lane,excepted_endpoints,0
 sst_lane,exceptions,4
-sst_lane,hold_slack_ns,0.127061
+sst_lane,hold_slack_ns,0.111231
 sst_lane,period_ns,7.14
-sst_lane,power_mw,58.0931
-sst_lane,setup_slack_ns,0.619354
+sst_lane,power_mw,58.0769
+sst_lane,setup_slack_ns,0.626466
 sst_lane,synth_cells,16913
 sst_lane,timed_endpoints,22068
-sst_lane,wire_length_um,1.31943e+06
+sst_lane,wire_length_um,1.31978e+06
