@@ -118,3 +118,23 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - 0 (router)
      - 6.369 x 1.274 mm
+   * - 008
+     - lane
+     - a0a1385
+     - whole sign-off, SIGNOFF PASS
+     - +0.626 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1.478 x 1.100 mm, 55.2%
+   * - 008
+     - top
+     - a0a1385
+     - every check but drc passed
+     - +0.859 (sign-off)
+     - 0
+     - +0.132 (sign-off)
+     - none
+     - drc running
+     - 6.312 x 1.263 mm, 83.5%

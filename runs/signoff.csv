@@ -13,3 +13,18 @@ sst_lane,setup_slack_ns,0.626466
 sst_lane,synth_cells,16913
 sst_lane,timed_endpoints,22068
 sst_lane,wire_length_um,1.31978e+06
+sst_top,bench_clock_pin_latency_cycles,7
+sst_top,bench_pin_edge_rate_meps,122.55
+sst_top,cell_area_um2,103945
+sst_top,core_area_um2,7.91227e+06
+sst_top,die_area_um2,7.96963e+06
+sst_top,excepted_endpoints,1784
+sst_top,exceptions,12
+sst_top,hold_slack_ns,0.132237
+sst_top,max_delays_ns,47.14
+sst_top,period_ns,7.14
+sst_top,power_mw,240.054
+sst_top,setup_slack_ns,0.859123
+sst_top,synth_cells,3003
+sst_top,timed_endpoints,7660
+sst_top,wire_length_um,847522
