@@ -18,51 +18,60 @@ are made by `make views` (flow/route_picture.tcl).
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run 007
-is the layout built by `make views` at commit a67ae04: the lane's whole
-sign-off (its figures are in runs/signoff.csv) and the top's quick sign-off
-of slack, electrical, clocks and parasitics.
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run 008
+is the layout built by `make views` at commit a0a1385: the lane's whole
+sign-off (SIGNOFF PASS, figures in runs/signoff.csv) and the top's sign-off
+of every check but DRC, with the own checks of `make checks`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, lane | 7.14 ns, slow corner with OCV | setup +0.619 ns, hold +0.127 ns | 007 | met, signed off |
-| Core clock, top | 7.14 ns | setup +0.378 ns, hold +0.135 ns (quick sign-off) | 007 | met, whole run open |
-| Ring clock | 50 ns | included in the top's slack | 007 | met |
-| Scan shift | 40 ns | lane setup +22.3 ns | 007 | met |
+| Core clock, lane | 7.14 ns, slow corner, OCV | setup +0.626 ns, hold +0.111 ns | 008 | met, signed off |
+| Core clock, top | 7.14 ns | setup +0.859 ns, hold +0.132 ns | 008 | met |
+| Ring clock | 50 ns | inside the top's slack | 008 | met |
+| Scan shift | 40 ns | setup +22.3 ns lane, +4.65 ns flat | 008 | met |
+| Flat timing across levels | no negative slack | setup +0.626 ns, hold +0.054 ns fast | 008 | met |
 | Pin edge rate | at least 122.5 M/s | 122.55 M/s | bench workload | met |
 | Event window to SRAM write | at most 6 cycles | 6 cycles | `make check-latency` | met |
 | Clock-pin window to all codes | at most 10 cycles | 7 cycles | bench loops | met |
-| Lane utilization at start | 52% | 52.0% at floorplan, 55.2% final | 007 | met |
-| Channels between lanes | at most 30 um | 24 um | 005 | met |
-| Static IR drop, lane | 1.5% | 0.07% | 007 | met, signed off |
-| Static IR drop, top | 1.5% | 0.81% (own estimate) | 005 | open: sign-off run pending |
-| Pre-route RC against OpenRCX | median within 10% | lane -5.1%, top +1.6% (capacitance) | 006 | met on copies of run 004; to be measured again |
-| Stage slack against sign-off | at most 0.2 ns optimistic | lane +0.011, top +0.167 ns (run 004) | 004 | to be measured again |
-| Lane cells | about 14,000 | 16,913 at 5 taps | 007 | 21% over, no padding or cuts |
-| Top cells | about 10,000 | 3,006 own | 007 | under |
+| Static IR drop | 1.5% per level | lane 0.07%, top 1.12% | 008 | met |
+| Lane utilization at start | 52% | 52.0%, 55.2% after routing | 008 | met |
+| Channels between lanes | at most 30 um | 24 um | 008 | met |
+| Outline | 5:1 | 6,312.48 x 1,262.52 um | 008 | met |
+| Pre-route RC against OpenRCX | median within 10%, nets over 100 um | capacitance lane -5.9%, top -0.2% | 008 | met |
+| Stage slack against sign-off | at most 0.2 ns optimistic | lane +0.016 ns, top +0.017 ns | 008 | met |
+| DRC, top | no marker | running: extra rules not finished | 008 | open |
+| Lane cells | about 14,000 | 16,913 at 5 taps | 008 | 21% over, neither padded nor cut |
+| Top cells | about 10,000 | 3,003 own | 008 | under |
 
 ## Status
+
+The lane is signed off: the sign-off command gives SIGNOFF PASS with every
+check run, the kit's extra DRC rules left out as a release of over 10,000
+cells does. The top passes every check but DRC, which was still running the
+kit's extra rules when this was written, so the top is not signed off and
+stands in signoff/pending.
 
 Closed:
 
 * the specification, interface and review table, with the second review's
   cases settled;
-* the full RTL of both levels, the self-checking testbench and the
-  reference model, with 100% of lines and 99.6% of branches covered and
-  93% of mutants caught at the lane;
-* the lane, signed off by the sign-off command with every check run
-  (SIGNOFF PASS), the kit's extra DRC rules left out as at a release;
+* the RTL of both levels, frozen (doc/plan.rst, RTL freeze), with the
+  self-checking testbench and reference model: lines and branches 100% and
+  99.6% at the lane, 99.6% and 99.1% at the top, and 93% and 97% of mutants
+  caught;
+* the layout of both levels to GDS, with the hand-off views;
 * the own checks: scan shift through all 36 chains, no unknown control
-  output after reset, flat timing across both levels, the write latency.
+  output after reset, flat timing across both levels, the write latency, and
+  the two flow results.
 
 Open:
 
-* the top's whole sign-off run;
-* the two flow results, measured again on the current layouts;
-* the top's LEF and Liberty views (the lane's are built);
-* RTL freeze is not declared yet.
+* the top's DRC run, and so the top's sign-off;
+* the ECO stage is scripted and runs in every build, but no change has been
+  made as an ECO yet.
 
-Every miss that a sign-off run shows stands in `signoff/pending`.
+The own checks run with `make checks` and `make check-latency`. The
+placed-design checker runs in CI.
 
 ## Use
 
@@ -72,8 +81,11 @@ through global placement with the placed-design checker, an equivalence
 proof of that netlist against the RTL, and the early constraint checks of
 both levels.
 
-`make` builds both levels through placement and their pictures. Build
-results go to `build/`, which is never committed.
+`make` builds both levels to GDS with the hand-off views: GDS, abstract LEF,
+Liberty for each corner, netlist and SPEF of each level under `build/lane`
+and `build/top`, with the SDC in `constraints/`. `make signoff` rebuilds
+everything and runs the sign-off command on both levels and the own checks.
+Build results go to `build/`, which is never committed.
 
 Tools the project needs: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools listed with their versions in
