@@ -36,10 +36,20 @@ feed points east of the straps' ends (the die had narrowed with the lane),
 now placed on the current straps.
 
 The top has under 10,000 cells, so its ``drc`` runs the kit's extra rules as
-well. Two of those rules ran for over an hour on one core on the lane's
-1.6 mm2 without finishing, and they did not finish on the 8 mm2 top within
-this record. The top therefore stands in signoff/pending under ``drc``, and
-is not signed off.
+well. Its run reported, from the sign-off run's own marker files:
+
+.. code-block:: text
+
+   front.lyrdb   0 markers      extra1.lyrdb  0 markers
+   back.lyrdb    0 markers      extra2.lyrdb  0 markers
+   wells.lyrdb   0 markers      extra3.lyrdb  0 markers
+                                extra5.lyrdb  0 markers
+   extra0 (well and active rules)   still running after 35 minutes
+   extra4 (latch-up rules)          still running after 35 minutes
+
+On the lane's 1.6 mm2 the same two groups had not finished after an hour,
+and the top is 8 mm2. The check has no verdict, so the top stands in
+signoff/pending under ``drc`` and is not signed off.
 
 Own checks on this layout (``make checks``), all passing:
 
