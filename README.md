@@ -106,6 +106,6 @@ and GNU make.
 | `tools/` | everything that names the project's tools |
 | `signoff/` | sign-off configuration, locked limits and pending misses |
 | `designs/` | design descriptions for the sign-off command |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks and their scripts |
 | `runs/` | table and records of the runs |
 | `doc/` | specification, interface, review and integration notes |
