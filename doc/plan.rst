@@ -547,4 +547,4 @@ The outline that the frozen RTL gives:
 * lane: 1,478.40 x 1,099.98 um (1.626 mm2), 52% utilization at the start
   with the SRAMs, 55.2% after routing;
 * top: 6,312.48 x 1,262.52 um, 5:1 with its long edges north and south, a
-  die area of 7,969,520 um2 (7.97 mm2).
+  die area of 7,969,632 um2 (7.97 mm2).
