@@ -11,9 +11,10 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_1
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
 
 # The hardened lane's slow view and abstract, once the lane is laid out. Without them the top
-# keeps sst_lane as a black box with guessed pin times.
-LANE_LIB ?=
-LANE_LEF ?=
+# keeps sst_lane as a black box with guessed pin times. They are taken whenever they exist, so
+# that no target reached outside make views synthesizes the top again against the black box.
+LANE_LIB ?= $(wildcard build/lane/sst_lane_slow.lib)
+LANE_LEF ?= $(wildcard build/lane/sst_lane.lef)
 
 SYNTH_INPUTS := tools/synth.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc_slow.tcl $(RTL_FILES)
 
