@@ -17,12 +17,21 @@ and margins behind them.
 Levels
 ------
 
-============ ========================== =============== =======
-Level        Instances                  Planned cells   SRAMs
-============ ========================== =============== =======
-``sst_lane`` ``u_lane0`` .. ``u_lane3``  14,000 each     5 each
-``sst_top``  one                        10,000 own      none
-============ ========================== =============== =======
+============ ========================== ============== =======
+Level        Instances                  Cells          SRAMs
+============ ========================== ============== =======
+``sst_lane`` ``u_lane0`` .. ``u_lane3``  16,913 each    5 each
+``sst_top``  one                        3,003 own      none
+============ ========================== ============== =======
+
+The cell counts are those of synthesis at ``KERNEL_TAPS`` = 5 (run 008).
+The first estimate was 14,000 cells a lane and 10,000 in the top. The lane
+came out larger because it holds far more registers than estimated: the
+estimator keeps a window of 33-bit bin sums per pin and tap, and the bank
+pipelines hold 1,210 registers with the 320 window registers (run 001). The
+top came out smaller because the lanes hold nearly all the state. Neither
+level was padded or cut to meet the estimate, and the floorplan is sized
+from the measured counts (Sizes and floorplan).
 
 Lane k serves strobe k and data pins 4k to 4k+3, west to east. Inside a lane
 pin p is 0 to 3 for the data pins and 4 for the strobe. The lane parameter
