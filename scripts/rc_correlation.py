@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import statistics
 import sys
 from collections import defaultdict
 
 UNITS = {"FF": 1e-15, "PF": 1e-12, "OHM": 1.0, "KOHM": 1e3}
 LIMIT = 0.10
+QUANTITIES = (("cap", "wire capacitance"), ("res", "wire resistance"), ("delay", "Elmore wire delay"))
+LENGTH_COLUMNS = ("net", "kind", "length_um", "layer", "layer_share")
 
 
 def plain(name):
@@ -98,61 +101,151 @@ def summary(net):
     return {"cap": net["cap"], "res": resistance, "delay": delay}
 
 
+def read_lengths(path, min_length):
+    """Nets longer than min_length: kind, main layer and the share of the routed length on it."""
+    nets = {}
+    with open(path) as lengths:
+        columns = next(lengths).rstrip("\n").split("\t")
+        missing = [column for column in LENGTH_COLUMNS if column not in columns]
+        if missing:
+            sys.exit(f"rc correlation: {path} has no column {' '.join(missing)}")
+        for line in lengths:
+            row = dict(zip(columns, line.rstrip("\n").split("\t")))
+            if float(row["length_um"]) > min_length:
+                nets[plain(row["net"])] = {"kind": row["kind"], "layer": row["layer"],
+                                           "share": float(row["layer_share"])}
+    return nets
+
+
+def errors(names, estimate, extracted, metric):
+    found = []
+    for name in names:
+        guess, truth = estimate[name][metric], extracted[name][metric]
+        if guess is not None and truth:
+            found.append((guess - truth) / truth)
+    return found
+
+
+def spread(values):
+    """10th and 90th percentile."""
+    if len(values) < 2:
+        return values[0], values[0]
+    cuts = statistics.quantiles(values, n=10, method="inclusive")
+    return cuts[0], cuts[-1]
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule]
+
+
+def layer_rows(label, nets, names, estimate, extracted):
+    """One row per main layer and one for all nets of the group."""
+    by_layer = {}
+    for name in names:
+        by_layer.setdefault(nets[name]["layer"], []).append(name)
+    rows = []
+    for layer, members in sorted(by_layer.items()) + [("all", names)]:
+        row = [label, layer, len(members), f"{statistics.median(nets[name]['share'] for name in members) * 100:.0f}%"]
+        within = ""
+        for metric, _ in QUANTITIES:
+            found = errors(members, estimate, extracted, metric)
+            if not found:
+                row += ["none", ""]
+                continue
+            median = statistics.median(found)
+            low, high = spread(found)
+            row += [f"{median * 100:+.1f}%", f"{low * 100:+.1f} to {high * 100:+.1f}%"]
+            if metric == "cap":
+                within = "yes" if abs(median) <= LIMIT else "no"
+        rows.append(row + [within])
+    return rows
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Placement estimate against extraction, net by net.")
+    parser = argparse.ArgumentParser(description="Pre-route estimate against extraction, net by net.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--estimate", required=True)
     parser.add_argument("--extracted", required=True)
-    parser.add_argument("--lengths", required=True, help="routed length of each net, as net<TAB>length_um")
+    parser.add_argument("--lengths", required=True,
+                        help="nets as net, kind, length_um, layer and layer_share, tab-separated with a header")
+    parser.add_argument("--clock-estimate",
+                        help="estimate with the set-up's clock capacitance per layer; by default "
+                        "estimate_clock.spef beside the estimate")
     parser.add_argument("--min-length", type=float, default=100.0)
     parser.add_argument("--table", required=True)
     options = parser.parse_args()
 
-    long_nets = {}
-    with open(options.lengths) as lengths:
-        next(lengths)
-        for line in lengths:
-            name, length = line.rstrip("\n").split("\t")
-            if float(length) > options.min_length:
-                long_nets[plain(name)] = float(length)
+    nets = read_lengths(options.lengths, options.min_length)
+    signal = [name for name, net in nets.items() if net["kind"] == "signal"]
+    clock = [name for name, net in nets.items() if net["kind"] == "clock"]
     estimate = read_spef(options.estimate)
     extracted = read_spef(options.extracted)
-    common = [name for name in long_nets if name in estimate and name in extracted]
-    no_estimate = sum(name not in estimate for name in long_nets)
-    no_extraction = sum(name not in extracted for name in long_nets)
+    clock_path = options.clock_estimate or os.path.join(os.path.dirname(options.estimate), "estimate_clock.spef")
+    clock_estimate = read_spef(clock_path) if os.path.exists(clock_path) else None
+    common = [name for name in signal if name in estimate and name in extracted]
+    no_estimate = sum(name not in estimate for name in signal)
+    no_extraction = sum(name not in extracted for name in signal)
 
-    # ERRORS
+    # SIGNAL NETS, JUDGED
     rows = []
     failed = not common
-    for metric, label in (("cap", "wire capacitance"), ("res", "wire resistance"), ("delay", "Elmore wire delay")):
-        errors = []
-        for name in common:
-            guess, truth = estimate[name][metric], extracted[name][metric]
-            if guess is not None and truth:
-                errors.append((guess - truth) / truth)
-        if not errors:
+    for metric, label in QUANTITIES:
+        found = errors(common, estimate, extracted, metric)
+        if not found:
             rows.append((label, 0, "none", "none", "FAIL"))
             failed = True
             continue
-        signed = statistics.median(errors)
-        absolute = statistics.median(abs(error) for error in errors)
+        signed = statistics.median(found)
+        absolute = statistics.median(abs(error) for error in found)
         verdict = "pass" if abs(signed) <= LIMIT else "FAIL"
         failed |= verdict == "FAIL"
-        rows.append((label, len(errors), f"{signed * 100:+.1f}%", f"{absolute * 100:.1f}%", verdict))
+        rows.append((label, len(found), f"{signed * 100:+.1f}%", f"{absolute * 100:.1f}%", verdict))
 
-    # TABLE
-    header = ("Quantity", "Nets", "Median error", "Median abs. error", "Within 10%")
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [f"RC estimate against extraction, {options.level}, nets over {options.min_length:g} um", "", rule,
-             "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)) for row in rows]
-    lines += [rule, ""]
+    lines = [f"RC estimate against extraction, {options.level}, signal nets over {options.min_length:g} um", ""]
+    lines += rst_table(("Quantity", "Nets", "Median error", "Median abs. error", "Within 10%"), rows)
+    lines.append("")
     if no_estimate:
-        lines.append(f"{no_estimate} of {len(long_nets)} long nets have no estimate. The estimator leaves out nets "
-                     "that case analysis holds constant, such as the scan enable tree.")
+        lines.append(f"{no_estimate} of {len(signal)} long signal nets have no estimate. The estimator leaves out "
+                     "nets that case analysis holds constant, such as the scan enable tree.")
     if no_extraction:
-        lines.append(f"{no_extraction} of {len(long_nets)} long nets are missing from the extraction.")
+        lines.append(f"{no_extraction} of {len(signal)} long signal nets are missing from the extraction.")
+
+    # PER LAYER
+    clock_common = [name for name in clock if name in estimate and name in extracted]
+    groups = [("signal", common, estimate)]
+    if clock_common:
+        groups.append(("clock", clock_common, estimate))
+    if clock_estimate is not None:
+        clock_own = [name for name in clock if name in clock_estimate and name in extracted]
+        if clock_own:
+            groups.append(("clock, clock C", clock_own, clock_estimate))
+    rows = []
+    for label, names, source in groups:
+        rows += layer_rows(label, nets, names, source, extracted)
+    if clock_common:
+        rows += layer_rows("signal and clock", nets, common + clock_common, estimate, extracted)[-1:]
+    header = ("Nets", "Main layer", "Count", "On it", "C error", "C spread", "R error", "R spread",
+              "Delay error", "Delay spread", "C within 10%")
+    lines += ["", f"Per layer, {options.level}, nets over {options.min_length:g} um", ""]
+    lines += rst_table(header, rows)
+    lines += ["", "Each net counts under the layer that carries most of its routed length, and On it is the median "
+              "share of that length. Errors are medians over the nets, and a spread runs from the 10th to the "
+              "90th percentile. Only the signal nets' medians in the first table are judged."]
+    if clock_estimate is not None:
+        lines.append("The clock C rows price clock nets with the set-up's clock capacitance per layer, which "
+                     "the router's own estimates do not apply.")
+    else:
+        lines.append(f"{clock_path} is missing, so there are no clock C rows.")
+    missing_clock = len(clock) - len(clock_common)
+    if not clock:
+        lines.append("No clock net is over the length.")
+    elif missing_clock:
+        lines.append(f"{missing_clock} of {len(clock)} long clock nets have no estimate or extraction.")
+
     text = "\n".join(lines) + "\n"
     with open(options.table, "w") as out:
         out.write(text)
