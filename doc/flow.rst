@@ -1,0 +1,181 @@
+Layout flow
+===========
+
+Both levels are laid out by the router in twelve stages, from the netlist
+that synthesis writes. The lane is built first. The top is synthesized and
+laid out against the lane's abstract and slow timing view, so that it sees
+the lane's real pin times. ``tools/README.rst`` names the tools, their
+versions and which one runs each step. ``make views`` runs the whole flow.
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``tech/make_tech.py``, which writes ``build/tech`` from
+the installed kit. It reads the platform's technology LEF, cell LEF, slow
+Liberty and make settings (don't-use, fill and tie cells), and from the kit
+its cell set-up for the open flow (antenna diode, clock root buffer and
+clock buffers), its synthesis and layout exclude lists and its OpenRCX
+pattern rules. It only tightens or removes, and it fails when a file is
+missing, when a cell that it names is not in the slow Liberty, or when the
+kit bars one.
+
+* Layers: signals and clocks route on Metal2 to Metal5 in the lane, whose
+  supply pins are on TopMetal1, and on Metal2 to TopMetal1 at the top, whose
+  supply is on TopMetal2. Metal1 carries no signal routing.
+* Tracks: Metal1 to Metal5 on the cell grid (0.48 um in x, 0.42 um in y),
+  because the platform's tracks miss it. The top metals keep their LEF
+  pitch.
+* Don't-use: the kit's and the platform's lists, and the three-state
+  buffers and inverters, since the design has no three-state logic.
+  Synthesis is further barred from the hold, fill, decap, antenna and scan
+  cells and the lockup latch, which only the layout inserts. The clock gate
+  ``sg13g2_slgcp_1`` stays barred, since it is only instantiated behind its
+  wrapper.
+* Cells by purpose: clock root buffer ``sg13g2_buf_16``, clock buffers
+  ``sg13g2_buf_8``, ``_4`` and ``_2``, clock inverters, hold cells
+  ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, fill ``sg13g2_fill_1`` and
+  ``_2``, tie cells, the antenna diode, the scan flops with the twin of
+  each plain flop, and the lockup latch ``sg13g2_dllrq_1``.
+* Per-layer RC from the OpenRCX rules, nominal and scaled for the slow and
+  fast corners. ``doc/correlation.rst`` gives the derivation and its
+  measured error.
+
+Stages
+------
+
+Each stage reads the previous database, runs its script from ``flow/``
+and saves ``build/LEVEL/STAGE.odb`` and ``.def``, with ``STAGE.log``
+beside them. 5_stitch also writes the stitched netlist ``5_stitch.v``, and
+final writes ``final.v``, ``final.sdc`` and ``clock_latency.tsv``. When a
+stage saves, it prints its worst setup slack and its setup margin, declared
+in ``setup_margins`` of ``flow/lane.tcl`` or ``flow/top.tcl``.
+
+=========== ================================================ ========== ==========
+Stage       Script                                           Margin,    Margin,
+                                                             lane (ns)  top (ns)
+=========== ================================================ ========== ==========
+1_floorplan ``lane_floorplan.tcl``, ``top_floorplan.tcl``    0.55       0
+2_scan      ``scan_swap.tcl``                                0.30       0
+3_grid      ``lane_grid.tcl``, ``top_grid.tcl``              0.30       0
+4_global    ``global_place.tcl``                             0          0
+5_stitch    ``scan_stitch.tcl``                              0          0
+6_repair    ``repair_place.tcl``                             0          0.20
+7_detail    ``detail_place.tcl``                             0          0.20
+8_clock     ``lane_clock.tcl``, ``top_clock.tcl``            0.25       0.10
+9_global    ``global_route.tcl``                             0.10       0.10
+10_route    ``detail_route.tcl``                             0.05       0
+11_eco      ``eco.tcl``                                      0.05       0
+final       ``final.tcl``                                    0.05       0
+=========== ================================================ ========== ==========
+
+Settings and their reasons:
+
+* 1_floorplan. The lane's core is sized from its cell area, scan flops
+  counted, at 52% and so that four lanes, their channels and the centre
+  column fill the top's 5:1 outline. The five SRAMs stand in a column at
+  the west side over a 100 um band, face to face in pairs with 90 um
+  channels and a 5 um halo. Window and code pins are grouped per bus pin on
+  the south edge. The stage stops if an SRAM's ``A_DLY`` or ``B_DLY`` is not
+  tied high. The top places the lanes 24 um apart around the centre column
+  with a 12.48 um keep-out, puts each top pin across from its lane pin, and
+  fixes that pin's port buffer in the band of rows under the lanes or in
+  the north strip's top row.
+* 2_scan swaps every flop for its scan twin before the grid and placement,
+  so the placer sees the scan flops' size.
+* 3_grid. The lane has Metal1 rails, TopMetal1 stripes as its supply pins
+  and Metal5 straps over the SRAMs that cross their Metal4 supply pins. The
+  top adds TopMetal2 straps 10 um wide at a 120 um pitch, sized for the IR
+  drop with feeds at both ends of the die.
+* 4_global places timing- and routability-driven at a density of 0.55 in
+  the lane and 0.6 at the top. The register on each SRAM data output is
+  pulled to its pin and given the stronger flop, because the SRAM's
+  clock-to-output leaves about 1 ns.
+* 5_stitch builds the chains by location (8 in the lane, 3 in ``core_clk``
+  and 1 in ``ring_clk`` at the top), buffers links over 150 um and ends no
+  chain on a synchronizer. It stops when the constraints leave a gap.
+* 6_repair and 7_detail repair slew, capacitance and fanout on the
+  placement estimate, then legalize.
+* 8_clock times both corners from here on. The lane's SRAM clock pins get a
+  branch of their own that leads the flops by 0.8 to 1.0 ns, for the SRAMs'
+  input hold and read path. The top's lanes hang on a fixed H-tree in the
+  north strip on Metal5 and TopMetal1, levelled with the top's registers
+  within 20 ps at both corners. Trees use a skew bound of 0.15 ns and
+  clusters of 8, the Liberty fanout limit. The SDC is read again so that
+  port budgets count from the built tree, then setup is repaired to the
+  margin and hold to 0.1 ns.
+* 9_global routes globally with layer adjustments of 0.65 on Metal2, 0.5 on
+  Metal3 and 0.15 above, because Metal2 and Metal3 carry the pin access
+  under the SRAM strips. It repairs timing and antennas on the global
+  routes. At the top it first puts a diode beside each gate on a lane pin's
+  net, since the lane's abstract has no antenna data.
+* 10_route routes in detail up to Metal5 (lane) or TopMetal1 (top) and
+  fills with fill cells alone, because the decap cells break Metal1 spacing
+  rule M1.b.
+* 11_eco repairs on extracted parasitics and routes again only the nets
+  whose cells changed.
+* final times both corners on extracted parasitics and writes the netlist
+  without fill, the SDC and the clock insertion delays that the top's
+  balance reads.
+
+After the final stage, the router writes the abstract, KLayout the GDS,
+and OpenROAD the SPEF (OpenRCX) and one Liberty view per corner, each in a
+session of its own.
+
+Threads and run time
+--------------------
+
+Every stage, every OpenROAD session of the views and the own checks run on
+4 threads (``PNR_THREADS`` in ``tools/pnr.mk``, ``CHECK_THREADS`` in
+``tools/checks.mk``), and synthesis on 4 as well. The counts are pinned, and
+two clean builds of run 008 gave byte-identical final DEFs.
+
+Run times below are from the stage logs of the build of run 008
+(``make views`` at commit a0a1385). A lane stage's elapsed time runs from
+its ``.sum``, written just before it starts, to the end of its log. A top
+stage's runs from the end of the previous stage's log and is known to the
+second. The logged figure is the wall time of the main commands as the
+router logs them, and a stage without one logs no timed command.
+
+=========== =============== =============== =============== ===============
+Stage       Lane, elapsed   Lane, logged    Top, elapsed    Top, logged
+            (s)             (s)             (s)             (s)
+=========== =============== =============== =============== ===============
+1_floorplan 0.5                             under 4, with
+                                            synthesis
+2_scan      0.2                             under 1
+3_grid      0.5                             1               0.2
+4_global    4.0             3.6             2               2.0
+5_stitch    0.6                             under 1
+6_repair    1.1             0.7             1               0.2
+7_detail    0.6             0.2             under 1         0.1
+8_clock     16.1            13.5            15              7.5
+9_global    6.0             4.7             4.0             3.2
+10_route    8.0             6.4             3.8             2.5
+11_eco      6.4             4.3             4.7             2.6
+final       3.6             1.2             2.2             0.5
+=========== =============== =============== =============== ===============
+
+The lane's twelve stages took 48 s and the top's 38 s with its synthesis.
+The views took about two minutes for the lane, most of it in its three
+Liberty views, and a little over one for the top. The whole ``make views`` ran in about four and a
+half minutes. Synthesis logs no run time.
+
+Restarting from a stage
+-----------------------
+
+A stage's ``.sum`` holds checksums of its inputs: the previous database,
+its scripts, the level's settings, the SDC and the technology files. A
+stage runs again when that sum changes, and the stages after it run again
+only when the database that it saves differs.
+
+* To run again from one stage, remove its ``.sum`` (or its database) and
+  those of the stages after it that must run too, then make the last target
+  wanted. The targets are ``lane-floorplan`` (to 3_grid), ``lane-place``
+  (5_stitch), ``lane-detail-place``, ``lane-clock``, ``lane-route``
+  (10_route), ``lane-final`` and ``lane-abstract``, and ``top-floorplan``
+  to ``top-final`` alike.
+* The top's synthesis takes the lane's slow view and abstract from
+  ``build/lane`` whenever they exist. Lane views that change therefore
+  bring a new top netlist, and every top stage runs again from it.
+* Sign-off and the own checks read ``build/``, so after a restart they
+  judge the new databases.
