@@ -71,10 +71,39 @@ views:
 .PHONY: signoff
 signoff: views
 	status=0; \
+	$(MAKE) lane-power-sources || status=1; \
 	$(SIGNOFF) run signoff/sst_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml || status=1; \
 	$(MAKE) -k checks check-latency || status=1; \
 	exit $$status
+
+# STRICT ANTENNA
+# The kit's antenna deck read strictly over the top's merged GDS, lanes and
+# SRAMs included, since nets that cross a lane's edge are joined to their
+# diodes only on the higher metals.
+ANTENNA_DIR := $(CHECKS_DIR)/antenna
+
+.PHONY: check-antenna check-antenna-fault
+check-antenna:
+	$(PYTHON) scripts/strict_antenna.py --gds build/top/final.gds --top sst_top --out $(ANTENNA_DIR)/top
+check-antenna-fault:
+	@mkdir -p $(ANTENNA_DIR) $(BROKEN_DIR)
+	$(PYTHON) scripts/antenna_bad_gds.py $(ANTENNA_DIR)/bad.gds
+	$(call expect_fault,STRICT ANTENNA FAIL,$(PYTHON) scripts/strict_antenna.py --gds $(ANTENNA_DIR)/bad.gds \
+		--top ANTENNA_BAD --out $(ANTENNA_DIR)/bad)
+checks: check-antenna
+checks-fail-on-faults: check-antenna-fault
+
+# LANE FEED POINTS
+# The lane's ir sources in signoff/sst_lane.toml follow the top's straps.
+# This writes them again from the built views and fails when they differ.
+.PHONY: lane-power-sources
+lane-power-sources:
+	$(PYTHON) scripts/lane_power_sources.py --lef build/lane/sst_lane.lef --top-def build/top/final.def \
+		>build/lane/power_sources.toml
+	grep -v '^#' build/lane/power_sources.toml >build/lane/power_sources.body
+	grep -F -x -f build/lane/power_sources.body signoff/sst_lane.toml | cmp -s - build/lane/power_sources.body \
+		|| { echo "signoff/sst_lane.toml: the lane's feed points differ from build/lane/power_sources.toml"; exit 1; }
 
 # LATENCY
 # Event window to SRAM write, measured on the write port of each bank.

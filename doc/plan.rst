@@ -546,6 +546,23 @@ Power
   0.2 W in the block (45 mW a lane, estimated) a first analysis of our own
   gives 0.81% on VDD and 0.66% on VSS.
 
+The two levels' figures are taken so that every stretch of metal between
+the chip grid and a cell is counted at least once:
+
+* The top's figure runs from the feed points at the die edges along the
+  TopMetal2 straps and down through TopVia2 into the lanes' TopMetal1
+  straps. The solver carries each lane's current along those straps to their
+  ends, so the TopMetal1 stretch is counted here as well. It also holds the
+  top's own grid and cells.
+* The lane's figure is fed only where the top's TopMetal2 straps of the same
+  net cross its TopMetal1 straps (171 points on VDD and 200 on VSS), and runs
+  from there through TopMetal1, Metal5 and the rails to every cell and SRAM
+  pin.
+
+On the layout of run 008 the top reads 1.121% on VDD and 0.903% on VSS, and
+the lane 0.062% and 0.072%. The sums, 1.18% and 0.98%, are under the 3% per
+rail, and the TopMetal1 stretch between the crossings is counted by both.
+
 RTL freeze
 ----------
 
