@@ -448,8 +448,11 @@ class Block:
         return any(span.lo <= frame < span.hi for span in self.spans["swap"])
 
     def restart(self, frame):
+        # The lane takes the pending offsets about 26 cycles after the last read of pass 1,
+        # once the kernel has flushed. A restart up to three frames after that read can come
+        # before or after them, so those frames are refused as well.
         for k, span in enumerate(self.spans["pass1"]):
-            if span.lo - 1 <= frame <= span.hi + 1:
+            if span.lo - 1 <= frame <= span.hi + 3:
                 raise ValueError(f"restart in frame {frame} meets the end of pass 1")
         for lane in self.lanes:
             lane.in_force = [0] * DATA_PINS

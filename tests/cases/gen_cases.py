@@ -499,7 +499,8 @@ def hazards():
 
 def interval_and_hold():
     """Hold during the passes and across a due swap, ring reads that delay the passes past
-    the spare frames, and a hold raised in the middle of a clear."""
+    the spare frames, a hold raised in the middle of a clear, and a restart just after the
+    pending offsets are taken."""
     phase = Phase(frames=1870, seed=0x5EED0003)
     busy = traffic(phase.seed)
 
@@ -527,6 +528,16 @@ def interval_and_hold():
         Group(1385, 1420, mid_clear),
         Group(1700, 1865, final),
     ]
+
+    # The restart comes four frames after the last read of the first pass 1, once the
+    # pending offsets are taken, so the second swap must load zeros. A kernel flush that
+    # ran longer would take them after the restart, from a counted offset of zero.
+    spans = model.timing_spans(phase.frames, READY_FRAME, phase.run, phase.hold,
+                               interval_function(phase), phase.pass_delay)
+    first_pass = spans["pass1"][0]
+    if first_pass.lo != first_pass.hi:
+        raise ValueError("interval: the first pass 1 ends in an undecided frame")
+    phase.restarts = {first_pass.hi + 4}
     return [phase]
 
 
@@ -802,7 +813,7 @@ def ring_reset():
 SCENARIOS = {
     "workload": (workload, "dense traffic, interval 400, read-back of the second interval"),
     "hazards": (hazards, "same-bin bursts, forwarding distances, slot windows, first swap"),
-    "interval": (interval_and_hold, "holds, delayed passes and a hold in mid-clear"),
+    "interval": (interval_and_hold, "holds, delayed passes, a hold in mid-clear, a restart after pass 1"),
     "estimator": (estimator, "closed-loop offsets, SCALE 16 and 8, stuck and sparse pins"),
     "loops": (loops, "loop codes, missing strobe edges, restarts, clock-pin step"),
     "ring": (ring, "register maps, errors and writes"),
