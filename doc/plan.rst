@@ -224,7 +224,11 @@ swap counted takes the value in force, and in force takes pending, so every
 histogram is counted under one offset. A pin 10 bins off at the minimum
 interval settles within two intervals. After reset, and on a restart, all
 three are 0. The pending offset is computed from the counted offset at the
-end of pass 1, so after a restart in mid-pass it starts from 0.
+end of pass 1, so after a restart in mid-pass it starts from 0. Pass 1 ends
+when the estimator's kernel has flushed, 23 to 26 core cycles after its last
+bank read, so a restart within four frames of that read also clears the
+counted offset first, and the pending offset is then computed from 0
+(run 009).
 
 Strobe loop and clock-pin loop
 ------------------------------
