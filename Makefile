@@ -91,8 +91,8 @@ check-antenna-fault:
 	$(PYTHON) scripts/antenna_bad_gds.py $(ANTENNA_DIR)/bad.gds
 	$(call expect_fault,STRICT ANTENNA FAIL,$(PYTHON) scripts/strict_antenna.py --gds $(ANTENNA_DIR)/bad.gds \
 		--top ANTENNA_BAD --out $(ANTENNA_DIR)/bad)
-checks: check-antenna
-checks-fail-on-faults: check-antenna-fault
+checks: check-antenna check-sdc
+checks-fail-on-faults: check-antenna-fault check-sdc-fault
 
 # LANE FEED POINTS
 # The lane's ir sources in signoff/sst_lane.toml follow the top's straps.

@@ -50,11 +50,91 @@ $(eval $(call top_model,slow,slow_1p08V_125C))
 $(eval $(call top_model,typ,typ_1p20V_25C))
 $(eval $(call top_model,fast,fast_1p32V_m40C))
 
-.PHONY: lane-views lane-outputs top-outputs
+# RC CORNERS
+# One SPEF for each extraction corner, beside final.spef, which the Liberty views and the own checks read.
+RCX_SPREAD_RULES = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.,nom.magic.rules min.magic.rules max.magic.rules)
+
+# $(1) the level, $(2) the LEF files, $(3) the RC corner
+define rc_corner
+$(call stamped,build/$(1)/sst_$(1)_rc_$(3).spef,build/$(1)/final.def $(2) flow/extract_corners.tcl flow/kit.tcl flow/$(1).tcl \
+	  $(KIT_DIR)/rcx_patterns.rules $(RCX_SPREAD_RULES),\
+	LEVEL=$(1) RC_CORNER=$(3) DEF=build/$(1)/final.def SPEF=$$@ $(OPENROAD_RUN) flow/extract_corners.tcl >build/$(1)/extract_$(3).log 2>&1)
+endef
+
+$(foreach rc,nom min max,$(eval $(call rc_corner,lane,$(LANE_LEFS),$(rc))))
+$(foreach rc,nom min max,$(eval $(call rc_corner,top,$(KIT_LEFS) build/lane/sst_lane.lef,$(rc))))
+
+# WRITTEN SDC
+# One file for each mode and corner, because each port delay carries that corner's clock arrival. Each
+# corner's numbers come from its Liberty and its RC corner.
+LIB_CORNER_slow = slow_1p08V_125C
+LIB_CORNER_typ = typ_1p20V_25C
+LIB_CORNER_fast = fast_1p32V_m40C
+RC_CORNER_slow = max
+RC_CORNER_typ = nom
+RC_CORNER_fast = min
+SOURCE_SDC_lane = $(LANE_SDC)
+SOURCE_SDC_top = $(TOP_SDC)
+SDC_MODES = func shift
+SDC_CORNERS = slow typ fast
+
+# $(1) the level, $(2) the mode, $(3) the corner, $(4) the block's view at that corner
+define written_sdc
+$(call stamped,build/$(1)/sst_$(1)_$(2)_$(3).sdc,build/$(1)/final.def build/$(1)/sst_$(1)_rc_$(RC_CORNER_$(3)).spef $(4) \
+	  flow/write_sdc.tcl flow/routed_corner.tcl flow/kit.tcl flow/$(1).tcl $(SOURCE_SDC_$(1)) /opt/signoff/sdc.tcl,\
+	LEVEL=$(1) MODE=$(2) CORNER=$(LIB_CORNER_$(3)) DEF=build/$(1)/final.def SPEF=build/$(1)/sst_$(1)_rc_$(RC_CORNER_$(3)).spef \
+	  SDC=$(SOURCE_SDC_$(1)) OUT=$$@ $(OPENROAD_RUN) flow/write_sdc.tcl >build/$(1)/sdc_$(2)_$(3).log 2>&1)
+endef
+
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call written_sdc,lane,$(mode),$(corner),))))
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),\
+	$(eval $(call written_sdc,top,$(mode),$(corner),build/lane/sst_lane_$(corner).lib))))
+
+# NETLIST
+build/lane/final.v build/top/final.v: build/%/final.v: build/%/final.odb ;
+
+# HAND-OFF
+handoff_views = build/$(1)/final.v $(foreach rc,nom min max,build/$(1)/sst_$(1)_rc_$(rc).spef) \
+	$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),build/$(1)/sst_$(1)_$(mode)_$(corner).sdc))
+
+.PHONY: lane-views lane-outputs top-outputs views-lane views-top
 lane-views: build/lane/sst_lane.lef build/lane/final.gds $(foreach corner,slow typ fast,build/lane/sst_lane_$(corner).lib)
-lane-outputs: lane-views build/lane/final.spef build/lane/sst_lane.png
+lane-outputs: lane-views build/lane/final.spef build/lane/sst_lane.png $(call handoff_views,lane)
 top-outputs: build/top/final.gds build/top/final.spef build/top/sst_top.png build/top/sst_top.lef \
-	$(foreach corner,slow typ fast,build/top/sst_top_$(corner).lib)
+	$(foreach corner,slow typ fast,build/top/sst_top_$(corner).lib) $(call handoff_views,top)
+
+# As in views, the top is made by a second make, so that on a fresh build its synthesis finds the lane's
+# finished views.
+views-lane: lane-outputs
+views-top: views-lane
+	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-outputs
+
+# WRITTEN SDC AGAINST ITS SOURCE
+# Worst setup and hold slack of each written file against the constraints it came from, on the routed
+# design with the same parasitics, after make views. More than 1 ps apart fails.
+SDC_CHECK_DIR ?= build/checks/sdc
+sdc_check = LEVEL=$(1) MODE=$(2) CORNER=$(LIB_CORNER_$(3)) DEF=build/$(1)/final.def \
+	SPEF=build/$(1)/sst_$(1)_rc_$(RC_CORNER_$(3)).spef SDC=$(SOURCE_SDC_$(1)) WRITTEN_SDC=$(4) \
+	$(OPENROAD_RUN) scripts/sdc_slack.tcl >$(SDC_CHECK_DIR)/$(5).log 2>&1
+
+.PHONY: check-sdc check-sdc-lane check-sdc-top check-sdc-fault
+check-sdc: check-sdc-lane check-sdc-top
+check-sdc-lane check-sdc-top: check-sdc-%:
+	@mkdir -p $(SDC_CHECK_DIR)
+	@status=0; $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),\
+	  $(call sdc_check,$*,$(mode),$(corner),build/$*/sst_$*_$(mode)_$(corner).sdc,$*_$(mode)_$(corner)) || status=1; \
+	  grep -E '^(pass|FAIL) ' $(SDC_CHECK_DIR)/$*_$(mode)_$(corner).log || { tail -n 5 $(SDC_CHECK_DIR)/$*_$(mode)_$(corner).log; status=1; };)) \
+	exit $$status
+
+# The same check on a written file with one port delay raised by 3 ns must fail.
+check-sdc-fault:
+	@mkdir -p $(SDC_CHECK_DIR)
+	$(PYTHON) tests/cases/raise_port_delay.py build/lane/sst_lane_func_slow.sdc $(SDC_CHECK_DIR)/lane_raised.sdc \
+		--port 'fe_win[0]' --by 3.0
+	@echo "expecting a failure with 'FAIL .* setup'"
+	@$(call sdc_check,lane,func,slow,$(SDC_CHECK_DIR)/lane_raised.sdc,lane_raised); status=$$?; \
+	  grep -E '^(pass|FAIL) ' $(SDC_CHECK_DIR)/lane_raised.log; \
+	  test $$status -ne 0 && grep -E -q '^FAIL .* setup' $(SDC_CHECK_DIR)/lane_raised.log
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
