@@ -21,12 +21,3 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# INSERTION DELAY
-set latency [open $build_dir/clock_latency.tsv w]
-puts $latency "clock\tcorner\tmean_arrival_ns"
-foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-  foreach corner {slow fast} {
-    puts $latency [format "%s\t%s\t%.3f" $clock $corner [mean_clock_arrival $clock $corner]]
-  }
-}
-close $latency
