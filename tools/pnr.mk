@@ -12,14 +12,18 @@ PNR_COMMON := flow/kit.tcl flow/outline.tcl flow/load.tcl tools/pnr_settings.tcl
 
 # A stage reruns only when the sum over its inputs changes. Each .sum is rewritten only then,
 # so dates from a fresh checkout or a touched file do not count.
+# Every top stage reads the lane's abstract and timing views, so each of them counts them too.
+STAGE_VIEWS_lane :=
+STAGE_VIEWS_top = $(LANE_VIEWS)
+
 define pnr_stage
-build/$(1)/$(2).sum: FORCE $(filter build/%,$(3) $(PNR_COMMON) $(TECH_DIR)/layers_$(1).tcl)
+build/$(1)/$(2).sum: FORCE $(filter build/%,$(3) $(PNR_COMMON) $(TECH_DIR)/layers_$(1).tcl $(STAGE_VIEWS_$(1)))
 	@mkdir -p build/$(1)
-	@md5sum $(3) $(5) $(PNR_COMMON) flow/$(1).tcl $(TECH_DIR)/layers_$(1).tcl >$$@.new
+	@md5sum $(3) $(5) $(PNR_COMMON) flow/$(1).tcl $(TECH_DIR)/layers_$(1).tcl $(STAGE_VIEWS_$(1)) >$$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
-	LEVEL=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=$(4) SDC=$(5) \
+	LEVEL=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=$(4) SDC=$(5) SIGNOFF_MODE=func \
 	  $(PNR) -log build/$(1)/$(2).log $(lastword $(3))
 endef
 
