@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PINS OF HARDENED BLOCKS
-# The abstract of a hardened block has no antenna values, so a wire that ends on a block input, or one
-# that a block output drives into a gate, is not checked here. Each such gate gets a diode beside it.
-# A net that joins a block pin to a port alone has no gate on it and is left out.
+# A net that crosses a block's edge is checked on each side alone: the abstract's antenna values stop at
+# the pin, and the block's diodes join the net only on its higher metals. Each gate on such a net gets a
+# diode beside it on this side. A net that joins a block pin to a port alone has no gate and is left out.
 if {$protect_block_pins} {
   set diode_master [[ord::get_db] findMaster [lindex $tech_antenna_cell 0]]
   set diode_pin [lindex $tech_antenna_cell 1]
