@@ -1,10 +1,558 @@
 Integration notes
 =================
 
-The block is delivered as one hard macro, ``sst_top``, with its four lanes
-inside. It sits between the SiGe front end on its south edge and the
-pattern sequencer on its north edge, and joins the chip's ring on its west
-and east edges.
+The block is delivered as one hard macro, ``sst_top``, 6,312.48 x 1,262.52
+um, with its four lanes inside. It sits between the SiGe front end on its
+south edge and the pattern sequencer on its north edge, and joins the
+chip's ring on its west and east edges. These notes describe the layout of
+run 008, which ``make views`` built from commit a0a1385, and the sign-off
+and own checks run on it. A figure that comes from elsewhere names its
+source.
+
+The lanes (1,478.40 x 1,099.98 um each, all in orientation R0) stand in a
+row along the south edge, two on each side of the centre column. The top's
+own cells are placed in the centre column, in the north strip above the
+lanes and in four rows of port buffers under them. No top cell comes within
+12.48 um of a lane. Regions of the top, from ``build/top/1_floorplan.log``:
+
+============== ========================== ==========================
+Region         x (um)                     y (um)
+============== ========================== ==========================
+``u_lane0``    7.68 to 1,486.08           31.38 to 1,131.36
+``u_lane1``    1,510.08 to 2,988.48       31.38 to 1,131.36
+centre column  2,988.48 to 3,324.00       0 to 1,131.36
+``u_lane2``    3,324.00 to 4,802.40       31.38 to 1,131.36
+``u_lane3``    4,826.40 to 6,304.80       31.38 to 1,131.36
+north strip    0 to 6,312.48              1,131.36 to 1,262.52
+============== ========================== ==========================
+
+Pins
+----
+
+Signal pins are 0.20 x 0.72 um. They are on Metal4 on the north and south
+edges of both levels, and on Metal3 on the top's west and east edges. Each
+pin is centred on a routing track, so a group spread evenly over a stretch
+of edge shows two pitches one track step apart (0.48 um on Metal4, 0.42 um
+on Metal3). Bus bits run in ascending order from west to east, and from
+south to north on the side edges. Positions are pin centres from the
+abstracts of run 008 (``build/top/sst_top.lef`` and
+``build/lane/sst_lane.lef``). The pins are placed by
+``flow/top_floorplan.tcl`` and ``flow/lane_floorplan.tcl``.
+
+Top pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge, layer
+     - Position (um)
+     - Pitch (um)
+     - Order
+   * - ``fe_win_l0`` .. ``l3``, ``fe_code_l0`` .. ``l3``
+     - south, Metal4
+     - x 13.44 to 1,480.32 (lane 0), 1,515.84 to 2,982.72 (lane 1),
+       3,329.76 to 4,796.64 (lane 2), 4,832.16 to 6,299.04 (lane 3)
+     - 3.84 or 4.32
+     - straight under the lane pin that each bit feeds or reads, so in the
+       lane's order
+   * - ``fe_win_ck``, ``fe_code_ck``, ``fe_slot``
+     - south, Metal4
+     - x 2,990.88 to 3,321.60
+     - 4.32 or 4.80
+     - ``fe_win_ck[0..63]``, ``fe_code_ck[0..9]``, ``fe_slot``
+   * - ``seq_*``, ``core_clk``, ``core_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[35:32]``, ``scan_out[35:32]``
+     - north, Metal4
+     - x 2,991.36 to 3,321.12
+     - 5.28 or 5.76
+     - ``seq_run``, ``seq_hold``, ``seq_clear``, ``core_rst_n``,
+       ``test_mode``, ``scan_en``, ``core_clk``, ``scan_in[32..35]``,
+       ``scan_out[32..35]``, ``seq_ready``, ``seq_locked``,
+       ``seq_readable``, ``seq_result_valid``, ``seq_pass[0..19]``,
+       ``seq_fail[0..19]``
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - north, Metal4
+     - x 1,017.12 to 1,151.04 (lane 0), 2,519.52 to 2,653.44 (lane 1),
+       4,333.44 to 4,467.36 (lane 2), 5,835.84 to 5,969.76 (lane 3)
+     - 8.16 or 8.64
+     - over lane k: ``scan_in[8k..8k+7]``, a gap over the lane's clock
+       pin, ``scan_out[8k..8k+7]``, each straight over its lane pin
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
+     - west, Metal3
+     - y 1,133.16 to 1,260.84
+     - 3.78, twice 3.36
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[0..31]``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - east, Metal3
+     - y 1,133.16 to 1,260.42
+     - 3.78 or 4.20
+     - ``ring_out_valid``, ``ring_out_data[0..31]``
+   * - ``VDD``, ``VSS``
+     - TopMetal2
+     - straps over the full width (Power)
+     -
+     -
+
+The ring pins lie beside the north strip. Every top port has a port buffer
+(``sg13g2_buf_2``). The 1,546 buffers that serve a lane pin are fixed
+straight across the lane's keep-out from it, in the lowest row under the
+lanes or the highest row of the north strip (``build/top/1_floorplan.log``).
+
+The lane's south pins are grouped by bus pin. For p = 0 to 4 the edge
+carries ``fe_win[64p+63:64p]`` and then ``fe_code[10p+9:10p]``, so each bus
+pin takes 74 pins and about 294 um of the edge, data pins 0 to 3 from the
+west and the strobe last. The north pins start east of the SRAM column and
+its halo (x 711.64 um) and follow the order of the table. Positions are in
+the lane's own coordinates. In the top, a pin of lane k lies at the lane's
+x above plus this x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Edge, layer
+     - x (um)
+     - Pitch (um)
+     - Connected in the top to
+   * - ``fe_win``, ``fe_code``
+     - south, Metal4
+     - 5.76 to 1,472.64
+     - 3.84 or 4.32
+     - the top ports ``fe_win_lk`` and ``fe_code_lk`` straight below, each
+       through its port buffer
+   * - ``rn_in_valid``, ``rn_in_data``
+     - north, Metal4
+     - 715.68 to 850.08
+     - 8.16 or 8.64
+     - the internal ring from the ring master (lane 0) or from the lane to
+       the west
+   * - ``ctl_slot``, ``ctl_run``, ``ctl_swap``, ``ctl_clear``,
+       ``ctl_restart``
+     - north, Metal4
+     - 858.24 to 891.84
+     - 8.16 or 8.64
+     - the top's control, a set of its own for each lane
+   * - ``corr_value``
+     - north, Metal4
+     - 900.48 to 975.84
+     - 8.16 or 8.64
+     - the clock-pin loop, the same correction to every lane
+   * - ``core_rst_n``, ``test_mode``, ``scan_en``
+     - north, Metal4
+     - 984.00 to 1,000.80
+     - 8.16 or 8.64
+     - the top's core reset synchronizer, and the top ports ``test_mode``
+       and ``scan_en`` through their buffers
+   * - ``scan_in``
+     - north, Metal4
+     - 1,009.44 to 1,068.00
+     - 8.16 or 8.64
+     - the top ports ``scan_in[8k+7:8k]`` straight above
+   * - ``core_clk``
+     - north, Metal4
+     - 1,076.16
+     -
+     - a leaf buffer of the H-tree in the north strip
+       (``u_lanek_clock_leaf``)
+   * - ``scan_out``
+     - north, Metal4
+     - 1,084.80 to 1,143.36
+     - 8.16 or 8.64
+     - the top ports ``scan_out[8k+7:8k]`` straight above
+   * - ``sts_ready``, ``sts_locked``, ``sts_readable``,
+       ``sts_passes_done``, ``sts_clear_done``
+     - north, Metal4
+     - 1,152.00 to 1,185.12
+     - 8.16 or 8.64
+     - the top's control
+   * - ``res_valid``, ``res_data``
+     - north, Metal4
+     - 1,193.76 to 1,327.68
+     - 8.16 or 8.64
+     - the results unit
+   * - ``rn_out_valid``, ``rn_out_data``
+     - north, Metal4
+     - 1,336.32 to 1,470.24
+     - 8.16 or 8.64
+     - the internal ring to the lane to the east, or back to the ring
+       master (lane 3)
+   * - ``VDD``, ``VSS``
+     - TopMetal1
+     - straps over the full height (Power)
+     -
+     - the top's TopMetal2 straps, at every crossing
+
+Clocks
+------
+
+``core_clk`` (140 MHz) enters on the north edge in the centre column, at x
+3,025.44 um on Metal4. It drives the top's own tree and a fixed H-tree in
+the north strip, on Metal5 and TopMetal1, whose four leaves drive the
+lanes' ``core_clk`` pins. The H-tree is levelled with the top's registers,
+so the lanes' registers and the top's are clocked together to within 21 ps
+at both corners (doc/plan.rst, Clocking and budgets). ``ring_clk`` (20 MHz)
+enters on the west edge, at y 1,133.16 um on Metal3, and reaches only the
+ring side of the ring master. The two clocks are asynchronous. In ``shift``
+both have a period of 40 ns.
+
+Port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. When the chip's tree balances the block against the
+registers on the other side of its ports, it must take that mean arrival as
+the block's insertion delay.
+
+Arrivals are in ns. The mean is sign-off's figure ``clock_arrival_*`` from
+``build/signoff/sst_lane/report.json`` and
+``build/signoff/sst_top/report.json`` of run 008, the same in ``func`` and
+``shift``. The clock-tree paths are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the clock pins in the Liberty views of run 008,
+rise and fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - Corner
+     - Mean arrival (sign-off)
+     - Min path (view)
+     - Max path (view)
+   * - lane, ``core_clk``
+     - slow
+     - 1.408
+     - 0.397, 0.407
+     - 1.346, 1.319
+   * -
+     - typical
+     - 0.885
+     - 0.293, 0.301
+     - 0.871, 0.859
+   * -
+     - fast
+     - 0.593
+     - 0.234, 0.237
+     - 0.602, 0.593
+   * - top, ``core_clk``
+     - slow
+     - 2.881
+     - 1.383, 1.420
+     - 2.793, 2.859
+   * -
+     - typical
+     - 1.805
+     - 0.892, 0.925
+     - 1.789, 1.816
+   * -
+     - fast
+     - 1.207
+     - 0.617, 0.635
+     - 0.630, 0.647
+   * - top, ``ring_clk``
+     - slow
+     - 1.090
+     - 0.907, 0.909
+     - 0.953, 0.929
+   * -
+     - typical
+     - 0.706
+     - 0.624, 0.629
+     - 0.654, 0.643
+   * -
+     - fast
+     - 0.483
+     - 0.461, 0.463
+     - 0.481, 0.472
+
+* In the lane's views the min path ends at the SRAM clock pins, which the
+  lane's tree clocks ahead of its flops, and the max path at the latest
+  flop. In the top's views the min path ends at the lanes' clock
+  pins and the max path at the latest top register
+  (``build/lane/model_*.log``, ``build/top/model_*.log``).
+* The views are written with the flow's nominal extraction at every corner
+  (Views), while sign-off extracts in its own way, so the two sources are
+  not one measurement and the mean can lie above the view's max.
+* In the top's fast view the max path (0.630 ns) lies barely above the min
+  path, although the session that wrote the view reported 1.29 ns at the
+  latest top register (``build/top/model_fast.log``) and sign-off's mean is
+  1.207 ns. We have not found why. Until we do, the chip should balance
+  against sign-off's mean, not against that view's max path.
+* The written SDC files carry the arrival of one reference register instead
+  of the mean (Constraints).
+
+Port budgets
+------------
+
+A budget is the delay outside the block in ns, counted from the clock's mean
+arrival at the block's registers (Clocks). An input budget is how late after
+that edge the data may reach the pin, and an output budget is the time that
+the logic outside needs after the pin. Every minimum delay is 0 ns. Inputs
+are timed as driven by ``sg13g2_buf_4`` and outputs with a 10 fF load, at
+both levels.
+
+Top, from ``signoff/sst_top.limits.toml`` and ``signoff/sst_top.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` in
+     - ``func`` out
+     - ``shift`` in
+     - ``shift`` out
+   * - ``fe_win_*``
+     - ``core_clk``
+     - 2.9
+     -
+     - 2.9
+     -
+   * - ``fe_code_*``, ``fe_slot``
+     - ``core_clk``
+     -
+     - 3.2
+     -
+     - 3.2
+   * - ``seq_run``, ``seq_hold``, ``seq_clear``
+     - ``core_clk``
+     - 3.6
+     -
+     - 3.6
+     -
+   * - ``seq_ready`` .. ``seq_fail``
+     - ``core_clk``
+     -
+     - 3.6
+     -
+     - 3.6
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 20.0
+     -
+     - 20.0
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     -
+     - 20.0
+     -
+     - 20.0
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``core_clk``
+     - 3.6
+     - 3.6
+     - 16.0
+     - 16.0
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``ring_clk``
+     - 3.6
+     - 3.6
+     - 16.0
+     - 16.0
+   * - ``scan_en``, ``test_mode``
+     -
+     - 3.6
+     -
+     - 16.0
+     -
+
+The functional budgets of the ``fe_``, ``seq_`` and ``ring_`` ports are the
+locked limits. The rest is set in ``signoff/sst_top.toml``: ``shift`` keeps
+the functional budgets at its 40 ns period, and the scan ports get 16 ns,
+40% of that period. ``scan_en`` and ``test_mode`` are held constant by case
+analysis in both modes' constraints. The resets have no budget. Their input
+delay is 0, and their wires keep a bound of one core period (Constraints).
+
+Lane, from ``signoff/sst_lane.toml`` (the lane's locked limits hold no port
+entry). Every lane port is timed against ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` in
+     - ``func`` out
+     - ``shift`` in
+     - ``shift`` out
+   * - ``fe_win``
+     - 3.2
+     -
+     - 3.2
+     -
+   * - ``fe_code``
+     -
+     - 3.5
+     -
+     - 3.5
+   * - ``core_rst_n``, ``ctl_*``, ``corr_value``, ``rn_in_*``
+     - 3.5
+     -
+     - 3.5
+     -
+   * - ``rn_out_*``, ``res_*``, ``sts_*``
+     -
+     - 3.5
+     -
+     - 3.5
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 3.9
+     -
+     - 16.3
+     -
+   * - ``scan_out``
+     -
+     - 3.9
+     -
+     - 16.3
+
+The lane's south budgets are the top's plus 0.3 ns of top wiring. The north
+ports run register to register through the north strip's registers, with
+3.5 ns each way. The scan ports get the top's 3.6 and 16 ns plus the same
+0.3 ns. The small offset between the lanes' registers and the top's after
+levelling comes out of that 0.3 ns (doc/plan.rst, Clocking and budgets).
+
+Front end
+---------
+
+* The front end presents one 64-sample window per pin and cycle on
+  ``fe_win_l0`` to ``fe_win_l3`` and ``fe_win_ck``, sample 0 the earliest.
+* When ``fe_slot`` is high in cycle n, the front end must leave the window
+  of cycle n+2 empty. The block discards that window whatever it holds.
+* Codes on ``fe_code_*`` are registered and change once per cycle. Every
+  code is 512 while the core is in reset.
+
+Ring
+----
+
+The block is station ``RING_ID`` on the chip's 20 MHz ring (4 bits, 5
+unless the parameter is set). Words enter on the west edge and leave on the
+east edge, and every word that the block does not take passes east with one
+``ring_clk`` cycle of delay. Message formats, register maps and the internal
+ring are in doc/interface.rst (Ring messages). The rules that the chip must
+keep:
+
+* A message is two consecutive valid words, a header and its payload, and
+  must never be split. A header whose next word is not valid is ignored.
+  The header carries the destination station in bits 31..28 and the source
+  in bits 27..24.
+* The block starts an answer only in a cycle whose incoming word is idle
+  (``ring_in_valid`` low) and while no passing word waits. The chip's ring
+  must therefore leave at least one idle cycle at the block's west input
+  for each answer, because a ring with no idle cycle gets no answer. An
+  answer can hold a passing word up by one more cycle, which is taken back
+  at the next idle input cycle. Passing words are never lost or reordered.
+* One transaction is in flight at a time. A request that arrives meanwhile
+  is answered busy, and one that arrives while a busy answer still waits is
+  dropped without an answer. A requester must wait for the answer before its
+  next request to this block, and must time out a request that gets none.
+* Until the block is ready after a core reset, every request is answered
+  with an error. Requests are served from the fourth ``ring_clk`` edge after
+  ``seq_ready`` rises. A histogram read waits in its lane for a free SRAM
+  read, so it takes several ring cycles.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted
+asynchronously. Each is released inside the block through a two-stage
+synchronizer in the top, clocked by its own clock. Either can be asserted
+alone while the other domain runs on, and the specification states what each
+does alone (doc/plan.rst, Resets), so the chip needs no order between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Synchronizers
+     - Released
+     - Asserted alone
+   * - ``core_rst_n``
+     - two stages in ``core_clk`` in the top (``u_core_reset``), then two
+       more in each lane
+     - the top's control, clock-pin loop, results unit and the core half of
+       the ring master after the top's stages, and the four lanes two
+       cycles later, all in the same cycle
+     - Tracking stops, every code reads 512 and ``fe_slot`` stays low.
+       After the release every bank clears its 256 words before
+       ``seq_ready`` rises, and until then the ring side answers every
+       request for the block with an error. The ring keeps passing words.
+   * - ``ring_rst_n``
+     - two stages in ``ring_clk`` in the top (``u_ring_reset``), and a
+       two-flop synchronizer of the released ring reset into ``core_clk``
+     - the ring side of the ring master, and through the second
+       synchronizer the core half of the handshake
+     - The transaction in flight, its answers and any words waiting to pass
+       are dropped, and nothing is sent. Words that arrive up to and
+       including the second ``ring_clk`` edge after the release are dropped,
+       those for other stations too. Tracking, counting and the interval
+       sequence go on.
+   * - ``test_mode``
+     - none, a static input
+     - bypasses the top's two reset synchronizers and the lanes' stages, so
+       both resets act directly (the ring reset's synchronizer into
+       ``core_clk`` stays)
+     - Must be 0 in functional operation and 1 in scan shift, together with
+       ``scan_en``.
+
+``fe_slot`` is first high in the cycle that begins at the third
+``core_clk`` edge after ``core_rst_n`` rises.
+
+Power
+-----
+
+The supplies ``VDD`` and ``VSS`` are on TopMetal2 straps 10 um wide at a
+120 um pitch over the full width of the die (``flow/top_grid.tcl``). The
+chip's grid joins them at their west and east ends. Sign-off feeds each
+strap 5 um inside both die edges (``signoff/sst_top.toml``, ``[power]``).
+In run 008 it took each point as a 10 x 10 um square of TopMetal2 at the
+die edge (``build/signoff/sst_top/ir``).
+
+====== ====== ============================= =================== ======
+Net    Straps Strap centres, y (um)         Feed points, x (um) Points
+====== ====== ============================= =================== ======
+VDD    10     93.78 to 1,173.78, every 120  5.0 and 6,307.48    20
+VSS    11     33.78 to 1,233.78, every 120  5.0 and 6,307.48    22
+====== ====== ============================= =================== ======
+
+Under the straps the top has its own grid in the centre column and the
+north strip, with Metal1 rails and TopMetal1 stripes 4 um wide at a 75.6 um
+pitch. The top's signals are routed on Metal2 to TopMetal1, and TopMetal2
+carries only the straps (the top's sign-off of run 008 found no TopMetal2
+wire). Neighbouring straps leave 50 um between them, and the chip may route
+over the block on TopMetal2 only in those gaps.
+
+A lane has no feed of its own. Its supply pins are TopMetal1 straps 4 um
+wide over the lane's full height, ``VSS`` at x = 23.84 + 75.6k (20 straps)
+and ``VDD`` at x = 61.64 + 75.6k (19 straps) in the lane's coordinates.
+Nine ``VDD`` and ten ``VSS`` straps of the top cross every lane, and a
+TopVia2 array joins each crossing of the same net, 171 on ``VDD`` and 200 on
+``VSS`` in each of the four lanes (``build/top/final.def``). In the lane's
+coordinates the joins lie at y = 62.4 + 120k on ``VDD`` and y = 2.4 + 120k
+on ``VSS``. Inside the lane TopMetal1 feeds the Metal1 rails and the Metal5
+straps over the SRAMs.
+
+The static drop is limited to 3% per rail, shared as 1.5% in the top and
+1.5% in a lane, because the drops of the two levels add. The two figures
+leave no stretch of metal uncounted. The top's runs from its feed points
+along the straps and down into the lanes' TopMetal1, which carries each
+lane's current, and the lane's runs from the joins above to every cell and
+SRAM pin (``signoff/sst_lane.toml``, ``[power]``, written again by ``make
+lane-power-sources``).
+
+====== ====== ======== ======== ===========================================
+Level  Limit  VDD      VSS      Source
+====== ====== ======== ======== ===========================================
+top    1.5%   1.121%   0.903%   top sign-off of run 008
+                                (``build/signoff/sst_top/ir``)
+lane   1.5%   0.062%   0.072%   lane fed at the joins, run 008's layout
+                                (doc/plan.rst, Power)
+sum    3%     1.18%    0.98%
+====== ====== ======== ======== ===========================================
+
+The top's figures rest on the workload power of run 008, 240.1 mW for the
+block, of which 232.3 mW is in the four lanes (top sign-off report). The
+lane's report in ``build/signoff/sst_lane`` comes from its whole sign-off of
+run 008, which still fed the lane over the full length of its TopMetal1
+pins and read 0.061% and 0.071%. The feed at the joins came after that run.
 
 Views
 -----
@@ -211,58 +759,125 @@ was also read by hand in standalone OpenSTA with ``final.v`` in place of the
 DEF, and gave the same slacks. Sign-off itself still reads the source
 constraints.
 
-Clocks and resets
------------------
-
-* ``core_clk`` (140 MHz) enters at the north centre and ``ring_clk``
-  (20 MHz) at the west edge. They are asynchronous to each other.
-* Port budgets count from the mean clock arrival at the block's registers.
-  The chip's clock tree must deliver ``core_clk`` to the pin with the
-  latency that the block's timing views give.
-* ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted
-  asynchronously. Each is released inside the block through a two-stage
-  synchronizer, and either can be asserted alone.
-* ``test_mode`` bypasses the reset synchronizers and must be 0 in
-  functional mode.
-
-Front end
----------
-
-* The front end presents one 64-sample window per pin and cycle on
-  ``fe_win_l0`` to ``fe_win_l3`` and ``fe_win_ck``, sample 0 the earliest.
-* When ``fe_slot`` is high in cycle n, the front end must leave the window
-  of cycle n+2 empty. The block discards that window whatever it holds.
-* Codes on ``fe_code_*`` are registered and change once per cycle. Every
-  code is 512 while the core is in reset.
-
-Ring
-----
-
-* The block is station ``RING_ID`` (5 unless the parameter is set). It takes
-  requests addressed to it off the ring and passes every other word east
-  with one cycle of delay.
-* Messages are two words and must not be split. The block answers only in
-  a cycle whose incoming word is idle, so the chip's ring must leave idle
-  cycles for answers to flow. An answer can hold a passing word up one
-  cycle, which is taken back at the next idle cycle.
-* A requester must wait for the answer before its next request to this
-  block, and must time out a request that got no answer: a request that
-  arrives while a busy answer waits is dropped.
-
-Power
------
-
-* The supplies are on TopMetal2 straps, fed at their west and east ends,
-  where the chip's grid joins. The static drop inside the block is
-  budgeted at 1.5% of the supply, half of the chip's 3%.
-* Signals use Metal1 to TopMetal1. The chip may route over the block on
-  TopMetal2 only between the block's straps.
 
 Scan
 ----
 
-* 36 chains: lane k on ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]``,
-  the top's own on bits 32 to 35. Bit 35 is clocked by ``ring_clk``, the
-  rest by ``core_clk``.
-* Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high. The SRAMs'
-  memory enables are held off while ``scan_en`` is high.
+Every flop is a scan flop. The chains were stitched by location in the
+layout (``flow/scan_stitch.tcl``), each within one clock domain, and none
+ends on a synchronizer stage. Links over 150 um got a buffer, 16 in the lane
+and 15 in the top. Shift runs at 25 MHz with ``scan_en`` and ``test_mode``
+high. While ``scan_en`` is high the SRAMs' memory enables are held off, and
+the lane's eight clock gates (``sg13g2_slgcp_1``) take it as their test
+enable.
+
+The top has 36 chains. Bits 0 to 31 pass through the top's port buffers to
+the lanes' own chains, lane k on bits 8k to 8k+7 in the lane's order, and
+bits 32 to 35 are the top's own. Chain lengths come from the stitch logs of
+run 008 (``build/lane/5_stitch.log``, ``build/top/5_stitch.log``) and agree
+with the stitched netlists (3,601 scan flops in ``build/lane/5_stitch.v``,
+687 in ``build/top/5_stitch.v``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Chains
+     - Clock
+     - Flops per chain
+   * - lane
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 7
+     - ``core_clk``
+     - 450
+   * - lane
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1
+     - ``core_clk``
+     - 451
+   * - top
+     - ``scan_in[8k+6:8k]``, ``scan_out[8k+6:8k]``, k = 0 to 3
+     - 28
+     - ``core_clk``
+     - 450 (the lane's)
+   * - top
+     - ``scan_in[8k+7]``, ``scan_out[8k+7]``, k = 0 to 3
+     - 4
+     - ``core_clk``
+     - 451 (the lane's)
+   * - top
+     - ``scan_in[33:32]``, ``scan_out[33:32]``
+     - 2
+     - ``core_clk``
+     - 173
+   * - top
+     - ``scan_in[34]``, ``scan_out[34]``
+     - 1
+     - ``core_clk``
+     - 174
+   * - top
+     - ``scan_in[35]``, ``scan_out[35]``
+     - 1
+     - ``ring_clk``
+     - 167
+
+The block holds 15,091 scan flops, 3,601 in each lane and 687 in the top.
+A shift simulation through every chain passed on the stitched netlists of
+run 008, 8 chains in the lane and 36 in the top
+(``build/checks/scan_lane/shift.log``, ``build/checks/scan_top/shift.log``).
+
+Antenna diodes at the lane pins
+-------------------------------
+
+The top does not rely on antenna data from the lane's abstract. Before
+global routing its flow places an antenna diode (``sg13g2_antennanp``) at
+every lane input whose net has a top cell on it, and beside every top cell
+input that a lane output drives (``flow/global_route.tcl``). A net that
+joins a lane pin to a top port alone has no gate on it and gets none. The
+rows under the lanes were sized for one port buffer, one diode and one hold
+cell per lane pin (doc/plan.rst, Sizes and floorplan).
+
+Run 008 placed 1,829 diodes (``build/top/9_global.log``), all of which are in
+``build/top/final.def``:
+
+============== ======= ===================================================
+Where          Diodes  Nets
+============== ======= ===================================================
+south band     1,480   the 1,280 window inputs, and the inputs of the 200
+                       code port buffers
+north strip    338     the lanes' north inputs, clock and scan pins
+                       included, and the top cells that the lanes' north
+                       outputs drive
+centre column  11      status outputs that reach the top's control
+============== ======= ===================================================
+
+The router's own check found no antenna violation on the top after routing
+and the ECO stage (``build/top/11_eco.log``), and sign-off's antenna check
+of the top passed in run 008.
+
+Nets that cross a lane's edge are joined to their diodes only on the higher
+metals, so we also read the kit's antenna deck strictly over the top's
+merged GDS, lanes and SRAMs included (``make check-antenna``,
+``scripts/strict_antenna.py``). The kit's deck gives a net the protected
+limit once a diode sits anywhere on it. The strict reading counts each
+metal's area against the unprotected limit until a diode is joined up to
+that metal. On the GDS of run 008 (``build/top/final.gds``) it found 0
+markers over its 31 rules and took 23 minutes
+(``build/checks/antenna/top/summary.txt``). Its fault case, a diode joined
+only on Metal2, which the kit's deck passes, gives 7 markers (``make
+check-antenna-fault``).
+
+Sign-off state
+--------------
+
+The lane is signed off. Its whole sign-off on run 008's layout gave
+SIGNOFF PASS with 28 checks, the kit's extra DRC rules left out as a release
+of over 10,000 cells does (runs/008-top-signoff.rst).
+
+The top is not signed off. Every check but DRC passed on run 008's layout,
+and the top's DRC with the kit's extra rules is being run on its merged GDS.
+In run 008 the main rules and four of the six extra rule groups finished
+with no marker, while the well and active group and the latch-up group were
+still running. Until that run ends with no marker the top stands in
+``signoff/pending``.
