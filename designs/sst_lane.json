@@ -55,7 +55,8 @@
       "+test=loops",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=saturation +sram_preload=tests/cases/saturation_sram.hex"
     ],
     "instance": "dut.u_lane0"
   },

@@ -67,7 +67,8 @@
       "+test=loops",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=saturation +sram_preload=tests/cases/saturation_sram.hex"
     ]
   },
   "spec": "doc/plan.rst",

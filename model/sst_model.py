@@ -462,6 +462,14 @@ class Block:
         self.clock_loop.reset()
         self.offset_epochs.append((Span(frame, frame), self.offsets()))
 
+    def preload(self, image):
+        """Every bank starts from the image that the SRAM model writes after the init clear."""
+        if len(image) != BANK_WORDS:
+            raise ValueError(f"a preload image has {BANK_WORDS} words, not {len(image)}")
+        for lane in self.lanes:
+            for bank in lane.banks:
+                bank[:] = [word & MASK32 for word in image]
+
     def offsets(self):
         return [list(lane.in_force) for lane in self.lanes]
 
