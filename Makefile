@@ -74,8 +74,14 @@ signoff: views
 	$(MAKE) lane-power-sources || status=1; \
 	$(SIGNOFF) run signoff/sst_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml || status=1; \
-	$(MAKE) -k checks check-latency || status=1; \
+	$(MAKE) -k -j 3 checks check-latency || status=1; \
 	exit $$status
+
+# Worst slack per launch and capture clock of the top, from its last sign-off run.
+.PHONY: clock-groups
+clock-groups:
+	$(PYTHON) scripts/clock_groups.py --run build/signoff/sst_top \
+		$(foreach lane,0 1 2 3,--block-clock u_lane$(lane)=core_clk)
 
 # STRICT ANTENNA
 # The kit's antenna deck read strictly over the top's merged GDS, lanes and

@@ -138,3 +138,23 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - drc running
      - 6.312 x 1.263 mm, 83.5%
+   * - 009
+     - both
+     - fcb52ce
+     - bench, coverage, mutants and gatesim, saturation run
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - as run 008
+   * - 010
+     - both
+     - 8e81c9b
+     - views, four clean builds byte-identical to run 008's
+     - +0.681 lane, +0.876 top
+     - 0
+     - +0.12 lane, +0.13 top
+     - not read
+     - not run
+     - as run 008
