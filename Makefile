@@ -100,6 +100,21 @@ check-antenna-fault:
 checks: check-antenna check-sdc
 checks-fail-on-faults: check-antenna-fault check-sdc-fault
 
+# HIERARCHICAL DRC
+# Stands in for the top's drc while sign-off's flat run of the kit's extra rule groups cannot end
+# within a working session on this die: the kit's full deck, run hierarchically on 4 threads.
+DRC_DEEP_DIR := $(CHECKS_DIR)/drc_deep
+
+.PHONY: check-drc-deep check-drc-deep-fault
+check-drc-deep:
+	$(PYTHON) scripts/drc_deep.py --gds build/top/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top --threads 4
+check-drc-deep-fault:
+	@mkdir -p $(DRC_DEEP_DIR) $(BROKEN_DIR)
+	$(PYTHON) scripts/drc_bad_gds.py $(DRC_DEEP_DIR)/bad.gds
+	$(call expect_fault,DEEP DRC FAIL,$(PYTHON) scripts/drc_deep.py --gds $(DRC_DEEP_DIR)/bad.gds \
+		--top DRC_BAD --out $(DRC_DEEP_DIR)/bad --threads 2)
+checks-fail-on-faults: check-drc-deep-fault
+
 # LANE FEED POINTS
 # The lane's ir sources in signoff/sst_lane.toml follow the top's straps.
 # This writes them again from the built views and fails when they differ.

@@ -871,13 +871,19 @@ check-antenna-fault``).
 Sign-off state
 --------------
 
-The lane is signed off. Its whole sign-off on run 008's layout gave
-SIGNOFF PASS with 28 checks, the kit's extra DRC rules left out as a release
-of over 10,000 cells does (runs/008-top-signoff.rst).
+These notes hand over release 1.0, the state of commit daca10f built and
+judged from a clean checkout in run 011 (runs/011-closure.rst).
 
-The top is not signed off. Every check but DRC passed on run 008's layout,
-and the top's DRC with the kit's extra rules is being run on its merged GDS.
-In run 008 the main rules and four of the six extra rule groups finished
-with no marker, while the well and active group and the latch-up group were
-still running. Until that run ends with no marker the top stands in
-``signoff/pending``.
+* The lane is signed off. Its whole sign-off and its release run both gave
+  SIGNOFF PASS, with the kit's extra DRC rules left out as a release of
+  over 10,000 cells does.
+* The top is not signed off. Every check of its sign-off passed except
+  DRC. The top has under 10,000 cells of its own, so its DRC runs the kit's
+  extra rule groups over the whole merged GDS. They run flat on one core
+  each, and two of them, the well-and-active group and the latch-up group,
+  had not ended after 4 h 59 min, while the main rules and the four other
+  extra groups ended with no marker. The top stands in
+  ``signoff/pending``.
+* The kit's full deck run hierarchically on 4 threads
+  (``make check-drc-deep``) is meant to stand in for those two groups. Its
+  run on the top's GDS had not ended after 1 h 48 min.

@@ -158,3 +158,23 @@ says sign-off. Commit is the commit the run was made from.
      - not read
      - not run
      - as run 008
+   * - 011
+     - lane
+     - daca10f
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +0.626 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1.478 x 1.100 mm, 55.2%
+   * - 011
+     - top
+     - daca10f
+     - clean make signoff, every check but drc passed
+     - +0.859 (sign-off)
+     - 0
+     - +0.132 (sign-off)
+     - none
+     - main and four extra groups 0, two extra groups not ended
+     - 6.312 x 1.263 mm, 83.5%

@@ -13,65 +13,102 @@ loop, the results unit and the ring master.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is
 [doc/design_review.rst](doc/design_review.rst), and the integration notes
-are [doc/integration.rst](doc/integration.rst). The pictures in doc/images
-are made by `make views` (flow/route_picture.tcl).
+are [doc/integration.rst](doc/integration.rst). The layout flow is described
+in [doc/flow.rst](doc/flow.rst) and its measured results in
+[doc/correlation.rst](doc/correlation.rst). The pictures in doc/images are
+made by `make views` (flow/route_picture.tcl).
+
+## Release 1.0
+
+Release 1.0 is the state of commit daca10f, built and judged in run 011
+(`make signoff` on a clean clone). The lane is released: its whole
+sign-off and its release run both give SIGNOFF PASS. **The top is not
+signed off.** Every check of its sign-off passed except DRC, which runs the
+kit's extra rule groups flat on one core each; two of them (well and
+active, and latch-up) had not ended after 4 h 59 min on this 8 mm2 die, where
+the other groups ended in under half an hour with no marker. The top stands
+in `signoff/pending`, and the handed-over views are those of run 011's
+routed layout.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run 008
-is the layout built by `make views` at commit a0a1385: the lane's whole
-sign-off (SIGNOFF PASS, figures in runs/signoff.csv) and the top's sign-off
-of every check but DRC, with the own checks of `make checks`.
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run 011
+is `make signoff` on a clean clone of commit daca10f: both levels built from
+the RTL to GDS with the hand-off views, and the sign-off command's whole run
+on each level. The own checks, which `make signoff` runs after the top, were
+run by hand on the same build while the top's DRC went on. The DEFs of run
+011 are byte for byte those of runs 008 and 010, and its GDS files differ
+only in their write dates. The record is
+[runs/011-closure.rst](runs/011-closure.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, lane | 7.14 ns, slow corner, OCV | setup +0.626 ns, hold +0.111 ns | 008 | met, signed off |
-| Core clock, top | 7.14 ns | setup +0.859 ns, hold +0.132 ns | 008 | met |
-| Ring clock | 50 ns | inside the top's slack | 008 | met |
-| Scan shift | 40 ns | setup +22.3 ns lane, +4.65 ns flat | 008 | met |
-| Flat timing across levels | no negative slack | setup +0.626 ns, hold +0.054 ns fast | 008 | met |
+| Core clock, lane | 7.14 ns, OCV, every corner | setup +0.626 ns slow, hold +0.111 ns fast | 011 | met |
+| Core clock, top | 7.14 ns, OCV, every corner | setup +0.859 ns slow, hold +0.132 ns fast | 011 | met |
+| Ring clock, top | 50 ns | see the table below | 011 | met |
+| Scan shift | 40 ns | setup +22.3 ns lane, +4.65 ns top | 011 | met |
+| Flat timing across levels | no negative slack | setup +0.626 ns, hold +0.054 ns fast | 011 | met |
+| Written SDC against its source | same worst slack | 0.00 ps apart, both levels, modes and corners | 011 | met |
 | Pin edge rate | at least 122.5 M/s | 122.55 M/s | bench workload | met |
 | Event window to SRAM write | at most 6 cycles | 6 cycles | `make check-latency` | met |
 | Clock-pin window to all codes | at most 10 cycles | 7 cycles | bench loops | met |
-| Static IR drop | 1.5% per level | lane 0.07%, top 1.12% | 008 | met |
-| Lane utilization at start | 52% | 52.0%, 55.2% after routing | 008 | met |
-| Channels between lanes | at most 30 um | 24 um | 008 | met |
-| Outline | 5:1 | 6,312.48 x 1,262.52 um | 008 | met |
-| Pre-route RC against OpenRCX | median within 10%, nets over 100 um | capacitance lane -5.9%, top -0.2% | 008 | met |
-| Stage slack against sign-off | at most 0.2 ns optimistic | lane +0.016 ns, top +0.017 ns | 008 | met |
-| DRC, top | no marker | running: extra rules not finished | 008 | open |
-| Lane cells | about 14,000 | 16,913 at 5 taps | 008 | 21% over, neither padded nor cut |
-| Top cells | about 10,000 | 3,003 own | 008 | under |
+| Static IR drop | 1.5% a level, 3% a rail in all | top 1.121% VDD, 0.903% VSS; lane 0.062%, 0.072%; sums 1.18%, 0.98% | 011 | met |
+| Die area | lane 1,626,300 um2, top 7,969,700 um2 | 1,626,210 and 7,969,632 um2 | 011 | met |
+| Lane utilization at start | 52% | 52.0%, 55.2% after routing | 011 | met |
+| Channels between lanes | at most 30 um | 24 um | 011 | met |
+| Outline | 5:1 | 6,312.48 x 1,262.52 um | 011 | met |
+| Pre-route RC against OpenRCX | median within 10%, nets over 100 um | capacitance lane -5.9%, top -0.2% | 011 | met |
+| Stage slack against sign-off | at most 0.2 ns optimistic | lane +0.016 ns, top +0.017 ns | 011 | met |
+| Strict antenna, top GDS | ratio within the kit's limit | 0 markers in 31 rules | 011 | met |
+| Mutants caught | sign-off's bar | lane 97%, top 100% | 011 | met |
+| Lines and branches | 90% | lane 100% and 100%, top 99.6% and 99.3% | 011 | met |
+| DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers | 011 | met |
+| DRC, top | no marker, with the kit's extra rules | main rules and four extra groups: 0 markers; two extra groups not ended after 4 h 59 min | 011 | open |
+
+The top's `ring_clk` group and the crossings, from the top's sign-off timing
+tables of run 011 (`make clock-groups`), worst slack in ns:
+
+| Mode | Group | Setup, slow | Hold, fast |
+|---|---|---|---|
+| func | `ring_clk` to `ring_clk` | +4.956 (ring reset recovery) | +0.132 |
+| shift | `ring_clk` to `ring_clk` | +14.356 | +0.132 |
+| func | `core_clk` to `ring_clk`, bound 7.14 ns | +4.650 | no hold check |
+| func | `ring_clk` to `core_clk`, bound 7.14 ns | +3.143 | no hold check |
+
+The first estimate of the sizes was about 14,000 cells a lane and 10,000 in
+the top's own logic. Synthesis gives 16,913 a lane at 5 kernel taps and
+3,003 in the top, and the specification now plans with these counts
+(doc/plan.rst, Levels). Neither level was padded or cut.
 
 ## Status
-
-The lane is signed off: the sign-off command gives SIGNOFF PASS with every
-check run, the kit's extra DRC rules left out as a release of over 10,000
-cells does. The top passes every check but DRC, which was still running the
-kit's extra rules when this was written, so the top is not signed off and
-stands in signoff/pending.
 
 Closed:
 
 * the specification, interface and review table, with the second review's
   cases settled;
 * the RTL of both levels, frozen (doc/plan.rst, RTL freeze), with the
-  self-checking testbench and reference model: lines and branches 100% and
-  99.6% at the lane, 99.6% and 99.1% at the top, and 93% and 97% of mutants
-  caught;
-* the layout of both levels to GDS, with the hand-off views;
-* the own checks: scan shift through all 36 chains, no unknown control
-  output after reset, flat timing across both levels, the write latency, and
-  the two flow results.
+  self-checking testbench (nine runs, one of them counting from bank words
+  preloaded near 2^32 by the testbench's SRAM model) and the reference
+  model;
+* the layout of both levels to GDS, rebuilt byte for byte from a clean
+  checkout (runs 010 and 011), with the hand-off views;
+* the lane's sign-off and release (SIGNOFF PASS);
+* every check of the top's sign-off but DRC;
+* the own checks on the layout of run 011: scan shift through all 36
+  chains, no unknown control output after reset, flat timing across both
+  levels, the written SDC against its source, the write latency, the strict
+  antenna check, and the two flow results.
 
 Open:
 
-* the top's DRC run, and so the top's sign-off;
-* the ECO stage is scripted and runs in every build, but no change has been
-  made as an ECO yet.
-
-The own checks run with `make checks` and `make check-latency`. The
-placed-design checker runs in CI.
+* the top's DRC with the kit's extra rules, and so the top's sign-off and
+  release (signoff/pending, runs/011-closure.rst);
+* an own check in place of the top's extra DRC groups: `make check-drc-deep`
+  runs the kit's full deck hierarchically on 4 threads and fails on its bad
+  input, but on the top's GDS it had not ended after 1 h 48 min;
+* the top's fast Liberty view gives a clock tree path that does not match
+  its own session (doc/integration.rst, Clocks);
+* two lane mutants are argued equivalent, not killed (run 009).
 
 ## Use
 
@@ -79,12 +116,29 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks at both levels, the lane
 through global placement with the placed-design checker, an equivalence
 proof of that netlist against the RTL, and the early constraint checks of
-both levels.
+both levels. It takes about 8 minutes.
 
-`make` builds both levels to GDS with the hand-off views: GDS, abstract LEF,
-Liberty for each corner, netlist and SPEF of each level under `build/lane`
-and `build/top`, with the SDC in `constraints/`. `make signoff` rebuilds
-everything and runs the sign-off command on both levels and the own checks.
+The kit is found through `PDK_ROOT` (the folder that holds `ihp-sg13g2`)
+and the open flow's IHP platform through `FLOW_HOME`, as the machine sets
+them; `.ci/run` gives both a default.
+
+* `make` (or `make views`) builds both levels from the RTL to GDS with the
+  hand-off views, in about 10 minutes on 4 threads. Every view, with its
+  target and path, is listed in
+  [doc/integration.rst](doc/integration.rst), Views.
+* `make signoff` runs `make views`, the sign-off command on the lane and then
+  on the top, and the own checks. The top has under 10,000 cells of its own,
+  so its DRC runs the kit's extra rule groups over the whole merged GDS, and
+  the target takes over five hours. In run 011 the lane was signed off
+  after 25 minutes, and two of the top's extra DRC groups had not ended
+  after 3 h 11 min.
+* `make checks` runs the own checks on a built layout: scan shift through
+  every chain, the four-state check after reset, flat timing across both
+  levels, the written SDC against its source, the pre-route RC and stage
+  slack flow results, and the strict antenna check of the top's GDS.
+  `make check-latency` measures the write latency, and
+  `make checks-fail-on-faults` shows each own check failing on a bad input.
+
 Build results go to `build/`, which is never committed.
 
 Tools the project needs: the sign-off command `signoff`, the synthesis,
@@ -97,15 +151,15 @@ and GNU make.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | self-checking testbench of the top |
+| `tb/` | self-checking testbench of the top and the SRAM model that preloads the saturation run |
 | `model/` | Python reference model of the specification |
-| `tests/cases/` | generated test vectors and their generator |
+| `tests/cases/` | generated test vectors, bad inputs for the own checks, and their generators |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `tech/` | generator of the technology set-up from the installed kit |
-| `flow/` | layout stages and their settings |
+| `flow/` | layout stages, their settings and the hand-off views |
 | `tools/` | everything that names the project's tools |
 | `signoff/` | sign-off configuration, locked limits and pending misses |
 | `designs/` | design descriptions for the sign-off command |
 | `scripts/` | own checks and their scripts |
 | `runs/` | table and records of the runs |
-| `doc/` | specification, interface, review and integration notes |
+| `doc/` | specification, interface, review, integration, flow and correlation notes |
