@@ -1,5 +1,6 @@
 set stage_input 2_scan
 source flow/load.tcl
+source flow/rows.tcl
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -26,6 +27,8 @@ add_pdn_connect -grid sram -layers [list Metal4 $sram_strap_layer]
 add_pdn_connect -grid sram -layers [list $sram_strap_layer $supply_pin_layer]
 
 pdngen
+# Rows are cut once the rails stand, so that the rails run on across the gaps.
+split_rows [ord::get_db_block]
 check_power_grid -net VDD
 check_power_grid -net VSS
 

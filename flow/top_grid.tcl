@@ -1,5 +1,6 @@
 set stage_input 2_scan
 source flow/load.tcl
+source flow/rows.tcl
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -22,6 +23,8 @@ define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
 add_pdn_connect -grid lanes -layers [list $stripe_layer $strap_layer]
 
 pdngen
+# Rows are cut once the rails stand, so that the rails run on across the gaps.
+split_rows [ord::get_db_block]
 check_power_grid -net VDD
 check_power_grid -net VSS
 

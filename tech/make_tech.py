@@ -25,6 +25,10 @@ CELL_GRID_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 EXTRA_DONT_USE = ["sg13g2_ebufn_*", "sg13g2_einvn_*"]  # no three-state logic in the design
 CLOCK_INVERTERS = ["sg13g2_inv_8", "sg13g2_inv_4", "sg13g2_inv_2"]
 HOLD_CELLS = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
+# The kit's wide fill cells, which its set-up leaves out. Empty rows then take
+# a quarter of the instances, and half of the contacts, of fill_2 alone; the
+# flat runs of the kit's latch-up and front-end rules scale with them.
+WIDE_FILL_CELLS = ["sg13g2_fill_8", "sg13g2_fill_4"]
 CLOCK_GATE = "sg13g2_slgcp_1"
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 SCAN_TWINS = {
@@ -279,7 +283,7 @@ def main():
     platform = read_platform_config()
     kit_cells = read_kit_cell_config()
     dont_use = list(dict.fromkeys(read_kit_dont_use(platform) + EXTRA_DONT_USE))
-    fill_cells = [name for name in platform.get("FILL_CELLS", []) if "decap" not in name]
+    fill_cells = WIDE_FILL_CELLS + [name for name in platform.get("FILL_CELLS", []) if "decap" not in name]
     decap_cells = [name for name in platform.get("FILL_CELLS", []) if "decap" in name]
     tie_high = platform.get("TIEHI_CELL_AND_PORT", [])
     tie_low = platform.get("TIELO_CELL_AND_PORT", [])
