@@ -33,8 +33,10 @@ kit bars one.
   wrapper.
 * Cells by purpose: clock root buffer ``sg13g2_buf_16``, clock buffers
   ``sg13g2_buf_8``, ``_4`` and ``_2``, clock inverters, hold cells
-  ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, fill ``sg13g2_fill_1`` and
-  ``_2``, tie cells, the antenna diode, the scan flops with the twin of
+  ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, fill ``sg13g2_fill_8``, ``_4``,
+  ``_2`` and ``_1`` (the platform names only the last two: the wide ones
+  are added so that empty rows take a quarter of the instances and half of
+  the contacts, which the flat DRC of the top runs through), tie cells, the antenna diode, the scan flops with the twin of
   each plain flop, and the lockup latch ``sg13g2_dllrq_1``.
 * Per-layer RC from the OpenRCX rules, nominal and scaled for the slow and
   fast corners. ``doc/correlation.rst`` gives the derivation and its
@@ -85,7 +87,16 @@ Settings and their reasons:
 * 3_grid. The lane has Metal1 rails, TopMetal1 stripes as its supply pins
   and Metal5 straps over the SRAMs that cross their Metal4 supply pins. The
   top adds TopMetal2 straps 10 um wide at a 120 um pitch, sized for the IR
-  drop with feeds at both ends of the die.
+  drop with feeds at both ends of the die. Once the grid stands, every row
+  is cut every 240 um with a gap of six sites (``flow/rows.tcl``), at the
+  same places in every row; at the top a gap that would stand on a fixed
+  port buffer moves to the nearest free place in its row, or is left out.
+  The gaps keep the tie diffusion, wells and implants that abutting cells
+  draw from merging into strips as long as the die, through which some of
+  the kit's DRC rules take time in the square of their length when run
+  flat (runs/012-row-cuts.rst). The Metal1 rails run on across the gaps,
+  and each piece is at least 80 um long, so that it crosses the supply
+  stripes.
 * 4_global places timing- and routability-driven at a density of 0.55 in
   the lane and 0.6 at the top. The register on each SRAM data output is
   pulled to its pin and given the stronger flop, because the SRAM's
