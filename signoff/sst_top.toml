@@ -1,11 +1,10 @@
 include = "signoff/sst_top.limits.toml"
 design = "designs/sst_top.json"
 # The top has under 10,000 cells of its own, so its drc runs the kit's extra
-# rule groups over the whole merged GDS. Two of them (well and active, and
-# latch-up) run on one core each and had not ended after 35 minutes on this
-# die, nor after an hour on the 1.6 mm2 lane; at patience 1 a group stops at
-# three hours. Patience 2 gives them six, within one working session.
-patience = 2
+# rule groups over the whole merged GDS, each flat on one core. With the rows
+# cut (flow/rows.tcl) the slowest group took 568 s (runs/012-row-cuts.rst),
+# well inside the three hours that a group gets at the default patience, so
+# none is set.
 
 [files]
 synth = "build/synth/sst_top/sst_top.v"
