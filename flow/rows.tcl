@@ -1,15 +1,8 @@
 # ROW SEGMENTS
-# Every cell, fill included, draws its tie diffusion, implants and well to its edges, so a row
-# merges into strips as long as itself, and the fill's dummy diffusion hangs on the tie strip as
-# a comb. Some of the kit's front-end and latch-up rules take time in the square of a merged
-# strip's length when they run flat, as they do over the whole top. Rows are therefore cut at
-# the same places in every row, $row_segment um apart, with a gap of $row_gap_sites sites: the
-# wells on either side then stand 2.4 um apart, over the kit's 1.8 um between wells of different
-# nets, so that no rule needs to know that both are on VDD. In a row that holds placed cells
-# (the top's fixed port buffers) a gap moves to the nearest free place within half a pitch. A
-# gap that finds none, or that would leave a piece under $row_segment_min um, is left out, so
-# that every piece crosses the supply stripes. The grid is built first, so the Metal1 rails run
-# on across the gaps.
+# Abutting cells merge their tie diffusion, wells and implants into strips as long as the row, and the
+# kit's DRC takes time in the square of a strip's length when it runs flat over the top. Rows are cut at
+# the same places in every row, and the wells either side of a gap stand 2.4 um apart, over the kit's
+# space between wells of different nets. A gap keeps off placed cells, and every piece crosses the stripes.
 proc gap_free {x gap boxes} {
   foreach box $boxes {
     lassign $box x0 x1

@@ -1,12 +1,3 @@
-"""Cuts a window out of a routed GDS for DRC profiling.
-
-$PYTHON_EXE scripts/drc_profile/clip.py GDS X0 Y0 W H OUT [--wide-fill]
-
-Keeps the instances that lie wholly inside the window (um) and the top cell's shapes clipped to it, in
-a new top cell "clip". With --wide-fill the fill_1 and fill_2 instances are replaced, run by run along
-each row, by as many fill_8, fill_4, fill_2 and fill_1 as fit, which is what the flow's filler placement
-gives with the wide cells allowed. Metal cut at the window's edge breaks area rules there.
-"""
 import collections
 import os
 import sys

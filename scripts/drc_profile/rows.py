@@ -1,10 +1,3 @@
-"""Writes rows of the kit's fill_8 alone, for timing the kit's DRC deck against row length.
-
-$PYTHON_EXE scripts/drc_profile/rows.py WIDTH HEIGHT CUT OUT
-
-Rows of WIDTH um, alternately north and flipped south, fill HEIGHT um. With CUT > 0 every row is cut
-every CUT um with a gap of six sites, as flow/rows.tcl cuts the layout's rows.
-"""
 import os
 import sys
 
