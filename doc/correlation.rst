@@ -10,9 +10,11 @@ installed kit. The flow is delivered with two measured results:
 * no stage's worst setup slack, less the setup margin it declares, is more
   than 0.2 ns optimistic against sign-off, at either level.
 
-Every figure here is measured on the layout of run 008, which ``make views``
-built from commit a0a1385 (``runs/runs.rst``). Both results hold at both
-levels. What they leave out is listed at the end.
+Every figure here is measured on the layout of run 013, a clean ``make
+signoff`` of commit 0d64055, which built both levels with rows cut every
+240 um and the kit's wide fill cells, signed both off and ran the own
+checks. Both results hold at both levels. What they leave out is listed at
+the end.
 
 Per-layer RC from the kit
 -------------------------
@@ -83,13 +85,12 @@ Pre-route RC against OpenRCX
   percentile.
 * Per layer, a net counts under the layer that carries most of its routed
   length. Long nets use several layers, so the median share of that layer
-  is 54 to 66% in the lane and 58 to 99% at the top.
+  is 53 to 64% in the lane and 49 to 97% at the top.
 * Only the medians of the signal nets as a whole are judged, against 10%.
   Per-layer and clock rows are reported.
 
-Totals, from ``make check-rc`` with this commit's ``scripts/rc_estimate.tcl``
-and ``scripts/rc_correlation.py``, on run 008's final databases and SPEF
-files:
+Totals, from ``make check-rc`` in the own checks of run 013, on that run's
+final databases and SPEF files:
 
 .. list-table::
    :header-rows: 1
@@ -104,76 +105,76 @@ files:
      - Verdict
    * - lane
      - signal
-     - 2,596
-     - -5.9%
-     - -23.6 to +16.1%
-     - +3.6%
+     - 2,760
      - -4.9%
+     - -22.5 to +16.1%
+     - +4.3%
+     - -3.4%
      - pass
    * - lane
      - clock, layer values
-     - 292
-     - +4.5%
-     - -3.6 to +16.7%
-     - +5.3%
-     - +4.2%
+     - 283
+     - +4.1%
+     - -5.2 to +15.5%
+     - +7.3%
+     - +7.2%
      - not judged
    * - lane
      - clock, clock capacitance
-     - 292
-     - -9.6%
-     - -16.5 to +0.8%
-     - +5.3%
-     - -9.9%
+     - 283
+     - -10.0%
+     - -17.9 to -0.3%
+     - +7.3%
+     - -7.6%
      - not judged
    * - lane
      - signal and clock
-     - 2,888
-     - -4.1%
-     - -23.0 to +16.2%
-     - +3.9%
-     - -3.9%
+     - 3,043
+     - -3.3%
+     - -21.8 to +16.0%
+     - +4.5%
+     - -2.3%
      - not judged
    * - top
      - signal
-     - 903
-     - -0.2%
-     - -24.0 to +27.1%
-     - +2.1%
-     - -0.3%
+     - 877
+     - +0.5%
+     - -21.0 to +28.2%
+     - +2.2%
+     - +3.2%
      - pass
    * - top
      - clock, layer values
-     - 59
-     - +10.9%
-     - -2.0 to +30.9%
-     - +1.5%
-     - +22.6%
+     - 54
+     - +9.6%
+     - -1.1 to +27.0%
+     - +1.4%
+     - +12.8%
      - not judged
    * - top
      - clock, clock capacitance
-     - 59
-     - -4.3%
-     - -17.2 to +12.4%
-     - +1.5%
+     - 54
+     - -7.4%
+     - -16.2 to +6.0%
      - +1.4%
+     - -4.7%
      - not judged
    * - top
      - signal and clock
-     - 962
-     - +0.5%
-     - -23.6 to +28.0%
-     - +2.0%
-     - +0.6%
+     - 931
+     - +1.3%
+     - -20.5 to +28.1%
+     - +2.1%
+     - +4.0%
      - not judged
 
-The signal medians are the same as in run 008's own checks. The median
-absolute error of the signal nets is 12.3% (lane) and 14.4% (top) for
-capacitance, 9.8% and 9.2% for resistance, and 20.3% and 20.4% for delay.
+The median absolute error of the signal nets is 11.2% (lane) and 13.2%
+(top) for capacitance, 10.8% and 9.3% for resistance, and 20.0% and 21.3%
+for delay.
 
-Per layer, same run. Clock rows give the capacitance error at the layer
-values and at the clock capacitance. The spread is that of the capacitance
-error at the values named first.
+Per layer, same run and check. Clock rows give the capacitance error at
+the layer values and at the clock capacitance. The spread is that of the
+capacitance error at the values named first.
 
 .. list-table::
    :header-rows: 1
@@ -189,166 +190,177 @@ error at the values named first.
    * - lane
      - signal
      - Metal2
-     - 119
-     - -7.0%
-     - -20.3 to +8.9%
+     - 179
+     - -6.2%
+     - -20.0 to +7.0%
      -
-     - +13.6%
+     - +13.3%
    * - lane
      - signal
      - Metal3
-     - 709
-     - -11.4%
-     - -25.2 to +6.5%
+     - 750
+     - -10.5%
+     - -24.3 to +9.1%
      -
-     - +15.2%
+     - +16.9%
    * - lane
      - signal
      - Metal4
-     - 944
+     - 966
      - -5.5%
-     - -24.1 to +16.5%
+     - -22.3 to +15.7%
      -
-     - +0.7%
+     - +1.1%
    * - lane
      - signal
      - Metal5
-     - 824
+     - 865
+     - +3.2%
+     - -19.9 to +20.0%
+     -
+     - +0.8%
+   * - lane
+     - clock
+     - Metal2
+     - 77
+     - +3.3%
+     - -5.0 to +10.1%
+     - -10.1%
+     - +16.5%
+   * - lane
+     - clock
+     - Metal3
+     - 144
+     - +3.5%
+     - -6.0 to +12.9%
+     - -10.6%
+     - +7.1%
+   * - lane
+     - clock
+     - Metal4
+     - 48
+     - +7.5%
+     - -1.3 to +22.4%
+     - -6.8%
+     - -6.6%
+   * - lane
+     - clock
+     - Metal5
+     - 14
+     - +11.2%
+     - +6.3 to +29.4%
+     - -6.1%
      - +0.1%
-     - -21.7 to +21.0%
-     -
-     - +0.7%
-   * - lane
-     - clock
+   * - top
+     - signal
      - Metal2
-     - 86
-     - +3.4%
-     - -3.4 to +10.6%
-     - -9.9%
-     - +17.0%
-   * - lane
-     - clock
+     - 55
+     - +4.3%
+     - -11.5 to +11.0%
+     -
+     - +10.4%
+   * - top
+     - signal
      - Metal3
-     - 146
-     - +3.6%
-     - -4.7 to +12.0%
-     - -11.0%
+     - 300
+     - -1.5%
+     - -20.4 to +31.3%
+     -
+     - +9.5%
+   * - top
+     - signal
+     - Metal4
+     - 119
+     - +1.3%
+     - -17.4 to +23.2%
+     -
      - +4.1%
-   * - lane
-     - clock
-     - Metal4
-     - 47
-     - +13.1%
-     - -0.2 to +27.6%
-     - -1.7%
-     - -10.0%
-   * - lane
-     - clock
-     - Metal5
-     - 13
-     - +13.0%
-     - +4.0 to +25.3%
-     - -5.4%
-     - -7.3%
-   * - top
-     - signal
-     - Metal2
-     - 51
-     - +3.9%
-     - -1.7 to +13.9%
-     -
-     - +0.9%
-   * - top
-     - signal
-     - Metal3
-     - 282
-     - -4.6%
-     - -24.1 to +26.2%
-     -
-     - +8.5%
-   * - top
-     - signal
-     - Metal4
-     - 143
-     - -1.4%
-     - -21.3 to +22.7%
-     -
-     - +5.3%
    * - top
      - signal
      - Metal5
-     - 427
+     - 402
      - -0.2%
-     - -24.8 to +30.3%
+     - -23.8 to +28.7%
      -
-     - +0.7%
+     - +0.6%
+   * - top
+     - signal
+     - TopMetal1
+     - 1
+     - -12.9%
+     - -12.9 to -12.9%
+     -
+     - +18.7%
    * - top
      - clock
      - Metal2
-     - 6
-     - +11.1%
-     - +1.1 to +21.1%
-     - -3.2%
-     - +14.1%
+     - 3
+     - +6.1%
+     - +6.0 to +6.7%
+     - -7.2%
+     - +14.0%
    * - top
      - clock
      - Metal3
      - 16
-     - +6.3%
-     - +2.5 to +29.5%
-     - -7.8%
-     - +10.8%
+     - +9.8%
+     - +2.2 to +29.6%
+     - -5.8%
+     - +10.6%
    * - top
      - clock
      - Metal4
-     - 10
-     - +5.0%
-     - -0.7 to +21.4%
-     - -9.2%
-     - +0.8%
+     - 5
+     - +0.5%
+     - -1.0 to +13.0%
+     - -14.1%
+     - +8.9%
    * - top
      - clock
      - Metal5
-     - 24
-     - +23.4%
-     - -4.1 to +40.0%
+     - 27
+     - +11.9%
+     - -0.6 to +27.5%
+     - -8.3%
      - +1.2%
-     - +1.4%
    * - top
      - clock
      - TopMetal1
      - 3
-     - +9.1%
-     - +3.9 to +23.8%
-     - +2.8%
-     - +0.0%
+     - -1.0%
+     - -8.2 to +7.7%
+     - -8.3%
+     - -0.3%
 
 The spreads of resistance and delay are in ``build/checks/rc_lane/table.rst``
 and ``rc_top/table.rst``. What we read from these figures:
 
-* Signal nets meet the result at both levels. The least room is 4.1 points
-  in the lane (capacitance) and 7.9 points at the top (resistance).
-* Per layer, the lane's signal nets that run mostly on Metal3 read 11.4% low
+* Signal nets meet the result at both levels. The least room is 5.1 points
+  in the lane (capacitance) and 6.8 points at the top (delay).
+* Per layer, the lane's signal nets that run mostly on Metal3 read 10.5% low
   in capacitance, outside 10% were each layer judged alone. Run 006 gave
-  -9.4% for Metal3 on the layout of run 004. The lane's Metal2 and Metal3
-  nets also carry 14 to 15% more resistance in the estimate than in the
-  extraction. Neither is explained yet.
+  -9.4% for Metal3 on the layout of run 004, and run 008 gave -11.4%. The
+  lane's Metal2 and Metal3 nets also carry 13 to 17% more resistance in the
+  estimate than in the extraction. Neither is explained yet. The top's one
+  long signal net that runs mostly on TopMetal1 reads 12.9% low, too few
+  nets to read a layer from.
 * The spread is wide. At each level at least a tenth of the long signal
   nets read over 20% low in capacitance, and the delay error of the middle
-  80% runs from about -38% to +37% (lane) and +44% (top). The result holds
-  for the median, and a single net can be far from it.
-* The router prices clock nets with the layer values. These fit the lane's
-  clock nets (+4.5%) and read 10.9% high on the top's, most of all on
-  Metal5 (+23.4%), which carries the lanes' clock trunk and the upper nets
-  of the top's own tree. The clock capacitance fits the top (-4.3%, Metal5
-  +1.2%) and reads 9.6% low on the lane, whose long clock nets run mostly
-  on Metal2 and Metal3 among the cells. No single clock occupancy fits both
-  levels.
-* Until this commit the check left clock nets out altogether. It timed with
-  ideal clocks, and the estimator leaves ideal clock nets out, so none of the
-  292 long clock nets of the lane and the 59 of the top had an estimate. The
-  check now propagates clocks as on a built tree. The signal nets' estimates
-  are the same, net for net, as before.
+  80% runs from about -37% to +35% (lane) and -34% to +44% (top). The
+  result holds for the median, and a single net can be far from it.
+* The router prices clock nets with the layer values. These read 4.1% high
+  on the lane's clock nets and 9.6% high on the top's, most of all on
+  Metal5 (+11.9%), which carries the lanes' clock trunk and the upper nets
+  of the top's own tree. The clock capacitance reads low at both levels,
+  10.0% on the lane, whose long clock nets run mostly on Metal2 and Metal3
+  among the cells, and 7.4% on the top. The clock nets of both levels lie
+  between the two pricings. The layer values come closer in the lane, the
+  clock capacitance at the top.
+* Until commit c298241 the check left clock nets out altogether. It timed
+  with ideal clocks, and the estimator leaves ideal clock nets out, so none
+  of the 292 long clock nets of run 008's lane and the 59 of its top had an
+  estimate. The check now propagates clocks as on a built tree. The signal
+  nets' estimates were the same, net for net, as before.
 
 Stage setup margins
 -------------------
@@ -361,11 +373,10 @@ again, times it the same way, subtracts the stage's margin from
 result with the setup slack in the level's sign-off ``report.json``. A stage
 passes when it stands at most 0.2 ns above sign-off.
 
-Sign-off's worst setup slack on the final layout is +0.626 ns for the lane
-(run 008, SIGNOFF PASS) and +0.859 ns for the top (run 008, every check but
-``drc`` passed). The stage figures are from run 008's own checks
-(``make checks``). A later ``make check-stage-slack`` on the same
-databases gave the same tables at both levels.
+Sign-off's worst setup slack on the final layout is +0.926 ns for the lane
+and +0.346 ns for the top, both from run 013, in which both levels gave
+SIGNOFF PASS. The stage figures are from the own checks of the same run
+(``make checks``).
 
 .. list-table::
    :header-rows: 1
@@ -382,118 +393,128 @@ databases gave the same tables at both levels.
      - ideal
      - 1.192
      - 0.55
-     - +0.016
-     - -4.373
+     - -0.284
+     - -4.407
      - 0
-     - -5.232
+     - -4.753
    * - 2_scan
      - ideal
      - 0.941
      - 0.30
-     - +0.015
-     - -4.821
+     - -0.285
+     - -4.854
      - 0
-     - -5.680
+     - -5.200
    * - 3_grid
      - ideal
      - 0.941
      - 0.30
-     - +0.015
-     - -4.821
+     - -0.285
+     - -4.854
      - 0
-     - -5.680
+     - -5.200
    * - 4_global
      - placement
-     - 0.537
+     - 0.124
      - 0
-     - -0.089
-     - 0.247
+     - -0.802
+     - -0.051
      - 0
-     - -0.612
+     - -0.397
    * - 5_stitch
      - placement
-     - 0.523
+     - 0.100
      - 0
-     - -0.103
-     - 0.153
+     - -0.826
+     - -0.143
      - 0
-     - -0.706
+     - -0.489
    * - 6_repair
      - placement
-     - 0.530
+     - 0.201
      - 0
-     - -0.096
-     - 0.157
+     - -0.725
+     - -0.142
      - 0.20
-     - -0.902
+     - -0.688
    * - 7_detail
      - placement
-     - 0.553
+     - 0.209
      - 0
-     - -0.073
-     - 0.173
+     - -0.717
+     - -0.089
      - 0.20
-     - -0.886
+     - -0.635
    * - 8_clock
      - placement
-     - 0.873
+     - 0.790
      - 0.25
-     - -0.003
-     - 0.788
+     - -0.386
+     - 0.353
      - 0.10
-     - -0.163
+     - -0.093
    * - 9_global
      - global route
-     - 0.251
+     - 0.518
      - 0.10
-     - -0.475
-     - 0.724
+     - -0.508
+     - 0.228
      - 0.10
-     - -0.235
+     - -0.218
    * - 10_route
      - extracted
-     - 0.681
+     - 0.973
      - 0.05
-     - +0.005
-     - 0.875
+     - -0.003
+     - 0.355
      - 0
-     - +0.016
+     - +0.009
    * - 11_eco
      - extracted
-     - 0.681
+     - 0.973
      - 0.05
-     - +0.005
-     - 0.876
+     - -0.003
+     - 0.352
      - 0
-     - +0.017
+     - +0.006
    * - final
      - extracted
-     - 0.681
+     - 0.973
      - 0.05
-     - +0.005
-     - 0.876
+     - -0.003
+     - 0.352
      - 0
-     - +0.017
+     - +0.006
 
-No stage is more than 0.2 ns optimistic. The closest are the lane's
-floorplan stage (+0.016 ns) and the top's last two stages (+0.017 ns), each
-with 0.18 ns to spare. Notes:
+No stage is more than 0.2 ns optimistic. The closest is the top's
+detailed-route stage (+0.009 ns), with 0.19 ns to spare, then its ECO and
+final stages (+0.006 ns). Every lane stage reads pessimistic, the routed
+ones by 0.003 ns. Notes:
 
 * The check's own timing of each database equals the slack the stage
-  printed, except at the top's tree stage. That stage printed 0.788 ns, and
-  the check read 0.796 ns and judged that (-0.163 ns).
-* The top's ideal stages read 5.2 to 5.7 ns pessimistic, because the reset
+  printed, except at the top's tree and global-route stages. These printed
+  0.333 ns and 0.226 ns, and the check read 0.353 ns and 0.228 ns and judged
+  those (-0.093 ns and -0.218 ns).
+* The top's ideal stages read 4.8 to 5.2 ns pessimistic, because the reset
   synchronizer's output is not buffered until placement repair.
 * The margins were set from one measurement on the layout before run 008
-  (``doc/plan.rst``, Stage setup margins). On run 008 the top's placement
-  stages read 0.6 to 0.9 ns pessimistic, where that layout had 6_repair and
-  7_detail 0.18 to 0.19 ns optimistic. Their 0.20 ns margins now only add
-  pessimism. They steer no repair, since only the tree, global-route and ECO
-  stages repair to their margin.
-* The lane's global-route stage reads 0.475 ns pessimistic. On run 008 it
-  had 0.27 ns before repair and found nothing to repair for setup. Were its
-  slack to fall under its 0.10 ns margin, it would repair paths that the
-  routed layout does not need.
+  (*Strobe tracker and eye-search histogram block*, Stage setup margins).
+  On run 013 the top's placement stages read 0.40 to 0.69 ns pessimistic,
+  where the layout that the margins were set on had 6_repair and 7_detail
+  0.18 to 0.19 ns optimistic. Their 0.20 ns margins now only add
+  pessimism. They steer no repair, since
+  only the tree, global-route and ECO stages repair to their margin.
+* The lane's ideal stages print the same slacks as on run 008, while
+  sign-off's rose from +0.626 to +0.926 ns with the cut rows. Their 0.55 and
+  0.30 ns margins, set in the same way, therefore leave them 0.28 ns
+  pessimistic, where on run 008 they stood 0.015 to 0.016 ns optimistic.
+  The margins of these stages steer no repair either.
+* The lane's global-route stage reads 0.508 ns pessimistic. On run 013 it
+  had 0.25 ns before repair, over its 0.10 ns margin, and its setup repair
+  still resized 1,811 cells and put in 299 buffers for 206 that it removed,
+  most of them on paths that met, as the repair reports. It printed
+  0.518 ns after. On run 008 it had 0.27 ns before repair and found nothing
+  to repair for setup.
 * Each stage's worst slack is set against one figure, sign-off's worst slack
   on the final layout, whose path may differ from the stage's.
 
@@ -503,23 +524,21 @@ Runs, commits and what was not measured
 ============================ ========================================= ===============
 Figures                      Made by                                   Layout
 ============================ ========================================= ===============
-Per-layer RC values          ``make tech``, with ``make_tech.py`` as   none, from the
-                             changed by run 006's fix (b3c875c)        kit alone
-RC, signal nets (judged)     ``make check-rc`` in run 008's ``make     run 008,
-                             checks``, and again with this commit's    a0a1385
-                             scripts, same figures
-RC, per layer and clock      ``make check-rc`` with this commit's      run 008,
-nets                         scripts                                   a0a1385
-Stage slacks and margins     ``make check-stage-slack`` in run 008's   run 008,
-                             ``make checks``, and again, same figures  a0a1385
-Sign-off setup slack         sign-off runs of run 008,                 run 008,
-                             ``build/signoff/*/report.json``           a0a1385
+Per-layer RC values          ``make tech`` in run 013, with            none, from the
+                             ``make_tech.py`` as changed by run 006's  kit alone
+                             fix (b3c875c)
+RC, signal nets (judged)     ``make check-rc`` in the own checks of    run 013,
+                             run 013                                   0d64055
+RC, per layer, clock nets    ``make check-rc`` in the own checks of    run 013,
+                             run 013                                   0d64055
+Stage slacks and margins     ``make check-stage-slack`` in the own     run 013,
+                             checks of run 013                         0d64055
+Sign-off setup slack         sign-off runs of run 013,                 run 013,
+                             ``build/signoff/*/report.json``           0d64055
 ============================ ========================================= ===============
 
-The RC check of this commit ran on copies of run 008's final databases and
-SPEF files (``RC_INPUT_DIR``), because the build folder's top was being
-laid out again at the time. That build gave stage DEFs identical to run
-008's, and the second stage check ran on it.
+Every figure was read from the one build folder of run 013 after the run,
+and no check was run again by hand.
 
 Not measured:
 
@@ -527,9 +546,7 @@ Not measured:
 * the slow and fast RC files against sign-off's own corner extraction;
 * the placement estimate (``estimate_parasitics -placement``) against
   extraction, since the RC check prices the final layout's global routes;
-* nets of 100 um or less;
-* the top's ``drc``, which was still running in run 008, so the top is not
-  signed off. Its timing checks passed.
+* nets of 100 um or less.
 
 Clock nets and single layers are measured but not judged.
 

@@ -4,8 +4,9 @@ Layout flow
 Both levels are laid out by the router in twelve stages, from the netlist
 that synthesis writes. The lane is built first. The top is synthesized and
 laid out against the lane's abstract and slow timing view, so that it sees
-the lane's real pin times. ``tools/README.rst`` names the tools, their
-versions and which one runs each step. ``make views`` runs the whole flow.
+the lane's real pin times. The Tools notes in ``tools/`` name the tools,
+their versions and which one runs each step. ``make views`` runs the whole
+flow.
 
 Technology set-up
 -----------------
@@ -39,7 +40,7 @@ kit bars one.
   the contacts, which the flat DRC of the top runs through), tie cells, the antenna diode, the scan flops with the twin of
   each plain flop, and the lockup latch ``sg13g2_dllrq_1``.
 * Per-layer RC from the OpenRCX rules, nominal and scaled for the slow and
-  fast corners. ``doc/correlation.rst`` gives the derivation and its
+  fast corners. The correlation record gives the derivation and its
   measured error.
 
 Stages
@@ -94,9 +95,9 @@ Settings and their reasons:
   The gaps keep the tie diffusion, wells and implants that abutting cells
   draw from merging into strips as long as the die, through which some of
   the kit's DRC rules take time in the square of their length when run
-  flat (runs/012-row-cuts.rst). The Metal1 rails run on across the gaps,
-  and each piece is at least 80 um long, so that it crosses the supply
-  stripes.
+  flat (run 012). The
+  Metal1 rails run on across the gaps, and each piece is at least 80 um
+  long, so that it crosses the supply stripes.
 * 4_global places timing- and routability-driven at a density of 0.55 in
   the lane and 0.6 at the top. The register on each SRAM data output is
   pulled to its pin and given the stronger flop, because the SRAM's
@@ -140,36 +141,50 @@ Every stage, every OpenROAD session of the views and the own checks run on
 ``tools/checks.mk``), and synthesis on 4 as well. The counts are pinned, and
 two clean builds of run 008 gave byte-identical final DEFs.
 
-Run times below are from the stage logs of the build of run 008
-(``make views`` at commit a0a1385). A lane stage's elapsed time runs from
-its ``.sum``, written just before it starts, to the end of its log. A top
-stage's runs from the end of the previous stage's log and is known to the
-second. The logged figure is the wall time of the main commands as the
-router logs them, and a stage without one logs no timed command.
+Run times below are from the stage logs of run 013, the clean ``make
+signoff`` of commit 0d64055, whose first step builds both levels as ``make
+views`` does. A stage's elapsed time runs from its ``.sum``, written just
+before it starts, to the end of its log, at both levels, and synthesis is
+timed in the same way from its ``inputs.sum``. The logged figure is the wall
+time of the main commands as the router logs them, and a stage without one
+logs no timed command.
 
 =========== =============== =============== =============== ===============
 Stage       Lane, elapsed   Lane, logged    Top, elapsed    Top, logged
             (s)             (s)             (s)             (s)
 =========== =============== =============== =============== ===============
-1_floorplan 0.5                             under 4, with
-                                            synthesis
-2_scan      0.2                             under 1
-3_grid      0.5                             1               0.2
-4_global    4.0             3.6             2               2.0
-5_stitch    0.6                             under 1
-6_repair    1.1             0.7             1               0.2
-7_detail    0.6             0.2             under 1         0.1
-8_clock     16.1            13.5            15              7.5
-9_global    6.0             4.7             4.0             3.2
-10_route    8.0             6.4             3.8             2.5
-11_eco      6.4             4.3             4.7             2.6
-final       3.6             1.2             2.2             0.5
+synthesis   8.0                             1.4
+1_floorplan 0.6                             0.5
+2_scan      0.4                             0.2
+3_grid      0.6             0.1             0.7             0.3
+4_global    4.7             4.4             2.4             2.2
+5_stitch    0.5                             0.3
+6_repair    1.2             0.9             0.5             0.3
+7_detail    0.7             0.3             0.4             0.1
+8_clock     22.7            19.3            19.4            9.4
+9_global    8.2             6.8             4.4             3.7
+10_route    10.1            8.3             3.5             2.8
+11_eco      6.3             4.3             3.1             1.9
+final       3.8             1.4             1.5             0.5
 =========== =============== =============== =============== ===============
 
-The lane's twelve stages took 48 s and the top's 38 s with its synthesis.
-The views took about two minutes for the lane, most of it in its three
-Liberty views, and a little over one for the top. The whole ``make views`` ran in about four and a
-half minutes. Synthesis logs no run time.
+The lane's twelve stages took 60 s and the top's 37 s, or 38 s with its
+synthesis. The views took 4 min 0 s for the lane, most of it in its three
+corner extractions (74 s), its six SDC views (77 s) and its three Liberty
+views (57 s), and 1 min 49 s for the top. The whole build, from the
+technology set-up to the top's last SDC view, ran in about 7 min 40 s.
+Synthesis logs no run time.
+
+Run 013 did not have the machine (15 cores) to itself. Two flat DRC groups
+of another build of the top ran on one core each through the whole run. The
+kit's full deck ran in deep mode on 4 threads over another build's merged
+GDS from 04:33 to 05:06, over the stages, the views, the lane's sign-off and
+most of the top's. Two release runs of sign-off on run 013's build ran from
+04:54 to 05:08 and 05:17, during the top's sign-off and the first minutes of
+the own checks, and the load average read 36 at 04:56. Sign-off took
+8 min 55 s for the lane and 22 min 51 s for the top, whose drc ended last,
+and the own checks 15 min. These times compare within the run, not with a
+run on an idle machine.
 
 Restarting from a stage
 -----------------------

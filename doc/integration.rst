@@ -5,9 +5,9 @@ The block is delivered as one hard macro, ``sst_top``, 6,312.48 x 1,262.52
 um, with its four lanes inside. It sits between the SiGe front end on its
 south edge and the pattern sequencer on its north edge, and joins the
 chip's ring on its west and east edges. These notes describe the layout of
-run 008, which ``make views`` built from commit a0a1385, and the sign-off
-and own checks run on it. A figure that comes from elsewhere names its
-source.
+run 013, a clean ``make signoff`` of commit 0d64055, which built the views
+with ``make views`` and ran the sign-off and own checks on them. A figure
+that comes from elsewhere names its source.
 
 The lanes (1,478.40 x 1,099.98 um each, all in orientation R0) stand in a
 row along the south edge, two on each side of the centre column. The top's
@@ -35,7 +35,7 @@ pin is centred on a routing track, so a group spread evenly over a stretch
 of edge shows two pitches one track step apart (0.48 um on Metal4, 0.42 um
 on Metal3). Bus bits run in ascending order from west to east, and from
 south to north on the side edges. Positions are pin centres from the
-abstracts of run 008 (``build/top/sst_top.lef`` and
+abstracts of run 013 (``build/top/sst_top.lef`` and
 ``build/lane/sst_lane.lef``). The pins are placed by
 ``flow/top_floorplan.tcl`` and ``flow/lane_floorplan.tcl``.
 
@@ -190,12 +190,13 @@ Clocks
 ``core_clk`` (140 MHz) enters on the north edge in the centre column, at x
 3,025.44 um on Metal4. It drives the top's own tree and a fixed H-tree in
 the north strip, on Metal5 and TopMetal1, whose four leaves drive the
-lanes' ``core_clk`` pins. The H-tree is levelled with the top's registers,
-so the lanes' registers and the top's are clocked together to within 21 ps
-at both corners (doc/plan.rst, Clocking and budgets). ``ring_clk`` (20 MHz)
-enters on the west edge, at y 1,133.16 um on Metal3, and reaches only the
-ring side of the ring master. The two clocks are asynchronous. In ``shift``
-both have a period of 40 ns.
+lanes' ``core_clk`` pins. The H-tree is levelled with the top's registers
+(specification, Clocking and budgets). In run 013 the clock stage left the
+lanes' registers 7 ps ahead of the top's at the slow corner and 10 ps
+behind them at the fast corner (``build/top/clock_budget.tsv``).
+``ring_clk`` (20 MHz) enters on the west edge, at y 1,133.16 um on Metal3,
+and reaches only the ring side of the ring master. The two clocks are
+asynchronous. In ``shift`` both have a period of 40 ns.
 
 Port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. When the chip's tree balances the block against the
@@ -204,9 +205,9 @@ the block's insertion delay.
 
 Arrivals are in ns. The mean is sign-off's figure ``clock_arrival_*`` from
 ``build/signoff/sst_lane/report.json`` and
-``build/signoff/sst_top/report.json`` of run 008, the same in ``func`` and
+``build/signoff/sst_top/report.json`` of run 013, the same in ``func`` and
 ``shift``. The clock-tree paths are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the clock pins in the Liberty views of run 008,
+``max_clock_tree_path`` of the clock pins in the Liberty views of run 013,
 rise and fall:
 
 .. list-table::
@@ -219,49 +220,49 @@ rise and fall:
      - Max path (view)
    * - lane, ``core_clk``
      - slow
-     - 1.408
-     - 0.397, 0.407
-     - 1.346, 1.319
+     - 1.475
+     - 0.385, 0.394
+     - 1.397, 1.354
    * -
      - typical
-     - 0.885
-     - 0.293, 0.301
-     - 0.871, 0.859
+     - 0.925
+     - 0.280, 0.287
+     - 0.909, 0.886
    * -
      - fast
-     - 0.593
-     - 0.234, 0.237
-     - 0.602, 0.593
+     - 0.614
+     - 0.220, 0.223
+     - 0.631, 0.614
    * - top, ``core_clk``
      - slow
-     - 2.881
-     - 1.383, 1.420
-     - 2.793, 2.859
+     - 2.938
+     - 1.383, 1.421
+     - 2.868, 2.893
    * -
      - typical
-     - 1.805
-     - 0.892, 0.925
-     - 1.789, 1.816
+     - 1.845
+     - 0.892, 0.926
+     - 1.831, 1.854
    * -
      - fast
-     - 1.207
-     - 0.617, 0.635
-     - 0.630, 0.647
+     - 1.240
+     - 0.618, 0.637
+     - 1.273, 1.279
    * - top, ``ring_clk``
      - slow
-     - 1.090
-     - 0.907, 0.909
-     - 0.953, 0.929
+     - 1.183
+     - 1.000, 0.975
+     - 1.022, 0.997
    * -
      - typical
-     - 0.706
-     - 0.624, 0.629
-     - 0.654, 0.643
+     - 0.762
+     - 0.690, 0.677
+     - 0.704, 0.692
    * -
      - fast
-     - 0.483
-     - 0.461, 0.463
-     - 0.481, 0.472
+     - 0.523
+     - 0.511, 0.501
+     - 0.522, 0.513
 
 * In the lane's views the min path ends at the SRAM clock pins, which the
   lane's tree clocks ahead of its flops, and the max path at the latest
@@ -271,11 +272,19 @@ rise and fall:
 * The views are written with the flow's nominal extraction at every corner
   (Views), while sign-off extracts in its own way, so the two sources are
   not one measurement and the mean can lie above the view's max.
-* In the top's fast view the max path (0.630 ns) lies barely above the min
-  path, although the session that wrote the view reported 1.29 ns at the
-  latest top register (``build/top/model_fast.log``) and sign-off's mean is
-  1.207 ns. We have not found why. Until we do, the chip should balance
-  against sign-off's mean, not against that view's max path.
+* The paths in the views carry no OCV derate, while the session that
+  writes each view reads the source constraints with their 5% derates. The
+  latencies that a session reports are therefore its view's paths times
+  0.95 (min) and 1.05 (max). In run 013 this holds for every path of the
+  six views, to the 10 ps that the sessions print. For the top's
+  ``core_clk`` the max paths at rise are 2.868, 1.831 and 1.273 ns at slow,
+  typical and fast, against 3.01, 1.92 and 1.34 ns at the latest top
+  register in the sessions (``build/top/model_*.log``).
+* In run 011 the top's fast view gave a max path of 0.630 ns, barely above
+  its min path, against 1.29 ns in its session, while its slow and typical
+  views agreed with their sessions as above. The views of run 013 show no
+  such gap. We have not found what caused it. The chip balances against
+  the mean arrival in any case, not against a view's max path.
 * The written SDC files carry the arrival of one reference register instead
   of the mean (Constraints).
 
@@ -408,7 +417,7 @@ The lane's south budgets are the top's plus 0.3 ns of top wiring. The north
 ports run register to register through the north strip's registers, with
 3.5 ns each way. The scan ports get the top's 3.6 and 16 ns plus the same
 0.3 ns. The small offset between the lanes' registers and the top's after
-levelling comes out of that 0.3 ns (doc/plan.rst, Clocking and budgets).
+levelling comes out of that 0.3 ns (specification, Clocking and budgets).
 
 Front end
 ---------
@@ -427,7 +436,7 @@ The block is station ``RING_ID`` on the chip's 20 MHz ring (4 bits, 5
 unless the parameter is set). Words enter on the west edge and leave on the
 east edge, and every word that the block does not take passes east with one
 ``ring_clk`` cycle of delay. Message formats, register maps and the internal
-ring are in doc/interface.rst (Ring messages). The rules that the chip must
+ring are in the interface note (Ring messages). The rules that the chip must
 keep:
 
 * A message is two consecutive valid words, a header and its payload, and
@@ -456,7 +465,7 @@ Resets
 asynchronously. Each is released inside the block through a two-stage
 synchronizer in the top, clocked by its own clock. Either can be asserted
 alone while the other domain runs on, and the specification states what each
-does alone (doc/plan.rst, Resets), so the chip needs no order between them.
+does alone in its Resets section, so the chip needs no order between them.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +512,7 @@ The supplies ``VDD`` and ``VSS`` are on TopMetal2 straps 10 um wide at a
 120 um pitch over the full width of the die (``flow/top_grid.tcl``). The
 chip's grid joins them at their west and east ends. Sign-off feeds each
 strap 5 um inside both die edges (``signoff/sst_top.toml``, ``[power]``).
-In run 008 it took each point as a 10 x 10 um square of TopMetal2 at the
+In run 013 it took each point as a 10 x 10 um square of TopMetal2 at the
 die edge (``build/signoff/sst_top/ir``).
 
 ====== ====== ============================= =================== ======
@@ -516,7 +525,7 @@ VSS    11     33.78 to 1,233.78, every 120  5.0 and 6,307.48    22
 Under the straps the top has its own grid in the centre column and the
 north strip, with Metal1 rails and TopMetal1 stripes 4 um wide at a 75.6 um
 pitch. The top's signals are routed on Metal2 to TopMetal1, and TopMetal2
-carries only the straps (the top's sign-off of run 008 found no TopMetal2
+carries only the straps (the top's sign-off of run 013 found no TopMetal2
 wire). Neighbouring straps leave 50 um between them, and the chip may route
 over the block on TopMetal2 only in those gaps.
 
@@ -541,18 +550,16 @@ lane-power-sources``).
 ====== ====== ======== ======== ===========================================
 Level  Limit  VDD      VSS      Source
 ====== ====== ======== ======== ===========================================
-top    1.5%   1.121%   0.903%   top sign-off of run 008
+top    1.5%   1.107%   0.886%   top sign-off of run 013
                                 (``build/signoff/sst_top/ir``)
-lane   1.5%   0.062%   0.072%   lane fed at the joins, run 008's layout
-                                (doc/plan.rst, Power)
-sum    3%     1.18%    0.98%
+lane   1.5%   0.052%   0.092%   lane sign-off of run 013, fed at the joins
+                                (``build/signoff/sst_lane/ir``)
+sum    3%     1.16%    0.98%
 ====== ====== ======== ======== ===========================================
 
-The top's figures rest on the workload power of run 008, 240.1 mW for the
-block, of which 232.3 mW is in the four lanes (top sign-off report). The
-lane's report in ``build/signoff/sst_lane`` comes from its whole sign-off of
-run 008, which still fed the lane over the full length of its TopMetal1
-pins and read 0.061% and 0.071%. The feed at the joins came after that run.
+The top's figures rest on the workload power of run 013, 237.7 mW for the
+block, of which 230.0 mW is in the four lanes, each counted with the
+57.5 mW of the lane's own sign-off (top sign-off report).
 
 Views
 -----
@@ -631,16 +638,16 @@ reference rules' capacitance on this layout, so we take only their spread:
   little wider than the kit's;
 * the factors are applied to the reference extraction with ``adjust_rc``.
 
-The factors on run 008's layout, as ``make views`` printed them in
+The factors on run 013's layout, as ``make views`` printed them in
 ``build/*/extract_max.log`` and ``extract_min.log``:
 
 ====== ====== ========== ================== ====================
 Corner Level  Resistance Ground capacitance Coupling capacitance
 ====== ====== ========== ================== ====================
-max    lane   1.1705     1.1400             1.1061
-max    top    1.1705     1.1310             1.1062
-min    lane   0.8295     0.8642             0.8893
-min    top    0.8295     0.8720             0.8994
+max    lane   1.1705     1.1404             1.1061
+max    top    1.1705     1.1315             1.1062
+min    lane   0.8295     0.8640             0.8896
+min    top    0.8295     0.8715             0.9006
 ====== ====== ========== ================== ====================
 
 Sign-off scales the capacitance of the nominal extraction by 1.12 and 0.88
@@ -670,20 +677,21 @@ must be timed with the routed netlist and the SPEF of their corner. They
 name no inner pin and no file or variable of this repository, and ports of
 one bus that share a constraint are written as ``bus[*]``.
 
-The arrivals in the files, in ns, early and late, are the same in both
-modes:
+The arrivals in the files of run 013, in ns, early and late, are the same
+in both modes:
 
 ====== ============ ============= ============= =============
 Level  Clock        Slow          Typical       Fast
 ====== ============ ============= ============= =============
-lane   ``core_clk`` 1.351, 1.493  0.841, 0.929  0.554, 0.613
-top    ``core_clk`` 2.746, 3.035  1.715, 1.895  1.140, 1.260
-top    ``ring_clk`` 1.065, 1.177  0.671, 0.742  0.436, 0.482
+lane   ``core_clk`` 1.419, 1.568  0.879, 0.971  0.572, 0.632
+top    ``core_clk`` 2.802, 3.097  1.753, 1.937  1.169, 1.293
+top    ``ring_clk`` 1.158, 1.280  0.724, 0.801  0.470, 0.519
 ====== ============ ============= ============= =============
 
 The numbers come from OpenROAD's timer, which sign-off uses. Another timer
-can place the arrivals a few ps away (the router's own timer: 2.4 to 2.7 ps
-on the lane at the slow corner).
+can place the arrivals a few ps away. On the lane of run 008 the router's
+own timer placed them 2.4 to 2.7 ps away at the slow corner, and this was
+not measured again on run 013's layout.
 
 Case analysis and exceptions, as the source constraints state them:
 
@@ -735,29 +743,31 @@ Case analysis and exceptions, as the source constraints state them:
 ``make check-sdc`` times each written file and its source constraints on
 the routed layout with the same Liberty and SPEF, the written file in a
 session without the repository's mode variable, and fails when their worst
-setup or hold slacks differ by more than 1 ps. On run 008's layout every
-file agreed to 0.00 ps, the typical-corner files too:
+setup or hold slacks differ by more than 1 ps. In run 013 every file
+agreed to 0.00 ps, the typical-corner files too
+(``build/checks/sdc/*.log``):
 
 ====== ======= ====== ============== =============
 Level  Mode    Corner Setup (ns)     Hold (ns)
 ====== ======= ====== ============== =============
-lane   func    slow   +0.6026        +0.3258
-lane   func    fast   +2.5638        +0.1125
-lane   shift   slow   +22.3147       +0.3258
-lane   shift   fast   +23.0238       +0.1125
-top    func    slow   +0.8556        +0.3943
-top    func    fast   +2.3213        +0.1339
-top    shift   slow   +4.6468        +0.3943
-top    shift   fast   +6.1564        +0.1339
+lane   func    slow   +0.8988        +0.4236
+lane   func    fast   +2.5458        +0.1331
+lane   shift   slow   +22.1735       +0.4236
+lane   shift   fast   +23.0058       +0.1331
+top    func    slow   +0.3457        +0.3917
+top    func    fast   +2.1257        +0.1328
+top    shift   slow   +4.6004        +0.3917
+top    shift   fast   +6.1312        +0.1328
 ====== ======= ====== ============== =============
 
 These slacks rest on the delivered RC corners and so differ from
 sign-off's. ``make check-sdc-fault`` raises the maximum input delay of
-``fe_win[0]`` by 3 ns in the lane's ``func`` slow file, and the check then
-fails (setup -0.4096 ns against +0.6026 ns). The lane's ``func`` slow file
-was also read by hand in standalone OpenSTA with ``final.v`` in place of the
-DEF, and gave the same slacks. Sign-off itself still reads the source
-constraints.
+``fe_win[0]`` by 3 ns in the lane's ``func`` slow file, and the check must
+then fail. It is not part of ``make signoff`` and was not run on run 013's
+layout. On run 008's layout it failed as intended (setup -0.4096 ns against
++0.6026 ns), and the lane's ``func`` slow file of that run, timed in
+standalone OpenSTA with ``final.v`` in place of the DEF, gave the same
+slacks. Sign-off itself still reads the source constraints.
 
 
 Scan
@@ -766,15 +776,15 @@ Scan
 Every flop is a scan flop. The chains were stitched by location in the
 layout (``flow/scan_stitch.tcl``), each within one clock domain, and none
 ends on a synchronizer stage. Links over 150 um got a buffer, 16 in the lane
-and 15 in the top. Shift runs at 25 MHz with ``scan_en`` and ``test_mode``
-high. While ``scan_en`` is high the SRAMs' memory enables are held off, and
-the lane's eight clock gates (``sg13g2_slgcp_1``) take it as their test
-enable.
+and 20 in the top in run 013. Shift runs at 25 MHz with ``scan_en`` and
+``test_mode`` high. While ``scan_en`` is high the SRAMs' memory enables are
+held off, and the lane's eight clock gates (``sg13g2_slgcp_1``) take it as
+their test enable.
 
 The top has 36 chains. Bits 0 to 31 pass through the top's port buffers to
 the lanes' own chains, lane k on bits 8k to 8k+7 in the lane's order, and
 bits 32 to 35 are the top's own. Chain lengths come from the stitch logs of
-run 008 (``build/lane/5_stitch.log``, ``build/top/5_stitch.log``) and agree
+run 013 (``build/lane/5_stitch.log``, ``build/top/5_stitch.log``) and agree
 with the stitched netlists (3,601 scan flops in ``build/lane/5_stitch.v``,
 687 in ``build/top/5_stitch.v``):
 
@@ -824,7 +834,7 @@ with the stitched netlists (3,601 scan flops in ``build/lane/5_stitch.v``,
 
 The block holds 15,091 scan flops, 3,601 in each lane and 687 in the top.
 A shift simulation through every chain passed on the stitched netlists of
-run 008, 8 chains in the lane and 36 in the top
+run 013, 8 chains in the lane and 36 in the top
 (``build/checks/scan_lane/shift.log``, ``build/checks/scan_top/shift.log``).
 
 Antenna diodes at the lane pins
@@ -836,9 +846,9 @@ every lane input whose net has a top cell on it, and beside every top cell
 input that a lane output drives (``flow/global_route.tcl``). A net that
 joins a lane pin to a top port alone has no gate on it and gets none. The
 rows under the lanes were sized for one port buffer, one diode and one hold
-cell per lane pin (doc/plan.rst, Sizes and floorplan).
+cell per lane pin (specification, Sizes and floorplan).
 
-Run 008 placed 1,829 diodes (``build/top/9_global.log``), all of which are in
+Run 013 placed 1,838 diodes (``build/top/9_global.log``), all of which are in
 ``build/top/final.def``:
 
 ============== ======= ===================================================
@@ -846,15 +856,17 @@ Where          Diodes  Nets
 ============== ======= ===================================================
 south band     1,480   the 1,280 window inputs, and the inputs of the 200
                        code port buffers
-north strip    338     the lanes' north inputs, clock and scan pins
+north strip    347     the lanes' north inputs, clock and scan pins
                        included, and the top cells that the lanes' north
                        outputs drive
-centre column  11      status outputs that reach the top's control
+centre column  11      status outputs that reach the top's control (6),
+                       and five bits of ``u_lane3``'s ``rn_out_data``
+                       where they reach the ring master
 ============== ======= ===================================================
 
 The router's own check found no antenna violation on the top after routing
 and the ECO stage (``build/top/11_eco.log``), and sign-off's antenna check
-of the top passed in run 008.
+of the top passed in run 013.
 
 Nets that cross a lane's edge are joined to their diodes only on the higher
 metals, so we also read the kit's antenna deck strictly over the top's
@@ -862,28 +874,85 @@ merged GDS, lanes and SRAMs included (``make check-antenna``,
 ``scripts/strict_antenna.py``). The kit's deck gives a net the protected
 limit once a diode sits anywhere on it. The strict reading counts each
 metal's area against the unprotected limit until a diode is joined up to
-that metal. On the GDS of run 008 (``build/top/final.gds``) it found 0
-markers over its 31 rules and took 23 minutes
+that metal. On the GDS of run 013 (``build/top/final.gds``) it found 0
+markers over its 31 rules and took 14.7 minutes
 (``build/checks/antenna/top/summary.txt``). Its fault case, a diode joined
 only on Metal2, which the kit's deck passes, gives 7 markers (``make
-check-antenna-fault``).
+check-antenna-fault``). The fault case is not part of ``make signoff`` and
+was not run in run 013.
 
 Sign-off state
 --------------
 
-These notes hand over release 1.0, the state of commit daca10f built and
-judged from a clean checkout in run 011 (runs/011-closure.rst).
+These notes hand over the state of commit 0d64055, built from a clean
+checkout and judged in run 013. ``make signoff`` ended with exit status 0.
 
-* The lane is signed off. Its whole sign-off and its release run both gave
-  SIGNOFF PASS, with the kit's extra DRC rules left out as a release of
-  over 10,000 cells does.
-* The top is not signed off. Every check of its sign-off passed except
-  DRC. The top has under 10,000 cells of its own, so its DRC runs the kit's
-  extra rule groups over the whole merged GDS. They run flat on one core
-  each, and two of them, the well-and-active group and the latch-up group,
-  had not ended after 4 h 59 min, while the main rules and the four other
-  extra groups ended with no marker. The top stands in
-  ``signoff/pending``.
-* The kit's full deck run hierarchically on 4 threads
-  (``make check-drc-deep``) is meant to stand in for those two groups. Its
-  run on the top's GDS had not ended after 1 h 48 min.
+* The lane gave SIGNOFF PASS with 30 checks passed and none failed
+  (``build/signoff/sst_lane/report.json``). Four checks did not apply
+  (frozen, rebuilt, levels and faults). As a design of over 10,000 cells,
+  its DRC ran the kit's main rules and left the extra rule groups out.
+* The top gave SIGNOFF PASS with 31 checks passed and none failed
+  (``build/signoff/sst_top/report.json``). Three checks did not apply
+  (frozen, rebuilt and faults). Its DRC ran the kit's main rules and all
+  six extra rule groups over the merged GDS and counted 0 violations in
+  1,371 s. The slowest group (extra 0) took 714 s.
+* The top's DRC report keeps one marker that is not counted, Metal4 area
+  (M4.d) at (4663.58, 1128.74) um. It lies inside the outline of
+  ``u_lane2``, where sign-off counts no marker, and comes from the band of
+  the lane that sign-off reads at the top, which holds the lane's wire
+  there but not the via that joins it. In the lane's own GDS the merged
+  shape is 0.1449 um2, which meets the kit's minimum of 0.144 um2
+  (run 012).
+* Neither report names an open item, and ``signoff/pending`` is empty at
+  this commit.
+* The kit's full deck over the merged GDS, lanes included (``make
+  check-drc-deep``), is not part of ``make signoff`` and was not run in run
+  013, so no part of run 013 ran the extra rule groups inside the lanes.
+
+Worst slacks from the two reports, in ns:
+
+====== ======= ========== ========== ========== ========= ========= =========
+Level  Mode    Setup slow Setup typ  Setup fast Hold slow Hold typ  Hold fast
+====== ======= ========== ========== ========== ========= ========= =========
+lane   func    +0.926     +2.264     +2.542     +0.424    +0.247    +0.137
+lane   shift   +22.183    +22.724    +23.002    +0.424    +0.247    +0.137
+top    func    +0.346     +1.498     +2.127     +0.394    +0.221    +0.131
+top    shift   +4.603     +5.570     +6.130     +0.394    +0.221    +0.131
+====== ======= ========== ========== ========== ========= ========= =========
+
+The workload power is 57.5 mW for a lane and 237.7 mW for the block, and
+the static drops are in Power.
+
+Every own check that ``make signoff`` runs passed in run 013
+(``build/checks/``):
+
+============================== ===============================================
+Check                          Result
+============================== ===============================================
+scan shift                     8 chains in the lane and 36 in the top shifted
+                               through the stitched netlists
+control outputs after reset    no unknown control output, on the RTL, the
+                               synthesized netlists and the final netlists
+flat timing, ``func``          worst setup +0.351 ns at slow, hold +0.188 ns
+                               at slow and +0.072 ns at fast, and +1.012,
+                               +0.370 and +0.140 ns on paths through a lane
+                               port
+flat timing, ``shift``         worst setup +4.603 ns at slow, hold as in
+                               ``func``, and +21.735 ns setup on paths
+                               through a lane port
+event window to SRAM write     6 cycles
+RC estimate against extraction median wire capacitance error -4.9% (lane)
+                               and +0.5% (top), resistance +4.3% and +2.2%
+stage slack against sign-off   no stage of either level more than 0.2 ns
+                               optimistic (at most +0.009 ns, the top's
+                               routing stage)
+written SDC against source     every file within 1 ps (Constraints)
+strict antenna reading         0 markers (Antenna diodes at the lane pins)
+============================== ===============================================
+
+Both release runs read run 013's build while the top's sign-off ran, each
+into an output folder of its own. ``signoff run signoff/sst_lane.toml
+--release`` gave SIGNOFF PASS (30 passed), leaving out the kit's extra DRC
+rules as a release of over 10,000 cells does, and ``signoff run
+signoff/sst_top.toml --release`` gave SIGNOFF PASS (31 passed) with the
+extra rules included. Release 1.0 is this state.

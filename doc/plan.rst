@@ -21,10 +21,10 @@ Levels
 Level        Instances                  Cells          SRAMs
 ============ ========================== ============== =======
 ``sst_lane`` ``u_lane0`` .. ``u_lane3``  16,913 each    5 each
-``sst_top``  one                        3,003 own      none
+``sst_top``  one                        3,010 own      none
 ============ ========================== ============== =======
 
-The cell counts are those of synthesis at ``KERNEL_TAPS`` = 5 (run 008).
+The cell counts are those of synthesis at ``KERNEL_TAPS`` = 5 (run 013).
 The first estimate was 14,000 cells a lane and 10,000 in the top. The lane
 came out larger because it holds far more registers than estimated: the
 estimator keeps a window of 33-bit bin sums per pin and tap, and the bank
@@ -450,18 +450,18 @@ most 400 um apart on Metal5 and TopMetal1. Every path from the centre is
 alike, so the lane pins arrive within 20 ps of each other. Cells ahead of the
 top's tree or the trunk then level the lanes' registers (trunk plus the
 lane's own insertion delay, as its timing views give it) with the top's
-registers at both corners. These are the latency budgets, measured with
-sign-off's extraction on the routed layout:
+registers at both corners. These are the latency budgets, as the clock
+stage measures them on global-route parasitics (run 013):
 
 ========= ============ ================ ================ ================
 Corner    Trunk (ns)   Lane insertion   Lane registers   Top registers
                        (ns)             (ns)             (ns)
 ========= ============ ================ ================ ================
-slow      1.645        1.397            3.042            3.056
-fast      0.678        0.628            1.306            1.285
+slow      1.648        1.435            3.083            3.090
+fast      0.670        0.635            1.305            1.295
 ========= ============ ================ ================ ================
 
-The lanes' registers lead by 14 ps at slow and lag by 21 ps at fast. That
+The lanes' registers lead by 7 ps at slow and lag by 10 ps at fast. That
 offset comes out of the 0.3 ns of top wiring that each lane budget allows
 over the top's. Lane budgets therefore count from the same mean arrival:
 
@@ -563,9 +563,10 @@ the chip grid and a cell is counted at least once:
   from there through TopMetal1, Metal5 and the rails to every cell and SRAM
   pin.
 
-On the layout of run 008 the top reads 1.121% on VDD and 0.903% on VSS, and
-the lane 0.062% and 0.072%. The sums, 1.18% and 0.98%, are under the 3% per
-rail, and the TopMetal1 stretch between the crossings is counted by both.
+On the layout of run 013 (commit 0d64055) the top reads 1.107% on VDD and
+0.886% on VSS, and the lane 0.052% and 0.092%. The sums, 1.16% and 0.98%,
+are under the 3% per rail, and the TopMetal1 stretch between the crossings
+is counted by both.
 
 RTL freeze
 ----------

@@ -178,3 +178,33 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - main and four extra groups 0, two extra groups not ended
      - 6.312 x 1.263 mm, 83.5%
+   * - 012
+     - top
+     - cab49e6
+     - drc alone after the row cuts and wide fill, 0 violations
+     - +0.346 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - none
+     - 0, slowest extra group 568 s
+     - 6.312 x 1.263 mm, 83.5%
+   * - 013
+     - lane
+     - 0d64055
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +0.926 (sign-off)
+     - 0
+     - +0.137 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1.478 x 1.100 mm, 55.2%
+   * - 013
+     - top
+     - 0d64055
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +0.346 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included)
+     - 6.312 x 1.263 mm, 83.5%
