@@ -77,6 +77,14 @@ folder, while the top's sign-off ran:
 * ``signoff run signoff/sst_top.toml --release``, 04:54 to 05:17, SIGNOFF
   PASS (31 passed), with the extra rules (drc 1,331 s).
 
+Rebuild after the run
+---------------------
+
+Commit d7aae6d changes the row cutter's comment and nothing else that the
+build reads. ``make`` on a clean clone of it, at 05:36, gave the same files
+as run 013: all 50 DEF, LEF, Liberty, SDC and netlist files of both levels
+byte for byte, and the SPEF files but for their date line.
+
 Not run or left open
 --------------------
 
