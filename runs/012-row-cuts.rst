@@ -125,6 +125,7 @@ Timing moved with the change (sign-off, slow corner, ``func``): the lane's
 setup slack from +0.626 to +0.926 ns, the top's from +0.859 to +0.346 ns.
 The top's worst path now runs from the input ``seq_run`` (budget 3.6 ns from
 the mean clock arrival) through the frame counter's increment to
-``u_control.frames[14]``; its synthesis gives 3,010 cells where it gave
-3,003, since it reads the lane's new timing views. Hold stayed at +0.137 ns
-(lane) and +0.131 ns (top).
+``u_control.frames[14]``. The top's synthesis gives 3,010 cells where it
+gave 3,003. Two of its inputs changed, the lane's slow timing view and the
+list of cells barred from synthesis, which now holds the wide fill. Hold
+stayed at +0.137 ns (lane) and +0.131 ns (top).
