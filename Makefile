@@ -101,12 +101,16 @@ checks: check-antenna check-sdc
 checks-fail-on-faults: check-antenna-fault check-sdc-fault
 
 # HIERARCHICAL DRC
-# Stands in for the top's drc while sign-off's flat run of the kit's extra rule groups cannot end
-# within a working session on this die: the kit's full deck, run hierarchically on 4 threads.
+# The kit's full deck, extra rules included, run hierarchically. No sign-off run reads the extra
+# rules inside a lane: the lane's own run leaves them out over 10,000 cells, and the top's counts
+# no marker inside a lane.
 DRC_DEEP_DIR := $(CHECKS_DIR)/drc_deep
 
-.PHONY: check-drc-deep check-drc-deep-fault
-check-drc-deep:
+.PHONY: check-drc-deep check-drc-deep-lane check-drc-deep-top check-drc-deep-fault
+check-drc-deep: check-drc-deep-lane check-drc-deep-top
+check-drc-deep-lane:
+	$(PYTHON) scripts/drc_deep.py --gds build/lane/final.gds --top sst_lane --out $(DRC_DEEP_DIR)/lane --threads 4
+check-drc-deep-top:
 	$(PYTHON) scripts/drc_deep.py --gds build/top/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top --threads 4
 check-drc-deep-fault:
 	@mkdir -p $(DRC_DEEP_DIR) $(BROKEN_DIR)

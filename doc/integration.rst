@@ -905,9 +905,13 @@ checkout and judged in run 013. ``make signoff`` ended with exit status 0.
   (run 012).
 * Neither report names an open item, and ``signoff/pending`` is empty at
   this commit.
-* The kit's full deck over the merged GDS, lanes included (``make
-  check-drc-deep``), is not part of ``make signoff`` and was not run in run
-  013, so no part of run 013 ran the extra rule groups inside the lanes.
+* No sign-off run reads the kit's extra rules inside a lane. ``make
+  check-drc-deep-lane`` runs the kit's whole deck hierarchically over the
+  lane's GDS. It is not part of ``make signoff``. On a build with the same
+  views as run 013 it found 0 markers in 272 rules in 46.5 minutes. The
+  same run over the top's merged GDS (``make check-drc-deep-top``) wrote a
+  report with no marker after 4,978 s and then crashed on exit, so it counts
+  as failed (runs/013-closure.rst).
 
 Worst slacks from the two reports, in ns:
 

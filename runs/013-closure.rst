@@ -93,9 +93,18 @@ Not run or left open
   deck on this layout. Run times here are not those of an idle machine.
 * The kit's extra rules are read inside the lanes by no sign-off run: the
   lane's own run leaves them out over 10,000 cells, and the top's counts no
-  marker inside a lane. ``make check-drc-deep``, which runs the kit's whole
-  deck over the merged GDS, was stopped after 33 minutes on this layout to
-  free the machine, and has no result.
+  marker inside a lane. A first run of the kit's whole deck over the merged
+  GDS was stopped after 33 minutes to free the machine. Afterwards, on the
+  build in the main checkout, whose views are the same as this run's,
+  ``scripts/drc_deep.py`` ran the kit's whole deck hierarchically on 4
+  threads, as ``make check-drc-deep-lane`` and ``check-drc-deep-top`` now
+  run it:
+
+  - on the lane's GDS, 0 markers in 272 rules, in 46.5 minutes
+    (``DEEP DRC PASS``);
+  - on the top's merged GDS, the deck ran to its end in 4,978 s and wrote
+    its report with no marker, and KLayout then crashed on exit (signal 11).
+    The check fails on the crash, and the top's run stands as failed.
 * The lane's two surviving mutants, 0 (``kernel_centre`` never reset) and
   100 (``answer_pending && !in_valid`` stuck at 1), are the ones that run
   009 argues equivalent. They are not killed.

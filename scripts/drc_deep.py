@@ -8,10 +8,8 @@ import xml.etree.ElementTree as ET
 
 import klayout.db as db
 
-# The kit's full rule deck, run hierarchically on several threads. Sign-off
-# runs the kit's extra rule groups flat on one core each, which does not end
-# within a working session on the top's die. The kit's SRAMs are black boxes,
-# as in sign-off: their cells are emptied before the run.
+# The kit's full rule deck, extra rules included, run hierarchically. The
+# kit's SRAMs are black boxes, as in sign-off: their cells are emptied first.
 BLACK_BOX_PREFIX = "RM_IHPSG13_"
 
 

@@ -100,9 +100,12 @@ Open:
 
 * the kit's extra DRC rules are read inside the lanes by no sign-off run
   (the lane's own run leaves them out over 10,000 cells, and the top's
-  counts no marker inside a lane). `make check-drc-deep` runs the kit's
-  whole deck over the merged GDS and fails on its bad input, but has no
-  result on the layout of run 013 (runs/013-closure.rst);
+  counts no marker inside a lane). In their place, `make
+  check-drc-deep-lane` runs the kit's whole deck over the lane's GDS and
+  found 0 markers in 272 rules on the layout of run 013. The same run over
+  the top's merged GDS (`make check-drc-deep-top`) crashed on exit after
+  writing a report with no marker, so it stands as failed
+  (runs/013-closure.rst);
 * two lane mutants are argued equivalent, not killed (run 009).
 
 ## Use
