@@ -24,8 +24,9 @@ Release 1.0 is the state of commit 0d64055, built and judged in run 013
 (`make signoff` on a clean clone). Both levels are signed off: the whole
 sign-off run gives SIGNOFF PASS for the lane and for the top, the top's DRC
 with the kit's extra rules included, and both release runs give SIGNOFF
-PASS. Later commits change only documents, records and comments, and a
-clean `make` of commit d7aae6d gave the same views byte for byte. The
+PASS. Later commits change only documents, records, comments and the
+targets of an own DRC check, none of which the build reads, and a clean
+`make` of commit d7aae6d gave the same views byte for byte. The
 handed-over views are those of run 013's routed layout.
 
 ## Targets and results
