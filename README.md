@@ -25,7 +25,7 @@ Release 1.0 is the state of commit 0d64055, built and judged in run 013
 sign-off run gives SIGNOFF PASS for the lane and for the top, the top's DRC
 with the kit's extra rules included, and both release runs give SIGNOFF
 PASS. Later commits change only documents, records, comments and the
-targets of an own DRC check, none of which the build reads, and a clean
+targets of an own DRC check, none of which changes a build step, and a clean
 `make` of commit d7aae6d gave the same views byte for byte. The
 handed-over views are those of run 013's routed layout.
 
