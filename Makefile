@@ -19,8 +19,23 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 	git diff --exit-code -- tests/cases
 
+# RELEASE 1.1 SOURCES
+# The ECO's RTL, model and testbench changes are patches in eco/, applied to a copy of the frozen
+# sources under build/eco/src. The patched generator then writes the copy's case files again.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
+
+$(eval $(call stamped,build/eco/sources,$(ECO_INPUTS),\
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) <$$$$patch || exit 1; done && \
+	$(PYTHON) $(ECO_SRC)/tests/cases/gen_cases.py >build/eco/cases.log && date >$$@))
+
+.PHONY: eco-sources
+eco-sources: build/eco/sources
+
 # FUNCTION
-.PHONY: bench bench-lane mutants
+.PHONY: bench bench-lane bench-eco mutants mutants-eco
 bench:
 	$(SIGNOFF) run signoff/sst_top.toml --only lock,design,bench,coverage --out $(SO_DIR)/top-bench
 bench-lane:
@@ -28,6 +43,10 @@ bench-lane:
 mutants:
 	$(SIGNOFF) run signoff/sst_top.toml --only mutants --out $(SO_DIR)/top-mutants
 	$(SIGNOFF) run signoff/sst_lane.toml --only mutants --out $(SO_DIR)/lane-mutants
+bench-eco: build/eco/sources
+	$(SIGNOFF) run signoff/sst_top_eco.toml --only lock,design,bench,coverage --out $(SO_DIR)/eco-bench
+mutants-eco: build/eco/sources
+	$(SIGNOFF) run signoff/sst_top_eco.toml --only mutants --out $(SO_DIR)/eco-mutants
 
 # PLACED DESIGN CHECKS
 .PHONY: check-lane-floorplan check-top-floorplan early

@@ -105,12 +105,6 @@ sources.VSS = [
   ["TopMetal2", 5.0, 1233.78], ["TopMetal2", 6307.48, 1233.78],
 ]
 
-# DECKS
-# Over 10,000 cells a release leaves the kit's extra rules out, and on the
-# 8 mm2 die they take several hours on one core.
-[decks]
-extra_rules = false
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
