@@ -34,6 +34,20 @@ $(eval $(call stamped,build/eco/sources,$(ECO_INPUTS),\
 .PHONY: eco-sources
 eco-sources: build/eco/sources
 
+# THE PATCH
+# Registers whose next state differs between the two netlists, proved by an SMT solver, and the
+# patched netlist's cones for them, as edits to release 1.0's routed top. The script also writes
+# the [frozen] table of the ECO's sign-off configuration, which is committed and must match.
+KIT_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(eval $(call stamped,build/top_eco/patch.tcl,scripts/eco_patch.py build/synth/sst_top/sst_top.v \
+	  build/synth/sst_top_eco/sst_top.v build/top/final.def build/lane/sst_lane.lef $(KIT_SLOW_LIB),\
+	$(PYTHON) scripts/eco_patch.py --old build/synth/sst_top/sst_top.v --new build/synth/sst_top_eco/sst_top.v \
+	  --routed build/top/final.def --liberty $(KIT_SLOW_LIB) --block-lef build/lane/sst_lane.lef \
+	  --tcl $$@ --summary build/top_eco/patch.json --frozen build/top_eco/frozen.toml && \
+	cmp -s build/top_eco/frozen.toml signoff/sst_top_eco.frozen.toml || { \
+	  echo "signoff/sst_top_eco.frozen.toml differs from build/top_eco/frozen.toml (written by the patch)"; rm -f $$@; exit 1; }))
+
 # FUNCTION
 .PHONY: bench bench-lane bench-eco mutants mutants-eco
 bench:

@@ -1,4 +1,4 @@
-include = "signoff/sst_top.limits.toml"
+include = ["signoff/sst_top.limits.toml", "signoff/sst_top_eco.frozen.toml"]
 name = "sst_top_eco"
 design = "designs/sst_top_eco.json"
 # The top has under 10,000 cells of its own, so its drc runs the kit's extra
@@ -141,3 +141,4 @@ reason = "the answer is held while the acknowledge is high, and the ring side ta
 scheme = "qualified"
 from = ["u_ring.u_ring_side.txn_word", "u_ring.u_ring_side.request_tag", "u_ring.u_ring_side.request_address", "u_ring.u_ring_side.request_kind"]
 reason = "the request word is held while the request is high, and the core half takes it only after the synchronized request"
+
