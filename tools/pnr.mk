@@ -97,3 +97,29 @@ top-clock: build/top/8_clock.odb
 top-route: build/top/10_route.odb
 top-final: build/top/final.odb
 build/lane/clock_latency.tsv: build/lane/final.odb ;
+
+# RELEASE 1.1 ECO
+# One stage on release 1.0's routed top makes the functional change, in a folder of its own. The
+# hand-off stage reads its input as 11_eco, so that name points at the ECO's database there.
+ECO_PATCH := build/top_eco/patch.tcl
+ECO_PNR := PNR_SETTINGS=tools/eco_settings.tcl laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+$(eval $(call stamped,build/top_eco/12_patch.odb,build/top/final.odb $(ECO_PATCH) flow/eco_patch.tcl flow/clocking.tcl \
+	  flow/ports.tcl /opt/signoff/sdc.tcl $(PNR_COMMON) tools/eco_settings.tcl flow/top.tcl $(TECH_DIR)/layers_top.tcl \
+	  $(LANE_VIEWS) $(TOP_SDC),\
+	LEVEL=top BUILD_DIR=build/top_eco TECH_DIR=$(TECH_DIR) SDC=$(TOP_SDC) ECO_PATCH=$(ECO_PATCH) SIGNOFF_MODE=func \
+	  $(ECO_PNR) -log build/top_eco/12_patch.log flow/eco_patch.tcl))
+
+$(eval $(call stamped,build/top_eco/final.odb,build/top_eco/12_patch.odb $(ROUTE_COMMON) flow/final.tcl $(PNR_COMMON) \
+	  flow/top.tcl $(TECH_DIR)/layers_top.tcl $(LANE_VIEWS) $(TOP_SDC),\
+	ln -sf 12_patch.odb build/top_eco/11_eco.odb && \
+	LEVEL=top BUILD_DIR=build/top_eco TECH_DIR=$(TECH_DIR) SDC=$(TOP_SDC) SIGNOFF_MODE=func \
+	  $(PNR) -log build/top_eco/final.log flow/final.tcl))
+
+$(eval $(call stamped,build/top_eco/sst_top.lef,build/top_eco/final.odb flow/abstract.tcl $(PNR_COMMON) flow/top.tcl,\
+	LEVEL=top BUILD_DIR=build/top_eco TECH_DIR=$(TECH_DIR) SDC=$(TOP_SDC) \
+	  $(PNR) -log build/top_eco/abstract.log flow/abstract.tcl))
+
+.PHONY: top-eco-patch top-eco-final
+top-eco-patch: build/top_eco/12_patch.odb
+top-eco-final: build/top_eco/final.odb

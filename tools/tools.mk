@@ -100,3 +100,23 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
 	done
 	@$(GATESYN) --version | head -n 1
+
+# RELEASE 1.1
+# The patched top is synthesized from the ECO's copy of the sources against the lane's views, with
+# the same script, so that its registers keep the frozen netlist's names.
+ECO_RTL_FILES := $(addprefix build/eco/src/,$(RTL_FILES))
+$(ECO_RTL_FILES): build/eco/sources ;
+
+$(eval $(call synth_stamp,sst_top_eco,tools/synth.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc_slow.tcl $(ECO_RTL_FILES) \
+	constraints/sst_top.sdc $(LANE_LIB) $(LANE_LEF)))
+
+$(SYNTH_DIR)/sst_top_eco/sst_top.v: $(SYNTH_DIR)/sst_top_eco/inputs.sum
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl top sst_top out $(@D) sdc constraints/sst_top.sdc tech $(TECH_DIR) \
+		threads $(SYNTH_THREADS) rtl "$(ECO_RTL_FILES)" macro_libs "$(LANE_LIB)" macro_lefs "$(LANE_LEF)" \
+		blackbox sst_lane resets "core_rst_n ring_rst_n" \
+		> $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+.PHONY: synth-top-eco
+synth-top-eco: $(SYNTH_DIR)/sst_top_eco/sst_top.v
