@@ -13,8 +13,9 @@ installed kit. The flow is delivered with two measured results:
 Every figure here is measured on the layout of run 013, a clean ``make
 signoff`` of commit 0d64055, which built both levels with rows cut every
 240 um and the kit's wide fill cells, signed both off and ran the own
-checks. Both results hold at both levels. What they leave out is listed at
-the end.
+checks. The stage result holds at both levels. The RC result holds for the
+net totals but misses per layer at both levels. What the figures leave out
+is listed at the end.
 
 Per-layer RC from the kit
 -------------------------
@@ -80,17 +81,54 @@ Pre-route RC against OpenRCX
   (``flow/extract.tcl``).
 * Nets with over 100 um of routed wire count. For each net we compare wire
   capacitance, wire resistance and the largest Elmore delay from the driver
-  to a load over the wire network, as (estimate - extraction) / extraction.
-  We give the median over the nets and, as the spread, the 10th to the 90th
-  percentile.
-* Per layer, a net counts under the layer that carries most of its routed
-  length. Long nets use several layers, so the median share of that layer
-  is 53 to 64% in the lane and 49 to 97% at the top.
-* Only the medians of the signal nets as a whole are judged, against 10%.
-  Per-layer and clock rows are reported.
+  to a load over the wire network, as (estimate - extraction) / extraction,
+  and give the median over the nets and the 10th to 90th percentile.
+* The signal nets, and the clock nets priced at the clock capacitance, are
+  judged on their medians against 10%. The clock nets priced at the layer
+  values, as the router's own estimates charge them, are shown beside.
 
-Totals, from ``make check-rc`` in the own checks of run 013, on that run's
-final databases and SPEF files:
+A long net runs on several layers, and in the lane a median of 53 to 64%
+of it lies on its main one, so a net total cannot tell one layer from
+another. Per layer we
+therefore compare unit values, measured the same way on both sides:
+
+* The estimate's lengths are not the global routes' lengths. On a net and
+  layer it may charge a quarter more length to capacitance than to resistance,
+  and over all the lane's long nets it charges 0.76 of the routed Metal3
+  length to Metal3 and 1.12 of the routed Metal5 length to Metal5. The
+  estimate step therefore prices each layer alone at 1 ohm and 1 fF per um,
+  and the vias alone, which gives for every net the length that the real
+  estimate charged to each layer.
+* The unit C and R of each side are fitted over all long nets of a group:
+  the estimate's net totals on the lengths it charged, the extraction's net
+  totals on the routed length per layer and the routed vias per cut. The
+  fit makes the net totals err high as often as low, the median form of
+  least squares, so a few nets in unusual surroundings do not move it. On
+  the estimate side it returns the set-up's values exactly, which checks the
+  method.
+* A layer is measured when at least 20 long nets of the group carry a
+  quarter of their routed length on it. It passes when its fitted C and R
+  are within 10% of the extraction's and, where at least 20 nets lie 90% or
+  more on it (vias aside), their median capacitance error is within 10% as
+  well. These alone nets need no fit, but they are the long straight runs
+  of a layer and often lie in other surroundings than the mixed nets.
+* A layer with too few nets fails and says so. Vias are judged as one
+  scale on the set-up's cut values. Every failure is printed as a line
+  that starts with FAIL and names the group and the layer, and the check
+  then exits non-zero.
+
+We chose the fit over alone nets alone because the lane's long nets almost
+never lie on Metal2 alone (2 nets) and no clock net lies on one layer, so
+alone nets would leave the lane's lowest layer and every clock layer
+unmeasured. We chose it over a per-segment comparison because the SPEF
+files hold no layer per segment.
+
+Results
+~~~~~~~
+
+Every figure here is from ``make check-rc`` run on the layout of run 013
+(the final databases and SPEF files in ``build/``), after the run, with the
+per-layer method above. Net totals:
 
 .. list-table::
    :header-rows: 1
@@ -112,28 +150,20 @@ final databases and SPEF files:
      - -3.4%
      - pass
    * - lane
-     - clock, layer values
-     - 283
-     - +4.1%
-     - -5.2 to +15.5%
-     - +7.3%
-     - +7.2%
-     - not judged
-   * - lane
      - clock, clock capacitance
      - 283
      - -10.0%
      - -17.9 to -0.3%
      - +7.3%
      - -7.6%
-     - not judged
+     - pass
    * - lane
-     - signal and clock
-     - 3,043
-     - -3.3%
-     - -21.8 to +16.0%
-     - +4.5%
-     - -2.3%
+     - clock, layer values
+     - 283
+     - +4.1%
+     - -5.2 to +15.5%
+     - +7.3%
+     - +7.2%
      - not judged
    * - top
      - signal
@@ -144,6 +174,14 @@ final databases and SPEF files:
      - +3.2%
      - pass
    * - top
+     - clock, clock capacitance
+     - 54
+     - -7.4%
+     - -16.2 to +6.0%
+     - +1.4%
+     - -4.7%
+     - pass
+   * - top
      - clock, layer values
      - 54
      - +9.6%
@@ -151,216 +189,114 @@ final databases and SPEF files:
      - +1.4%
      - +12.8%
      - not judged
-   * - top
-     - clock, clock capacitance
-     - 54
-     - -7.4%
-     - -16.2 to +6.0%
-     - +1.4%
-     - -4.7%
-     - not judged
-   * - top
-     - signal and clock
-     - 931
-     - +1.3%
-     - -20.5 to +28.1%
-     - +2.1%
-     - +4.0%
-     - not judged
 
-The median absolute error of the signal nets is 11.2% (lane) and 13.2%
-(top) for capacitance, 10.8% and 9.3% for resistance, and 20.0% and 21.3%
-for delay.
+Per layer, signal nets. C is in fF/um, nets on it are those with a
+quarter of their routed length on the layer, and the charged length is the
+length the estimate charged to the layer over the routed length:
 
-Per layer, same run and check. Clock rows give the capacitance error at
-the layer values and at the clock capacitance. The spread is that of the
-capacitance error at the values named first.
+========= ========= ====== ======= ======== ======== ======= ======= ====== ======= =========
+Level     Layer     Nets   Charged C set-up C        C error R error Alone  Alone C Verdict
+                    on it  length           OpenRCX                  nets   error
+========= ========= ====== ======= ======== ======== ======= ======= ====== ======= =========
+lane      Metal2    503    1.00    0.1344   0.1378   -2.4%   -0.0%   2      too few pass
+lane      Metal3    1,251  0.76    0.1428   0.1400   +2.0%   -0.1%   49     +4.7%   pass
+lane      Metal4    1,406  0.97    0.1339   0.1377   -2.8%   +0.1%   99     -8.2%   pass
+lane      Metal5    1,140  1.12    0.1322   0.1094   +20.8%  +0.2%   72     +13.9%  FAIL
+top       Metal2    79     0.74    0.1344   0.0967   +38.9%  +0.1%   42     +42.2%  FAIL
+top       Metal3    448    1.10    0.1428   0.1492   -4.3%   -0.0%   76     +16.6%  FAIL
+top       Metal4    167    0.81    0.1339   0.0967   +38.5%  +0.1%   54     +44.9%  FAIL
+top       Metal5    499    0.98    0.1322   0.1210   +9.3%   +0.0%   115    +17.3%  FAIL
+top       TopMetal1 1      0.70    0.1272   0.1634   -22.2%  -13.2%  0      too few too few
+========= ========= ====== ======= ======== ======== ======= ======= ====== ======= =========
 
-.. list-table::
-   :header-rows: 1
+Per layer, clock nets at the clock capacitance. No clock net lies on one
+layer alone, so only the fits count:
 
-   * - Level
-     - Nets
-     - Main layer
-     - Count
-     - C error
-     - C spread
-     - C error, clock capacitance
-     - R error
-   * - lane
-     - signal
-     - Metal2
-     - 179
-     - -6.2%
-     - -20.0 to +7.0%
-     -
-     - +13.3%
-   * - lane
-     - signal
-     - Metal3
-     - 750
-     - -10.5%
-     - -24.3 to +9.1%
-     -
-     - +16.9%
-   * - lane
-     - signal
-     - Metal4
-     - 966
-     - -5.5%
-     - -22.3 to +15.7%
-     -
-     - +1.1%
-   * - lane
-     - signal
-     - Metal5
-     - 865
-     - +3.2%
-     - -19.9 to +20.0%
-     -
-     - +0.8%
-   * - lane
-     - clock
-     - Metal2
-     - 77
-     - +3.3%
-     - -5.0 to +10.1%
-     - -10.1%
-     - +16.5%
-   * - lane
-     - clock
-     - Metal3
-     - 144
-     - +3.5%
-     - -6.0 to +12.9%
-     - -10.6%
-     - +7.1%
-   * - lane
-     - clock
-     - Metal4
-     - 48
-     - +7.5%
-     - -1.3 to +22.4%
-     - -6.8%
-     - -6.6%
-   * - lane
-     - clock
-     - Metal5
-     - 14
-     - +11.2%
-     - +6.3 to +29.4%
-     - -6.1%
-     - +0.1%
-   * - top
-     - signal
-     - Metal2
-     - 55
-     - +4.3%
-     - -11.5 to +11.0%
-     -
-     - +10.4%
-   * - top
-     - signal
-     - Metal3
-     - 300
-     - -1.5%
-     - -20.4 to +31.3%
-     -
-     - +9.5%
-   * - top
-     - signal
-     - Metal4
-     - 119
-     - +1.3%
-     - -17.4 to +23.2%
-     -
-     - +4.1%
-   * - top
-     - signal
-     - Metal5
-     - 402
-     - -0.2%
-     - -23.8 to +28.7%
-     -
-     - +0.6%
-   * - top
-     - signal
-     - TopMetal1
-     - 1
-     - -12.9%
-     - -12.9 to -12.9%
-     -
-     - +18.7%
-   * - top
-     - clock
-     - Metal2
-     - 3
-     - +6.1%
-     - +6.0 to +6.7%
-     - -7.2%
-     - +14.0%
-   * - top
-     - clock
-     - Metal3
-     - 16
-     - +9.8%
-     - +2.2 to +29.6%
-     - -5.8%
-     - +10.6%
-   * - top
-     - clock
-     - Metal4
-     - 5
-     - +0.5%
-     - -1.0 to +13.0%
-     - -14.1%
-     - +8.9%
-   * - top
-     - clock
-     - Metal5
-     - 27
-     - +11.9%
-     - -0.6 to +27.5%
-     - -8.3%
-     - +1.2%
-   * - top
-     - clock
-     - TopMetal1
-     - 3
-     - -1.0%
-     - -8.2 to +7.7%
-     - -8.3%
-     - -0.3%
+========= ========= ====== ======= ======== ======== ======= ======= =========
+Level     Layer     Nets   Charged C set-up C        C error R error Verdict
+                    on it  length           OpenRCX
+========= ========= ====== ======= ======== ======== ======= ======= =========
+lane      Metal2    160    0.87    0.1184   0.1094   +8.2%   +0.7%   pass
+lane      Metal3    241    0.75    0.1225   0.1254   -2.3%   -0.6%   pass
+lane      Metal4    103    0.87    0.1166   0.1051   +10.9%  +2.1%   FAIL
+lane      Metal5    37     1.64    0.1082   0.0856   +26.4%  +0.5%   FAIL
+top       Metal2    8      0.87    0.1184   0.1261   -6.1%   -2.1%   too few
+top       Metal3    22     0.95    0.1225   0.1091   +12.3%  -0.2%   FAIL
+top       Metal4    15     0.83    0.1166   0.1142   +2.1%   -0.3%   too few
+top       Metal5    31     0.92    0.1082   0.1024   +5.7%   +0.4%   pass
+top       TopMetal1 3      0.89    0.1202   0.1126   +6.7%   +0.2%   too few
+========= ========= ====== ======= ======== ======== ======= ======= =========
 
-The spreads of resistance and delay are in ``build/checks/rc_lane/table.rst``
-and ``rc_top/table.rst``. What we read from these figures:
+A layer with too few nets fails. Its fitted figures are shown but rest on
+too little wire to judge.
 
-* Signal nets meet the result at both levels. The least room is 5.1 points
-  in the lane (capacitance) and 6.8 points at the top (delay).
-* Per layer, the lane's signal nets that run mostly on Metal3 read 10.5% low
-  in capacitance, outside 10% were each layer judged alone. Run 006 gave
-  -9.4% for Metal3 on the layout of run 004, and run 008 gave -11.4%. The
-  lane's Metal2 and Metal3 nets also carry 13 to 17% more resistance in the
-  estimate than in the extraction. Neither is explained yet. The top's one
-  long signal net that runs mostly on TopMetal1 reads 12.9% low, too few
-  nets to read a layer from.
-* The spread is wide. At each level at least a tenth of the long signal
-  nets read over 20% low in capacitance, and the delay error of the middle
-  80% runs from about -37% to +35% (lane) and -34% to +44% (top). The
-  result holds for the median, and a single net can be far from it.
-* The router prices clock nets with the layer values. These read 4.1% high
-  on the lane's clock nets and 9.6% high on the top's, most of all on
-  Metal5 (+11.9%), which carries the lanes' clock trunk and the upper nets
-  of the top's own tree. The clock capacitance reads low at both levels,
-  10.0% on the lane, whose long clock nets run mostly on Metal2 and Metal3
-  among the cells, and 7.4% on the top. The clock nets of both levels lie
-  between the two pricings. The layer values come closer in the lane, the
-  clock capacitance at the top.
-* Until commit c298241 the check left clock nets out altogether. It timed
-  with ideal clocks, and the estimator leaves ideal clock nets out, so none
-  of the 292 long clock nets of run 008's lane and the 59 of its top had an
-  estimate. The check now propagates clocks as on a built tree. The signal
-  nets' estimates were the same, net for net, as before.
+The vias read within 0.4% in every group. The check fails at both levels:
+
+* Lane: signal Metal5 (+20.8%, and +13.9% on its 72 alone nets), clock
+  Metal4 (+10.9%) and clock Metal5 (+26.4%).
+* Top: signal Metal2 (+38.9%), Metal3 (+16.6% on its alone nets, -4.3%
+  fitted), Metal4 (+38.5%) and Metal5 (+17.3% on its alone nets, +9.3%
+  fitted), and clock Metal3 (+12.3%). Signal TopMetal1 and clock Metal2,
+  Metal4 and TopMetal1 have too few nets to measure (1, 8, 15 and 3).
+
+The net totals still pass because the layers err in both directions and
+the estimate charges lengths to other layers than the routes use.
+
+Causes
+~~~~~~
+
+* Resistance is right. The set-up takes each layer's resistance from the
+  same rules as OpenRCX, and the fitted unit R agrees within 0.2% on every
+  signal layer. The lane's Metal2 and Metal3 nets that read 13 to 17% high
+  in resistance on run 013 did so through the lengths that the estimate
+  charges, not through the unit values.
+* The lane's Metal3 nets that read 10.5% low in capacitance on run 013 did
+  so for the same reason. The estimate charges 0.76 of their routed Metal3
+  length to Metal3 and more to Metal5. Metal3's unit C is within 2%.
+* Capacitance rests on one next-track occupancy, 0.2 for signal wires and
+  0.1 for clock wires, on every layer at both levels. ``make_tech.py``'s
+  own model, with the same rules, widths and pitches, gives the fitted
+  OpenRCX values at an occupancy of about 0.2 for the lane's Metal2 to
+  Metal4, but about 0.1 for the lane's Metal5 and for the top's Metal5
+  (0.12 to 0.15). The top's Metal2 and Metal4 read lower than the model
+  gives for a wire with no neighbour on its own layer. They match only
+  with the crossing layers' 36% coverage near zero as well, because these
+  wires run mostly alone.
+* The top's Metal3 nets disagree between the two measures, 0.149 fF/um
+  fitted over 448 nets against 0.122 on its 76 alone nets (occupancy about
+  0.23 and 0.10). The long straight Metal3 runs lie in emptier surroundings
+  than the Metal3 of the mixed nets.
+* Clock wires use no non-default rule. The lane's clock Metal2 and Metal3
+  match the 0.1 occupancy, but its Metal4 and Metal5 read as with 0.04 and
+  0.02, since the tree's upper wires run nearly alone. The clock nets'
+  totals read 10.0% (lane) and 7.4% (top) low although most layers read
+  high, because the estimate charges only 0.75 to 0.87 of the routed clock
+  length on Metal2 to Metal4.
+
+The per-layer values that would meet the extraction on run 013's layout,
+from the fits above (fF/um):
+
+========= ============= ============= ============= =============
+Layer     Lane signal   Top signal    Lane clock    Top clock
+========= ============= ============= ============= =============
+Metal2    0.1344 (now)  0.097         0.1184 (now)  not measured
+Metal3    0.1428 (now)  0.13 to 0.14  0.1225 (now)  0.109
+Metal4    0.1339 (now)  0.097         0.105         not measured
+Metal5    0.109         0.113 to 0.12 0.086         0.1082 (now)
+TopMetal1               not measured                not measured
+========= ============= ============= ============= =============
+
+The two levels need different values on Metal2, Metal4 and Metal5, so one
+set of per-layer RC for both levels cannot meet the result. The
+derivation is not changed in this release, because the fix lays the base
+out again. Its later release needs a value per level, or an occupancy per
+level and layer, and a measure for TopMetal1 and the top's clock layers,
+which carry too little long wire on this layout.
+
+A bad input must fail. ``tests/cases/scale_layer_rc.py`` copies the
+technology set-up with one layer's capacitance scaled. With the lane's
+Metal4 at 1.2 times its value, the signal totals still pass (+2.2%) and
+the check fails on ``FAIL signal Metal4: capacitance per um +16.7%``.
 
 Stage setup margins
 -------------------
@@ -529,16 +465,17 @@ Per-layer RC values          ``make tech`` in run 013, with            none, fro
                              fix (b3c875c)
 RC, signal nets (judged)     ``make check-rc`` in the own checks of    run 013,
                              run 013                                   0d64055
-RC, per layer, clock nets    ``make check-rc`` in the own checks of    run 013,
-                             run 013                                   0d64055
+RC, per layer, clock nets    ``make check-rc`` with the per-layer      run 013,
+                             fits, run after run 013 on its build      0d64055
 Stage slacks and margins     ``make check-stage-slack`` in the own     run 013,
                              checks of run 013                         0d64055
 Sign-off setup slack         sign-off runs of run 013,                 run 013,
                              ``build/signoff/*/report.json``           0d64055
 ============================ ========================================= ===============
 
-Every figure was read from the one build folder of run 013 after the run,
-and no check was run again by hand.
+Every figure was read from the one build folder of run 013 after the run.
+Only the RC check was run again by hand on that folder, for the per-layer
+figures, and its net totals equal the run's own.
 
 Not measured:
 
@@ -547,8 +484,6 @@ Not measured:
 * the placement estimate (``estimate_parasitics -placement``) against
   extraction, since the RC check prices the final layout's global routes;
 * nets of 100 um or less.
-
-Clock nets and single layers are measured but not judged.
 
 To measure again, build the layout and sign it off, then run both checks
 (4 threads each, ``CHECK_THREADS``). ``make signoff`` does all of this in

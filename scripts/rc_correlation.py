@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import statistics
 import sys
 from collections import defaultdict
@@ -8,7 +9,10 @@ from collections import defaultdict
 UNITS = {"FF": 1e-15, "PF": 1e-12, "OHM": 1.0, "KOHM": 1e3}
 LIMIT = 0.10
 QUANTITIES = (("cap", "wire capacitance"), ("res", "wire resistance"), ("delay", "Elmore wire delay"))
-LENGTH_COLUMNS = ("net", "kind", "length_um", "layer", "layer_share")
+LENGTH_COLUMNS = ("net", "kind", "length_um")
+MIN_NETS = 20  # with at least MIN_SHARE of their routed length on the layer
+MIN_SHARE = 0.25
+ALONE_SHARE = 0.90
 
 
 def plain(name):
@@ -101,20 +105,84 @@ def summary(net):
     return {"cap": net["cap"], "res": resistance, "delay": delay}
 
 
-def read_lengths(path, min_length):
-    """Nets longer than min_length: kind, main layer and the share of the routed length on it."""
+def read_totals(path):
+    """Per net: total capacitance (F) and the sum of its resistors (ohm)."""
+    names = {}
+    totals = {}
+    cap_unit = res_unit = 1.0
+    section = None
+    net = None
+    with open(path) as spef:
+        for line in spef:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "*C_UNIT":
+                cap_unit = float(words[1]) * UNITS[words[2].upper()]
+            elif key == "*R_UNIT":
+                res_unit = float(words[1]) * UNITS[words[2].upper()]
+            elif key == "*NAME_MAP":
+                section = "names"
+            elif key == "*D_NET":
+                net = [float(words[2]) * cap_unit, 0.0]
+                totals[plain(names.get(words[1], words[1]))] = net
+                section = None
+            elif key in ("*CONN", "*CAP", "*RES", "*END"):
+                section = key
+            elif section == "names" and key[1:].isdigit() and len(words) == 2:
+                names[key] = words[1]
+            elif section == "*RES" and net is not None:
+                net[1] += float(words[3]) * res_unit
+    return totals
+
+
+def read_tech(tech_dir, level):
+    """Routing layers in order, the level's signal and clock layers, and each cut's resistance (ohm)."""
+    with open(os.path.join(tech_dir, "rc_summary.tsv")) as summary:
+        columns = next(summary).rstrip("\n").split("\t")
+        order = [dict(zip(columns, line.rstrip("\n").split("\t")))["layer"] for line in summary]
+    with open(os.path.join(tech_dir, f"layers_{level}.tcl")) as layers:
+        match = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", layers.read())
+    if not match:
+        sys.exit(f"rc correlation: {tech_dir}/layers_{level}.tcl sets no routing layers")
+    span = lambda low, high: order[order.index(low):order.index(high) + 1]
+    with open(os.path.join(tech_dir, "rc_nominal.tcl")) as nominal:
+        cuts = {via: float(kohm) * 1e3 for via, kohm in
+                re.findall(r"^set_layer_rc -via (\S+) -resistance (\S+)", nominal.read(), re.M)}
+    return order, span(match[1], match[2]), span(match[3], match[4]), cuts
+
+
+def read_lengths(path, min_length, layers, cuts):
+    """Nets longer than min_length: kind, routed length per layer and via resistance at the set-up's values."""
     nets = {}
     with open(path) as lengths:
         columns = next(lengths).rstrip("\n").split("\t")
-        missing = [column for column in LENGTH_COLUMNS if column not in columns]
+        wanted = LENGTH_COLUMNS + tuple(f"routed_{layer}" for layer in layers)
+        missing = [column for column in wanted if column not in columns]
         if missing:
             sys.exit(f"rc correlation: {path} has no column {' '.join(missing)}")
         for line in lengths:
             row = dict(zip(columns, line.rstrip("\n").split("\t")))
             if float(row["length_um"]) > min_length:
-                nets[plain(row["net"])] = {"kind": row["kind"], "layer": row["layer"],
-                                           "share": float(row["layer_share"])}
+                via_ohms = sum(float(row.get(f"vias_{cut}", 0)) * ohms for cut, ohms in cuts.items())
+                nets[plain(row["net"])] = {"kind": row["kind"], "via_ohms": via_ohms,
+                                           "routed": [float(row[f"routed_{layer}"]) for layer in layers]}
     return nets
+
+
+def read_priced(priced_dir, layers):
+    """Per net and layer, the length that the estimate charged for capacitance and for resistance (um), and
+    the via resistance it charged (ohm), from the estimates of each layer alone."""
+    baseline = read_totals(os.path.join(priced_dir, "none.spef"))
+    alone = {name: read_totals(os.path.join(priced_dir, f"{name}.spef")) for name in layers + ["vias"]}
+    priced = {}
+    for net, (_, floor) in baseline.items():
+        cap = [alone[layer][net][0] * 1e15 if net in alone[layer] else 0.0 for layer in layers]
+        res = [alone[layer][net][1] - floor if net in alone[layer] else 0.0 for layer in layers]
+        vias = alone["vias"][net][1] - floor if net in alone["vias"] else 0.0
+        priced[net] = {"cap": cap, "res": res, "via_ohms": vias}
+    return priced
 
 
 def errors(names, estimate, extracted, metric):
@@ -142,44 +210,156 @@ def rst_table(header, rows):
     return lines + [rule]
 
 
-def layer_rows(label, nets, names, estimate, extracted):
-    """One row per main layer and one for all nets of the group."""
-    by_layer = {}
-    for name in names:
-        by_layer.setdefault(nets[name]["layer"], []).append(name)
+def solve(matrix, vector):
+    """Gaussian elimination with partial pivoting; None when singular."""
+    size = len(vector)
+    rows = [matrix[index][:] + [vector[index]] for index in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda index: abs(rows[index][column]))
+        if abs(rows[pivot][column]) < 1e-30:
+            return None
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for index in range(column + 1, size):
+            factor = rows[index][column] / rows[column][column]
+            for other in range(column, size + 1):
+                rows[index][other] -= factor * rows[column][other]
+    result = [0.0] * size
+    for column in reversed(range(size)):
+        known = sum(rows[column][other] * result[other] for other in range(column + 1, size))
+        result[column] = (rows[column][size] - known) / rows[column][column]
+    return result
+
+
+def median_fit(samples):
+    """Unit values b that minimize the sum of |1 - x.b / y| over (x, y), by iteratively reweighted least
+    squares. Each net weighs the same and the fitted net totals err high as often as low, as a median does.
+    Columns that are zero throughout come back as None."""
+    used = [column for column in range(len(samples[0][0])) if any(x[column] for x, _ in samples)]
+    rows = [[x[column] / y for column in used] for x, y in samples]
+    weights = [1.0] * len(rows)
+    coefficients = None
+    for _ in range(100):
+        matrix = [[sum(weight * row[first] * row[second] for row, weight in zip(rows, weights))
+                   for second in range(len(used))] for first in range(len(used))]
+        vector = [sum(weight * row[first] for row, weight in zip(rows, weights)) for first in range(len(used))]
+        found = solve(matrix, vector)
+        if found is None:
+            return None
+        settled = coefficients is not None and all(abs(new - old) <= 1e-7 * abs(old)
+                                                   for new, old in zip(found, coefficients))
+        coefficients = found
+        if settled:
+            break
+        weights = [1.0 / max(abs(1.0 - sum(value * factor for value, factor in zip(row, coefficients))), 1e-6)
+                   for row in rows]
+    result = [None] * len(samples[0][0])
+    for column, value in zip(used, coefficients):
+        result[column] = value
+    return result
+
+
+def layer_fits(names, nets, priced, estimate, extracted, layers):
+    """Fitted unit C (fF/um) and R (ohm/um) per layer and the via scale, on each side."""
+    usable = [name for name in names if name in priced and extracted[name]["cap"] and extracted[name]["res"]
+              and estimate[name]["cap"] and estimate[name]["res"]]
+    if len(usable) <= len(layers) + 1:
+        return None
+    fits = {}
+    fits["estimate cap"] = median_fit([(priced[name]["cap"], estimate[name]["cap"] * 1e15) for name in usable])
+    fits["extracted cap"] = median_fit([(nets[name]["routed"], extracted[name]["cap"] * 1e15) for name in usable])
+    fits["estimate res"] = median_fit([(priced[name]["res"] + [priced[name]["via_ohms"]], estimate[name]["res"])
+                                       for name in usable])
+    fits["extracted res"] = median_fit([(nets[name]["routed"] + [nets[name]["via_ohms"]], extracted[name]["res"])
+                                        for name in usable])
+    return fits
+
+
+def layer_rows(label, names, nets, priced, estimate, extracted, layers, judged):
+    """One row per judged layer, a row for the vias, and the FAIL lines."""
+    fits = layer_fits(names, nets, priced, estimate, extracted, layers)
     rows = []
-    for layer, members in sorted(by_layer.items()) + [("all", names)]:
-        row = [label, layer, len(members), f"{statistics.median(nets[name]['share'] for name in members) * 100:.0f}%"]
-        within = ""
-        for metric, _ in QUANTITIES:
-            found = errors(members, estimate, extracted, metric)
-            if not found:
-                row += ["none", ""]
-                continue
-            median = statistics.median(found)
-            low, high = spread(found)
-            row += [f"{median * 100:+.1f}%", f"{low * 100:+.1f} to {high * 100:+.1f}%"]
-            if metric == "cap":
-                within = "yes" if abs(median) <= LIMIT else "no"
-        rows.append(row + [within])
-    return rows
+    failures = []
+    for index, layer in enumerate(layers):
+        if layer not in judged:
+            continue
+        on_it = sum(1 for name in names if sum(nets[name]["routed"])
+                    and nets[name]["routed"][index] >= MIN_SHARE * sum(nets[name]["routed"]))
+        alone = [name for name in names if sum(nets[name]["routed"])
+                 and nets[name]["routed"][index] >= ALONE_SHARE * sum(nets[name]["routed"])]
+        routed = sum(nets[name]["routed"][index] for name in names)
+        charged = sum(priced[name]["cap"][index] for name in names if name in priced)
+        row = [label, layer, on_it, f"{charged / routed:.2f}" if routed else "none"]
+        values = {}
+        for metric, scale in (("cap", "{:.4f}"), ("res", "{:.4f}")):
+            guess = fits and fits[f"estimate {metric}"] and fits[f"estimate {metric}"][index]
+            truth = fits and fits[f"extracted {metric}"] and fits[f"extracted {metric}"][index]
+            if guess and truth:
+                values[metric] = guess / truth - 1
+                row += [scale.format(guess), scale.format(truth), f"{values[metric] * 100:+.1f}%"]
+            else:
+                row += [scale.format(guess) if guess else "none", scale.format(truth) if truth else "none", "none"]
+        alone_errors = []
+        if fits and fits["estimate cap"]:
+            for name in alone:
+                guess = sum((value or 0.0) * length for value, length in zip(fits["estimate cap"], nets[name]["routed"]))
+                alone_errors.append(guess / (extracted[name]["cap"] * 1e15) - 1)
+        row += [len(alone), f"{statistics.median(alone_errors) * 100:+.1f}%" if len(alone) >= MIN_NETS else "too few"]
+        if on_it < MIN_NETS:
+            verdict = "FAIL"
+            failures.append(f"FAIL {label} {layer}: too few nets to measure, {on_it} carry a quarter of their "
+                            f"routed length on it and {MIN_NETS} are needed")
+        elif len(values) < 2:
+            verdict = "FAIL"
+            failures.append(f"FAIL {label} {layer}: no unit value fitted on one side")
+        else:
+            verdict = "pass"
+            for metric, word in (("cap", "capacitance"), ("res", "resistance")):
+                if abs(values[metric]) > LIMIT:
+                    verdict = "FAIL"
+                    failures.append(f"FAIL {label} {layer}: {word} per um {values[metric] * 100:+.1f}% "
+                                    f"against extraction, over {on_it} nets")
+            # Nets that lie on the layer alone measure it without the fit, and often in other
+            # surroundings than the mixed nets, so they are held to the limit as well.
+            if len(alone) >= MIN_NETS and abs(statistics.median(alone_errors)) > LIMIT:
+                verdict = "FAIL"
+                failures.append(f"FAIL {label} {layer}: capacitance {statistics.median(alone_errors) * 100:+.1f}% "
+                                f"against extraction, median of the {len(alone)} nets that lie on it alone")
+        rows.append(row + [verdict])
+    via_row = [label, "vias"] + [""] * 10
+    guess = fits and fits["estimate res"] and fits["estimate res"][-1]
+    truth = fits and fits["extracted res"] and fits["extracted res"][-1]
+    if guess and truth:
+        error = guess / truth - 1
+        via_row[7:10] = [f"x{guess:.3f}", f"x{truth:.3f}", f"{error * 100:+.1f}%"]
+        verdict = "pass" if abs(error) <= LIMIT else "FAIL"
+        if verdict == "FAIL":
+            failures.append(f"FAIL {label} vias: resistance {error * 100:+.1f}% against extraction")
+    else:
+        verdict = "FAIL"
+        failures.append(f"FAIL {label} vias: no fitted via resistance")
+    rows.append(via_row + [verdict])
+    return rows, failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Pre-route estimate against extraction, net by net.")
+    parser = argparse.ArgumentParser(description="Pre-route estimate against extraction, net by net and per layer.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--estimate", required=True)
     parser.add_argument("--extracted", required=True)
     parser.add_argument("--lengths", required=True,
-                        help="nets as net, kind, length_um, layer and layer_share, tab-separated with a header")
+                        help="nets as net, kind, length_um, routed_LAYER and vias_CUT, tab-separated with a header")
     parser.add_argument("--clock-estimate",
                         help="estimate with the set-up's clock capacitance per layer; by default "
                         "estimate_clock.spef beside the estimate")
+    parser.add_argument("--priced", help="estimates of each layer alone; by default priced/ beside the lengths")
+    parser.add_argument("--tech", default="build/tech", help="technology set-up, for the layers and via values")
     parser.add_argument("--min-length", type=float, default=100.0)
     parser.add_argument("--table", required=True)
     options = parser.parse_args()
 
-    nets = read_lengths(options.lengths, options.min_length)
+    layers, signal_layers, clock_layers, cuts = read_tech(options.tech, options.level)
+    nets = read_lengths(options.lengths, options.min_length, layers, cuts)
+    priced = read_priced(options.priced or os.path.join(os.path.dirname(options.lengths), "priced"), layers)
     signal = [name for name, net in nets.items() if net["kind"] == "signal"]
     clock = [name for name, net in nets.items() if net["kind"] == "clock"]
     estimate = read_spef(options.estimate)
@@ -187,71 +367,88 @@ def main():
     clock_path = options.clock_estimate or os.path.join(os.path.dirname(options.estimate), "estimate_clock.spef")
     clock_estimate = read_spef(clock_path) if os.path.exists(clock_path) else None
     common = [name for name in signal if name in estimate and name in extracted]
+    clock_common = [name for name in clock if name in estimate and name in extracted]
+    clock_own = [name for name in clock if clock_estimate and name in clock_estimate and name in extracted]
+    failures = []
+
+    # NET TOTALS
+    # Signal nets and the clock nets at the set-up's clock capacitance are judged; the clock nets at the
+    # layer values are what the router's own estimates charge them, and are shown beside.
+    groups = [("signal", common, estimate, True), ("clock, layer values", clock_common, estimate, False),
+              ("clock, clock C", clock_own, clock_estimate, True)]
+    rows = []
+    for group, names, source, judged in groups:
+        for metric, label in QUANTITIES:
+            found = errors(names, source, extracted, metric) if names else []
+            if not found:
+                rows.append((group, label, 0, "none", "none", "none", "FAIL" if judged else "not judged"))
+                if judged:
+                    failures.append(f"FAIL {group} {label}: no net to measure")
+                continue
+            signed = statistics.median(found)
+            absolute = statistics.median(abs(error) for error in found)
+            low, high = spread(found)
+            verdict = ("pass" if abs(signed) <= LIMIT else "FAIL") if judged else "not judged"
+            if verdict == "FAIL":
+                failures.append(f"FAIL {group} {label}: median {signed * 100:+.1f}% over {len(found)} nets")
+            rows.append((group, label, len(found), f"{signed * 100:+.1f}%", f"{absolute * 100:.1f}%",
+                         f"{low * 100:+.1f} to {high * 100:+.1f}%", verdict))
+
+    lines = [f"RC estimate against extraction, {options.level}, nets over {options.min_length:g} um", ""]
+    lines += rst_table(("Nets", "Quantity", "Count", "Median error", "Median abs. error", "Spread", "Within 10%"),
+                       rows)
+    lines.append("")
     no_estimate = sum(name not in estimate for name in signal)
     no_extraction = sum(name not in extracted for name in signal)
-
-    # SIGNAL NETS, JUDGED
-    rows = []
-    failed = not common
-    for metric, label in QUANTITIES:
-        found = errors(common, estimate, extracted, metric)
-        if not found:
-            rows.append((label, 0, "none", "none", "FAIL"))
-            failed = True
-            continue
-        signed = statistics.median(found)
-        absolute = statistics.median(abs(error) for error in found)
-        verdict = "pass" if abs(signed) <= LIMIT else "FAIL"
-        failed |= verdict == "FAIL"
-        rows.append((label, len(found), f"{signed * 100:+.1f}%", f"{absolute * 100:.1f}%", verdict))
-
-    lines = [f"RC estimate against extraction, {options.level}, signal nets over {options.min_length:g} um", ""]
-    lines += rst_table(("Quantity", "Nets", "Median error", "Median abs. error", "Within 10%"), rows)
-    lines.append("")
     if no_estimate:
         lines.append(f"{no_estimate} of {len(signal)} long signal nets have no estimate. The estimator leaves out "
                      "nets that case analysis holds constant, such as the scan enable tree.")
     if no_extraction:
         lines.append(f"{no_extraction} of {len(signal)} long signal nets are missing from the extraction.")
+    if clock_estimate is None:
+        lines.append(f"{clock_path} is missing, so the clock C rows have no estimate.")
+    missing_clock = len(clock) - len(clock_common)
+    if missing_clock:
+        lines.append(f"{missing_clock} of {len(clock)} long clock nets have no estimate or extraction.")
 
     # PER LAYER
-    clock_common = [name for name in clock if name in estimate and name in extracted]
-    groups = [("signal", common, estimate)]
-    if clock_common:
-        groups.append(("clock", clock_common, estimate))
-    if clock_estimate is not None:
-        clock_own = [name for name in clock if name in clock_estimate and name in extracted]
-        if clock_own:
-            groups.append(("clock, clock C", clock_own, clock_estimate))
     rows = []
-    for label, names, source in groups:
-        rows += layer_rows(label, nets, names, source, extracted)
-    if clock_common:
-        rows += layer_rows("signal and clock", nets, common + clock_common, estimate, extracted)[-1:]
-    header = ("Nets", "Main layer", "Count", "On it", "C error", "C spread", "R error", "R spread",
-              "Delay error", "Delay spread", "C within 10%")
-    lines += ["", f"Per layer, {options.level}, nets over {options.min_length:g} um", ""]
+    for group, names, source, judged_layers in (("signal", common, estimate, signal_layers),
+                                                ("clock, clock C", clock_own, clock_estimate, clock_layers),
+                                                ("clock, layer values", clock_common, estimate, [])):
+        if group == "clock, layer values":
+            found, _ = layer_rows(group, names, nets, priced, source, extracted, layers, clock_layers) \
+                if names else ([], [])
+            rows += [row[:-1] + ["not judged"] for row in found]
+            continue
+        if not names:
+            failures += [f"FAIL {group} {layer}: no net to measure" for layer in judged_layers]
+            continue
+        found, missed = layer_rows(group, names, nets, priced, source, extracted, layers, judged_layers)
+        rows += found
+        failures += missed
+    header = ("Nets", "Layer", "Nets on it", "Charged", "C estimate", "C extracted", "C error", "R estimate", "R extracted",
+              "R error", "Alone", "Alone C error", "Verdict")
+    lines += ["", f"Unit values per layer, {options.level}, nets over {options.min_length:g} um", ""]
     lines += rst_table(header, rows)
-    lines += ["", "Each net counts under the layer that carries most of its routed length, and On it is the median "
-              "share of that length. Errors are medians over the nets, and a spread runs from the 10th to the "
-              "90th percentile. Only the signal nets' medians in the first table are judged."]
-    if clock_estimate is not None:
-        lines.append("The clock C rows price clock nets with the set-up's clock capacitance per layer, which "
-                     "the router's own estimates do not apply.")
-    else:
-        lines.append(f"{clock_path} is missing, so there are no clock C rows.")
-    missing_clock = len(clock) - len(clock_common)
-    if not clock:
-        lines.append("No clock net is over the length.")
-    elif missing_clock:
-        lines.append(f"{missing_clock} of {len(clock)} long clock nets have no estimate or extraction.")
+    lines += ["", "C in fF/um and R in ohm/um are fitted over all the group's nets, as the values that make the "
+              "net totals err high as often as low: the estimate's on the lengths that it charged to each "
+              "layer, the extraction's on each net's routed length per layer. The via row gives the via "
+              "resistance as a multiple of the set-up's cut values. Charged is the length that the estimate "
+              "charged for capacitance to the layer over the length routed on it. Nets on it counts the nets "
+              "with at least "
+              f"{MIN_SHARE:.0%} of their routed length on the layer, and a layer needs {MIN_NETS}. Alone counts "
+              f"the nets with {ALONE_SHARE:.0%} or more on it, and Alone C error is their median capacitance "
+              "error with the estimate's unit values applied to the routed lengths. A layer passes when its fitted C "
+              f"and R and, where it has {MIN_NETS} nets alone, their median are within 10%."]
+    lines += [""] + failures
 
     text = "\n".join(lines) + "\n"
     with open(options.table, "w") as out:
         out.write(text)
     print(text, end="")
-    print(f"rc correlation {options.level}: {'FAIL' if failed else 'PASS'}")
-    return 1 if failed else 0
+    print(f"rc correlation {options.level}: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

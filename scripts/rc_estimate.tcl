@@ -37,14 +37,54 @@ foreach line [split [read $nominal] \n] {
 close $nominal
 estimate_parasitics -global_routing -spef_file $out_dir/estimate_clock.spef
 
+# PRICED LENGTHS
+# The estimator's own lengths differ from the global routes' and, on one net and layer, between
+# resistance and capacitance. Each layer is therefore priced alone at 1 ohm and 1 fF per um, which gives
+# per net the lengths that the estimates above charged to it, and the vias alone at their own values.
+# With nothing priced the estimator still writes a few milliohm per net, which the run named none holds.
+set tech [ord::get_db_tech]
+set routing_layers {}
+set cut_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getName]
+  } elseif {[$layer getType] eq "CUT" && [$layer getLowerLayer] ne "NULL"
+            && [[$layer getLowerLayer] getType] eq "ROUTING"} {
+    lappend cut_layers [$layer getName]
+  }
+}
+set via_resistance [dict create]
+set nominal [open $tech_dir/rc_nominal.tcl]
+foreach line [split [read $nominal] \n] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+    dict set via_resistance $via $resistance
+  }
+}
+close $nominal
+
+file mkdir $out_dir/priced
+foreach priced [concat $routing_layers vias none] {
+  foreach layer $routing_layers {
+    set value [expr {$layer eq $priced ? 1e-3 : 0.0}]
+    set_layer_rc -layer $layer -resistance $value -capacitance $value
+  }
+  foreach via $cut_layers {
+    set value [expr {$priced eq "vias" && [dict exists $via_resistance $via] ? [dict get $via_resistance $via] : 0.0}]
+    set_layer_rc -via $via -resistance $value
+  }
+  estimate_parasitics -global_routing -spef_file $out_dir/priced/$priced.spef
+}
+
 # ROUTED LENGTHS
-# Each net is listed with its kind and with the layer that carries most of its routed length.
+# Each net is listed with its detailed-routed length on every routing layer, vias aside, and its vias per
+# cut layer, as the extraction sees them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set lengths [open $out_dir/lengths.tsv w]
-puts $lengths "net\tkind\tlength_um\tlayer\tlayer_share"
+puts $lengths [join [concat net kind length_um [lmap layer $routing_layers {string cat routed_$layer}] \
+  [lmap cut $cut_layers {string cat vias_$cut}]] \t]
 foreach net [$block getNets] {
   set wire [$net getWire]
   set kind [string tolower [$net getSigType]]
@@ -52,19 +92,27 @@ foreach net [$block getNets] {
     continue
   }
   set on_layer [dict create]
+  set vias [dict create]
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    if {![$shape isVia]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      dict incr vias [[[$via getBottomLayer] getUpperLayer] getName]
+    } else {
       dict incr on_layer [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
     }
   }
-  set main none
-  set share 0.0
-  if {[dict size $on_layer]} {
-    set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $on_layer] 0]
-    set share [expr {[dict get $on_layer $main] / double([tcl::mathop::+ {*}[dict values $on_layer]])}]
+  set row [list [$net getName] $kind [format %.2f [expr {[$wire getLength] / double($dbu)}]]]
+  foreach layer $routing_layers {
+    set length [expr {[dict exists $on_layer $layer] ? [dict get $on_layer $layer] : 0}]
+    lappend row [format %.2f [expr {$length / double($dbu)}]]
   }
-  puts $lengths [format "%s\t%s\t%.2f\t%s\t%.3f" [$net getName] $kind [expr {[$wire getLength] / double($dbu)}] \
-    $main $share]
+  foreach cut $cut_layers {
+    lappend row [expr {[dict exists $vias $cut] ? [dict get $vias $cut] : 0}]
+  }
+  puts $lengths [join $row \t]
 }
 close $lengths
