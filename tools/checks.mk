@@ -53,11 +53,12 @@ SIGNOFF_OUT_LANE ?= build/signoff/sst_lane
 SIGNOFF_OUT_TOP ?= build/signoff/sst_top
 corner_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
 FLAT_SDC ?= constraints/sst_top.sdc
-FLAT_ENV = LANE_NETLIST=build/lane/final.v TOP_NETLIST=build/top/final.v SDC=$(FLAT_SDC) \
+FLAT_TOP ?= top
+FLAT_ENV = LANE_NETLIST=build/lane/final.v TOP_NETLIST=build/$(FLAT_TOP)/final.v SDC=$(FLAT_SDC) \
 	LANE_SPEF_SLOW=$(call corner_spef,$(SIGNOFF_OUT_LANE),slow_1p08V_125C,build/lane/final.spef) \
 	LANE_SPEF_FAST=$(call corner_spef,$(SIGNOFF_OUT_LANE),fast_1p32V_m40C,build/lane/final.spef) \
-	TOP_SPEF_SLOW=$(call corner_spef,$(SIGNOFF_OUT_TOP),slow_1p08V_125C,build/top/final.spef) \
-	TOP_SPEF_FAST=$(call corner_spef,$(SIGNOFF_OUT_TOP),fast_1p32V_m40C,build/top/final.spef)
+	TOP_SPEF_SLOW=$(call corner_spef,$(SIGNOFF_OUT_TOP),slow_1p08V_125C,build/$(FLAT_TOP)/final.spef) \
+	TOP_SPEF_FAST=$(call corner_spef,$(SIGNOFF_OUT_TOP),fast_1p32V_m40C,build/$(FLAT_TOP)/final.spef)
 FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
 
 .PHONY: check-flat-timing
@@ -76,7 +77,7 @@ check-rc-lane check-rc-top: check-rc-%:
 	@mkdir -p $(CHECKS_DIR)/rc_$*
 	LEVEL=$* BUILD_DIR=$(RC_INPUT_DIR)/$* TECH_DIR=$(TECH_DIR) SDC=constraints/sst_$*.sdc OUT_DIR=$(CHECKS_DIR)/rc_$* \
 		$(ROUTER_RUN) -log $(CHECKS_DIR)/rc_$*/estimate.log scripts/rc_estimate.tcl
-	$(PYTHON) scripts/rc_correlation.py --level $* --estimate $(CHECKS_DIR)/rc_$*/estimate.spef \
+	$(PYTHON) scripts/rc_correlation.py --level $* --tech $(TECH_DIR) --estimate $(CHECKS_DIR)/rc_$*/estimate.spef \
 		--extracted $(RC_INPUT_DIR)/$*/final.spef --lengths $(CHECKS_DIR)/rc_$*/lengths.tsv \
 		--table $(CHECKS_DIR)/rc_$*/table.rst
 
@@ -124,6 +125,36 @@ checks-fail-on-faults:
 	$(call expect_fault,wire capacitance .*FAIL,$(PYTHON) scripts/rc_correlation.py --level lane \
 		--estimate $(BROKEN_DIR)/lane_scaled.spef --extracted build/lane/final.spef \
 		--lengths $(BROKEN_DIR)/rc_lane/lengths.tsv --table $(BROKEN_DIR)/rc_scaled.rst)
+	$(PYTHON) tests/cases/scale_layer_rc.py $(TECH_DIR) $(BROKEN_DIR)/tech_metal4 --layer Metal4 --cap 1.2
+	LEVEL=lane BUILD_DIR=build/lane TECH_DIR=$(BROKEN_DIR)/tech_metal4 SDC=$(LANE_SDC) OUT_DIR=$(BROKEN_DIR)/rc_metal4 \
+		$(ROUTER_RUN) -log $(BROKEN_DIR)/rc_metal4.log scripts/rc_estimate.tcl >/dev/null
+	$(call expect_fault,FAIL signal Metal4: capacitance,$(PYTHON) scripts/rc_correlation.py --level lane \
+		--tech $(BROKEN_DIR)/tech_metal4 --estimate $(BROKEN_DIR)/rc_metal4/estimate.spef \
+		--extracted build/lane/final.spef --lengths $(BROKEN_DIR)/rc_metal4/lengths.tsv --table $(BROKEN_DIR)/rc_metal4.rst)
 	$(call expect_fault,^final .*FAIL,$(PYTHON) scripts/stage_slack.py --level lane --netlist $(LANE_NETLIST) \
 		--sdc $(LANE_SDC) --tech $(TECH_DIR) --report tests/cases/signoff_low.json --router "$(ROUTER_RUN)" \
 		--work $(BROKEN_DIR)/stage_lane)
+
+# RELEASE 1.1 TOP
+# The own checks again on the ECO'd top: scan shift through its final netlist, whose chains now
+# hold the new registers, the four-state runs on the patched RTL and netlists, flat timing with its
+# sign-off parasitics, and the ECO stage's slack against its sign-off run.
+SIGNOFF_OUT_ECO ?= build/signoff/sst_top_eco
+ECO_TOP_NETLIST ?= build/synth/sst_top_eco/sst_top.v
+
+.PHONY: checks-eco check-scan-eco check-control-x-eco check-flat-timing-eco check-stage-slack-eco
+checks-eco: check-scan-eco check-control-x-eco check-flat-timing-eco check-stage-slack-eco
+check-scan-eco:
+	$(SCAN_TOP) build/top_eco/final.v --block $(SCAN_LANE_NETLIST) --work $(CHECKS_DIR)/scan_top_eco
+check-control-x-eco:
+	$(CONTROL_X) --design designs/sst_top_eco.json --work $(CHECKS_DIR)/control_x_rtl_eco
+	$(CONTROL_X) --netlist $(ECO_TOP_NETLIST) --netlist $(SYNTH_DIR)/sst_lane/sst_lane.v \
+		--work $(CHECKS_DIR)/control_x_synth_eco
+	$(CONTROL_X) --netlist build/top_eco/final.v --netlist build/lane/final.v --work $(CHECKS_DIR)/control_x_final_eco
+check-flat-timing-eco:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=top_eco SIGNOFF_OUT_TOP=$(SIGNOFF_OUT_ECO) \
+		FLAT_DIR=$(CHECKS_DIR)/flat_timing_eco
+check-stage-slack-eco:
+	$(PYTHON) scripts/stage_slack.py --level top --build-dir build/top_eco --stages 12_patch,final \
+		--margin 12_patch=0.0 --netlist $(ECO_TOP_NETLIST) --sdc $(TOP_SDC) --tech $(TECH_DIR) \
+		--report $(SIGNOFF_OUT_ECO)/report.json --router "$(ROUTER_RUN)" --work $(CHECKS_DIR)/stage_top_eco
