@@ -96,18 +96,29 @@ LANE_VIEWS_FOR_TOP := LANE_LIB=build/lane/sst_lane_slow.lib LANE_LEF=build/lane/
 views:
 	$(MAKE) lane-outputs
 	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-outputs
+	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-eco-outputs
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each
-# level, the lane first because the top needs its pass, then the own checks.
-# A failing step does not stop the later ones; the target fails at the end.
+# Every level from a clean checkout to GDS, release 1.0's top and the ECO'd
+# top of release 1.1, then the sign-off command on each, the lane first
+# because the tops need its pass, then the own checks on both tops. A failing
+# step does not stop the later ones; the target fails at the end.
 .PHONY: signoff
 signoff: views
 	status=0; \
 	$(MAKE) lane-power-sources || status=1; \
 	$(SIGNOFF) run signoff/sst_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml || status=1; \
-	$(MAKE) -k -j 3 checks check-latency || status=1; \
+	$(SIGNOFF) run signoff/sst_top_eco.toml || status=1; \
+	$(MAKE) -k -j 3 checks check-latency checks-eco || status=1; \
+	exit $$status
+
+# The release bars, on the lane and on the release 1.1 top.
+.PHONY: release
+release:
+	status=0; \
+	$(SIGNOFF) run signoff/sst_lane.toml --release --out $(SO_DIR)/release-lane || status=1; \
+	$(SIGNOFF) run signoff/sst_top_eco.toml --release --out $(SO_DIR)/release-top-eco || status=1; \
 	exit $$status
 
 # Worst slack per launch and capture clock of the top, from its last sign-off run.
@@ -132,6 +143,11 @@ check-antenna-fault:
 		--top ANTENNA_BAD --out $(ANTENNA_DIR)/bad)
 checks: check-antenna check-sdc
 checks-fail-on-faults: check-antenna-fault check-sdc-fault
+
+.PHONY: check-antenna-eco
+check-antenna-eco:
+	$(PYTHON) scripts/strict_antenna.py --gds build/top_eco/final.gds --top sst_top --out $(ANTENNA_DIR)/top_eco
+checks-eco: check-antenna-eco check-sdc-top_eco
 
 # HIERARCHICAL DRC
 # The kit's full deck, extra rules included, run hierarchically. No sign-off run reads the extra

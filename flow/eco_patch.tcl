@@ -293,7 +293,8 @@ for {set group 0} {$group < $groups} {incr group} {
 }
 
 # SCAN
-# The top's core_clk chains are followed from their scan inputs. The new registers join the chain
+# The top's core_clk chains are followed from their scan inputs, through the buffers, delay cells
+# and inverter pairs that repairs put on the links. The new registers join the chain
 # whose slice, taken by x as the stitching stage takes it, holds them, between the two neighbours
 # that lengthen it least.
 proc scan_next {net} {
@@ -316,6 +317,11 @@ proc scan_next {net} {
         lappend found $inst
       } elseif {[string match $::kit_buffer_pattern $master] || $master in $::tech_hold_cells} {
         set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
         }

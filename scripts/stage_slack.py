@@ -20,6 +20,7 @@ STAGES = [
     ("9_global", "global route", "global_routing"),
     ("10_route", "detailed route", "extracted"),
     ("11_eco", "ECO", "extracted"),
+    ("12_patch", "functional ECO", "extracted"),
     ("final", "final", "extracted"),
 ]
 LIMIT_NS = 0.2
@@ -34,9 +35,19 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off report.json of the level")
     parser.add_argument("--router", required=True, help="router command, to which the script is appended")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--build-dir", help="the stages' folder, build/LEVEL unless given")
+    parser.add_argument("--stages", help="the stages to time, comma-separated; every stage of the level unless given")
+    parser.add_argument("--margin", action="append", default=[], metavar="STAGE=NS",
+                        help="the setup margin of a stage that the level's settings do not hold")
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
-    build_dir = f"build/{options.level}"
+    build_dir = options.build_dir or f"build/{options.level}"
+    chosen = options.stages.split(",") if options.stages else [stage for stage, _, _ in STAGES if stage != "12_patch"]
+    unknown = [stage for stage in chosen if stage not in [name for name, _, _ in STAGES]]
+    if unknown:
+        print(f"FAIL  unknown stages {unknown}")
+        return 1
+    margins_given = " ".join(item.replace("=", " ") for item in options.margin)
 
     # STAGES
     figures = os.path.join(options.work, "stages.tsv")
@@ -44,11 +55,14 @@ def main():
         os.remove(figures)
     rows = []
     for stage, step, parasitics in STAGES:
+        if stage not in chosen:
+            continue
         if not os.path.exists(os.path.join(build_dir, f"{stage}.odb")):
             rows.append([stage, step, parasitics, None, None])
             continue
         environment = dict(os.environ, LEVEL=options.level, BUILD_DIR=build_dir, TECH_DIR=options.tech,
-                           NETLIST=options.netlist, SDC=options.sdc, STAGE=stage, PARASITICS=parasitics, OUT=figures)
+                           NETLIST=options.netlist, SDC=options.sdc, STAGE=stage, PARASITICS=parasitics, OUT=figures,
+                           STAGE_MARGINS=margins_given)
         log = os.path.join(options.work, f"{stage}.log")
         with open(log, "w") as out:
             run = subprocess.run(shlex.split(options.router) + ["scripts/stage_slack.tcl"], env=environment,

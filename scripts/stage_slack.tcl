@@ -35,7 +35,12 @@ switch $parasitics {
 set setup [clock_setup_slack]
 
 # MARGIN
-# Taken from the flow's settings, as the stage itself used it.
+# Taken from the flow's settings, as the stage itself used it, or as the stage's own script set it.
+if {[info exists ::env(STAGE_MARGINS)]} {
+  foreach {name value} $::env(STAGE_MARGINS) {
+    dict set setup_margins $name $value
+  }
+}
 set margin [expr {[dict exists $setup_margins $stage] ? [dict get $setup_margins $stage] : ""}]
 set channel [open $::env(OUT) a]
 puts $channel [format "%s\t%s\t%s\t%.3f\t%s" $level $stage $parasitics $setup $margin]

@@ -142,3 +142,39 @@ scheme = "qualified"
 from = ["u_ring.u_ring_side.txn_word", "u_ring.u_ring_side.request_tag", "u_ring.u_ring_side.request_address", "u_ring.u_ring_side.request_kind"]
 reason = "the request word is held while the request is high, and the core half takes it only after the synchronized request"
 
+
+# ECO TARGETS
+# Cells added: the patched cones, their synthesis buffers, the new registers and leaf buffers and
+# the repair buffers, kept under about a tenth of the top's own 7,800 cells.
+[[goal]]
+figure = "cells_added"
+max = 800
+
+# Cells moved: start cells are locked through the ECO stage, so none may move.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Nets routed again: the nets whose pins change (about 650) and the neighbours that the router
+# moves, kept under a fifth of the top's 7,750 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 1550
+
+# The bars of release 1.0: setup and hold met, the top's static IR drop within its share, no DRC
+# marker.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "drc_violations"
+max = 0
