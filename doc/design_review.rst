@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row gives the failing case, the fix
 now in the specification, and the test or run that covers it. Rows R1 to R8
 are serious. Rows N1 to N6 come from a second reading of the plan and were
-entered when they held.
+entered when they held. Rows R1.1-a to R1.1-h come from a reading of the
+release 1.1 pin mask against the design of release 1.0.
 
 Bench runs are named by their ``+test=`` value, and numbered runs are the
 records in runs/.
@@ -162,3 +163,67 @@ records in runs/.
      - The core half holds its acknowledge high until the outstanding
        internal answer has returned and been discarded.
      - ``ring_reset``: histogram read in lane 3 dropped by a ring reset
+   * - R1.1-a
+     - moderate
+     - The ring run of release 1.0 reads station 0 address 0x009 and expects
+       an error. With ``PIN_MASK`` listed there it gets data 0.
+     - The patched ring run probes 0x00A, which is still unlisted, and keeps
+       the rest of the run.
+     - ``ring`` on the patched design
+   * - R1.1-b
+     - serious
+     - Twenty new flops on the nearest ``core_clk`` leaf break the fanout
+       limit of 8 and delay that leaf's other sinks, among them the
+       ``seq_`` port registers.
+     - The new flops get three new leaf buffers of at most eight sinks,
+       each fed from the parent of the nearest leaf whose parent has room,
+       and no existing leaf gains a sink.
+     - Sign-off's ``electrical`` (fanout) and ``clocks`` checks and
+       ``frozen`` (clock tree) on the ECO'd top, run 014
+   * - R1.1-c
+     - serious
+     - The nearest chain by placement can be the ``ring_clk`` chain 35,
+       whose flops sit at the north end of the centre column, which mixes
+       clocks in a chain.
+     - The new flops join only the top's ``core_clk`` chains, the one whose
+       slice by x holds them, between two flops of that chain, so no chain
+       ends on a new flop.
+     - Scan shift through all 36 chains of the ECO'd top, run 014
+   * - R1.1-d
+     - moderate
+     - The router's incremental route also moves neighbouring nets and
+       clock trunks near the change, so the lanes' clock levelling and the
+       port budgets that rest on it can shift.
+     - Measured, not held: the ECO stage prints the lanes' clock arrivals
+       and the port slacks before and after, and sign-off counts the nets
+       routed again.
+     - Run 014 (figures) and flat timing across both levels on the ECO'd
+       top
+   * - R1.1-e
+     - serious
+     - A write to ``PIN_MASK`` in the cycle in which results load could
+       mask the set already shown, or let the outputs change apart from
+       ``seq_result_valid``.
+     - The mask that applies is the register's value in the cycle in which
+       the results load, so a write takes effect with the next results.
+     - ``mask``: mask written in mid-interval
+   * - R1.1-f
+     - moderate
+     - A masked pin that dropped out of the completion count would hold
+       ``seq_result_valid`` low for ever.
+     - A masked pin's result still arrives and counts toward the set being
+       complete.
+     - ``mask``: masked passing and failing pins, data pins and strobes
+   * - R1.1-g
+     - moderate
+     - A ring reset that cleared the mask would unmask pins in the middle of
+       a test, and a core reset that kept it would mask pins of the next
+       test.
+     - The mask resets with the core, like the other configuration
+       registers, and a ring reset alone keeps it.
+     - ``mask``: core reset alone in mid-traffic, ring reset alone
+   * - R1.1-h
+     - minor
+     - Bits 31..20 of a write could be stored and read back.
+     - The register holds bits 19..0, and bits 31..20 read 0.
+     - ``mask``: ones written to bits 31..20

@@ -156,6 +156,60 @@ difference in these bits can therefore reach a port or an SRAM, but no run
 proves them as register points against the RTL. On run 013's netlists both
 equivalence targets gave EQUIVALENT with no difference.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the pin mask (doc/plan.rst, Results) as a functional ECO
+on release 1.0's routed top. The frozen RTL, testbench, model and scripts
+stay as they are, and make still builds release 1.0 in ``build/top``. The
+ECO is built beside it in ``build/top_eco``, and the lane is that of
+release 1.0.
+
+* Sources: the RTL, model and testbench changes are patches in ``eco/``.
+  ``make eco-sources`` copies ``rtl/``, ``tb/``, ``model/`` and
+  ``tests/cases/`` to ``build/eco/src``, applies the patches there, and
+  writes the copy's case files again with the patched generator.
+* Synthesis: the patched top is synthesized from the copy against the
+  lane's views with the same script, so that every register keeps its
+  name (``build/synth/sst_top_eco``).
+* Patch: ``scripts/eco_patch.py`` finds the registers whose next state
+  differs between the frozen and the patched netlist, first by simulation
+  and then, for those that agree, by an SMT proof (Z3). It copies the
+  patched netlist's fan-in cones of the changed registers into the routed
+  netlist. A gate is taken from the routed netlist where one of the same
+  kind already has the same inputs, or where a routed net is proved to
+  compute the same function or its complement. Gates of the frozen netlist
+  that then drive nothing are swept. A new cell is put at the mean place of
+  the changed registers that it feeds, and each of its inputs is taken from
+  the member of the routed net's buffer tree whose driver is nearest. The
+  script also writes the ``[frozen]`` table of the ECO's sign-off
+  configuration, which is committed, and make fails when the two differ.
+* Stage ``12_patch`` (``flow/eco_patch.tcl``): fill comes out only around
+  the new cells, and every start cell is locked for the whole stage. The
+  new registers come in as scan flops. Their clock comes from new leaf
+  buffers of at most eight sinks, each fed from the parent of the nearest
+  ``core_clk`` leaf whose parent has room under the fanout limit, so that
+  they sit at the depth of their neighbours and no existing leaf gains a
+  sink. They join the ``core_clk`` chain whose slice by x holds them,
+  between the two neighbours that lengthen it least. The nets whose pins
+  changed lose their wires and are routed again, incrementally. Repairs
+  then run on the extracted routes with every start cell and every
+  untouched net held (dont_touch), so they only size new cells and buffer
+  touched nets. Hold is repaired with the flow's margin. The stage ends
+  with a detailed route, the antenna check, fill, and a table of the lanes'
+  clock arrivals and the port slacks before and after the change.
+* The final stage, the views and the picture are made from the ECO's
+  database as for release 1.0. The final stage reads its input as
+  ``11_eco``, which in ``build/top_eco`` is a link to ``12_patch``.
+
+Sign-off's extraction reads the new cones' long wires and slews higher than
+the flow's (0.39 ns on one 6 ns path of a trial), and setup repair works
+from the worst endpoint, which here is the unchanged ``seq_run`` input path
+that the stage may not touch. The stage therefore repairs the new nets to a
+slew of 0.45 ns, well inside the library's limit. Its sizing settings in
+``tools/`` weigh area far below slack, since a few hundred cells are at
+stake and the base layout cannot move.
+
 Threads and run time
 --------------------
 

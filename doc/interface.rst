@@ -201,7 +201,20 @@ Address  Name          Type  Content (reset value)
 0x006    FAIL          RO    19..0 as ``seq_fail``
 0x007    SWAPS         RO    swaps since core reset, 32 bits, wrapping
 0x008    CLOCK_CODE    RO    9..0 clock pin code
+0x009    PIN_MASK      RW    19..0 mask of pin 5k+p on ``seq_pass`` and
+                             ``seq_fail`` (0), release 1.1
 ======== ============= ===== ==================================================
+
+``PIN_MASK`` is added by release 1.1. In release 1.0 address 0x009 is
+unlisted and answers with an error. A set bit masks pin p of lane k, bit
+5k+p, with the strobe as p = 4. When the 20 results of a frozen set load,
+a masked pin reads 0 on both ``seq_pass`` and ``seq_fail``, and so in PASS
+and FAIL. The mask that applies is the register's value in the cycle in
+which the results load, so a write changes the outputs only with the next
+results. A masked pin's result still arrives and counts toward the set
+being complete, and ``seq_result_valid`` keeps its timing. Bits 31..20 are
+ignored on a write and read 0. A core reset clears the mask, and a ring
+reset alone keeps it.
 
 Lane registers (station k+1)
 ----------------------------

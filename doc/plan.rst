@@ -287,6 +287,18 @@ rises. It falls at the end of the ``fe_slot`` cycle of the next swap, while
 the old results stay on ``seq_pass`` and ``seq_fail``. Before the first
 results both are zero. The tolerance and the width limit are inclusive.
 
+Release 1.1 adds the pin mask ``PIN_MASK`` (station 0, address 0x009),
+because a pin that a test leaves idle has no transitions and fails its eye
+check, so the sequencer could not tell it from a failing pin. When the 20
+results load, the bits of masked pins are 0 on both ``seq_pass`` and
+``seq_fail``. The mask in force is the register's value in the cycle in
+which the results load, so a write takes effect with the next results, and
+both words still change only together with the rise of
+``seq_result_valid``. The lanes, the result words, the completion of a set
+and the timing of ``seq_result_valid`` are as in release 1.0. The mask
+resets with the core, not with the ring. It is made as an ECO on the routed
+top of release 1.0 (doc/flow.rst, Release 1.1 ECO).
+
 Ring
 ----
 

@@ -680,7 +680,6 @@ def main():
     made = {}          # patched net -> routed root net
     new_cells = []     # (name, master, {pin: patched net}, output pin, output net)
     reused = set()
-    tie_cells = {}
 
     def leaf_in_routed(leaf):
         kind = leaf[0]
@@ -722,8 +721,6 @@ def main():
     routed_values = Simulator(routed, random_leaves(1, mask), mask)
     signatures = {}
     for net in routed.driver:
-        if routed.driver[net][0] != "PORT" and routed.instances[routed.driver[net][0]] in block_sizes and False:
-            continue
         value = routed_values.value(net)
         signatures.setdefault(value, [])
         root = view.root(net)
