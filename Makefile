@@ -74,15 +74,16 @@ early: build/lane/5_stitch.odb build/synth/sst_top/sst_top.v
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both
-# levels, the lane through global placement with its checks, equivalence of
-# that netlist, and the early constraint checks of both levels.
+# levels and on the release 1.1 sources, the lane through global placement
+# with its checks, equivalence of that netlist, and the early constraint
+# checks of both levels.
 .PHONY: ci
 ci:
-	$(MAKE) bench bench-lane
+	$(MAKE) bench bench-lane bench-eco
 	$(MAKE) lane-place check-lane-floorplan
 	$(MAKE) equiv-placed-lane
 	$(MAKE) early
-	$(MAKE) mutants
+	$(MAKE) mutants mutants-eco
 
 .PHONY: all
 all: views

@@ -178,3 +178,10 @@ max = 1.5
 [[goal]]
 figure = "drc_violations"
 max = 0
+
+# FAULTS
+# The results unit without the mask must fail the bench, in the mask run.
+[[fault]]
+name = "unmasked_results"
+build = "patch -p1 -s -d build/eco/src < eco/faults/unmasked_results.patch"
+fails = "bench"
