@@ -156,12 +156,14 @@ checks-eco: check-antenna-eco check-sdc-top_eco
 # no marker inside a lane.
 DRC_DEEP_DIR := $(CHECKS_DIR)/drc_deep
 
-.PHONY: check-drc-deep check-drc-deep-lane check-drc-deep-top check-drc-deep-fault
-check-drc-deep: check-drc-deep-lane check-drc-deep-top
+.PHONY: check-drc-deep check-drc-deep-lane check-drc-deep-top check-drc-deep-top-eco check-drc-deep-fault
+check-drc-deep: check-drc-deep-lane check-drc-deep-top check-drc-deep-top-eco
 check-drc-deep-lane:
 	$(PYTHON) scripts/drc_deep.py --gds build/lane/final.gds --top sst_lane --out $(DRC_DEEP_DIR)/lane --threads 4
 check-drc-deep-top:
 	$(PYTHON) scripts/drc_deep.py --gds build/top/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top --threads 4
+check-drc-deep-top-eco:
+	$(PYTHON) scripts/drc_deep.py --gds build/top_eco/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top_eco --threads 4
 check-drc-deep-fault:
 	@mkdir -p $(DRC_DEEP_DIR) $(BROKEN_DIR)
 	$(PYTHON) scripts/drc_bad_gds.py $(DRC_DEEP_DIR)/bad.gds
