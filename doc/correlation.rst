@@ -466,16 +466,18 @@ Per-layer RC values          ``make tech`` in run 013, with            none, fro
 RC, signal nets (judged)     ``make check-rc`` in the own checks of    run 013,
                              run 013                                   0d64055
 RC, per layer, clock nets    ``make check-rc`` with the per-layer      run 013,
-                             fits, run after run 013 on its build      0d64055
+                             fits, in the own checks of run 014        0d64055
 Stage slacks and margins     ``make check-stage-slack`` in the own     run 013,
                              checks of run 013                         0d64055
 Sign-off setup slack         sign-off runs of run 013,                 run 013,
                              ``build/signoff/*/report.json``           0d64055
 ============================ ========================================= ===============
 
-Every figure was read from the one build folder of run 013 after the run.
-Only the RC check was run again by hand on that folder, for the per-layer
-figures, and its net totals equal the run's own.
+Every figure but the per-layer ones was read from the one build folder of
+run 013 after the run. The per-layer figures come from the RC check in the
+own checks of run 014, whose lane and release 1.0 top are run 013's byte
+for byte. Its tables equal those of a run by hand on run 013's folder, and
+its net totals equal run 013's own.
 
 Not measured:
 

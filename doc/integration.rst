@@ -6,8 +6,40 @@ um, with its four lanes inside. It sits between the SiGe front end on its
 south edge and the pattern sequencer on its north edge, and joins the
 chip's ring on its west and east edges. These notes describe the layout of
 run 013, a clean ``make signoff`` of commit 0d64055, which built the views
-with ``make views`` and ran the sign-off and own checks on them. A figure
-that comes from elsewhere names its source.
+with ``make views`` and ran the sign-off and own checks on them. Release
+1.1 changes the top by an ECO and hands over its views in place of release
+1.0's. What that changes is in the next section, and everything else here
+holds for both releases. A figure that comes from elsewhere names its
+source.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``PIN_MASK`` (station 0, address 0x009,
+doc/interface.rst), which masks pins on ``seq_pass`` and ``seq_fail``. It
+is made as an ECO on the routed top of release 1.0 (doc/flow.rst, Release
+1.1 ECO), and run 014 built and signed it off. The lanes, the outline, the
+ports, the pin shapes and their order, and the power grid are those of
+release 1.0, and the lane's views are unchanged byte for byte.
+
+* Scan: the 20 new registers are scan flops on ``core_clk``. Chain 33
+  grows from 173 to 184 flops and chain 34 from 174 to 183. Chains 0 to 32
+  and the ``ring_clk`` chain 35 keep their lengths, and no chain ends on a
+  new flop.
+* Views: every view of the top is rebuilt from the ECO's database in
+  ``build/top_eco``. The abstract keeps every pin shape and obstruction,
+  and only the antenna figures of 8 pins change (``scan_out[33]``,
+  ``seq_fail[2,16,19]``, ``seq_pass[2,3,5]`` and ``seq_ready``), whose nets
+  were routed again. The Liberty views, the netlist, the SPEF files and the
+  written SDC change with the new logic and wiring.
+* Clocks: the new registers hang on three new leaf buffers of the top's
+  tree. The mean arrival at the top's registers rose by 9 ps at the slow
+  corner and 3 ps at the fast one in sign-off. In the ECO stage's own
+  extraction the four lanes' clock pins moved by 4.8 to 5.4 ps (slow) and
+  1.8 to 2.4 ps (fast), so the lanes stay level with the top's registers
+  within 4 ps of release 1.0.
+* Timing: sign-off gives setup +0.337 ns (slow) and hold +0.137 ns (fast) in
+  ``func``, against +0.346 and +0.131 ns in release 1.0.
 
 The lanes (1,478.40 x 1,099.98 um each, all in orientation R0) stand in a
 row along the south edge, two on each side of the centre column. The top's
@@ -565,10 +597,13 @@ Views
 -----
 
 ``make views`` builds the hand-off views of both levels from the routed
-layout. ``make views-lane`` builds the lane's alone, and ``make views-top``
-builds the lane's and then the top's, because the top is synthesized and
-laid out against the lane's abstract and slow view. A view is rebuilt only
-when the content of its inputs changes.
+layout, release 1.0's top in ``build/top`` and the release 1.1 top in
+``build/top_eco``. The release 1.1 top is the one handed over, with the
+file names of the table below in ``build/top_eco``. ``make views-lane``
+builds the lane's alone, and ``make views-top`` builds the lane's and then
+release 1.0's top, because the top is synthesized and laid out against the
+lane's abstract and slow view. A view is rebuilt only when the content of
+its inputs changes.
 
 .. list-table::
    :header-rows: 1

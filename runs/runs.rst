@@ -208,3 +208,33 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - 0 (sign-off drc, extra rules included)
      - 6.312 x 1.263 mm, 83.5%
+   * - 014
+     - lane
+     - 2fa0503
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +0.926 (sign-off)
+     - 0
+     - +0.137 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1.478 x 1.100 mm, 55.2%
+   * - 014
+     - top, release 1.0
+     - 2fa0503
+     - clean make signoff, SIGNOFF PASS
+     - +0.346 (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included)
+     - 6.312 x 1.263 mm, 83.5%
+   * - 014
+     - top, release 1.1 (ECO)
+     - 2fa0503
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +0.337 (sign-off)
+     - 0
+     - +0.137 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included)
+     - 6.312 x 1.263 mm, 83.6%
