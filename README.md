@@ -64,7 +64,7 @@ top's figures are those of the release 1.1 top.
 | Pin edge rate | at least 122.5 M/s | 122.55 M/s | 014, bench workload | met |
 | Event window to SRAM write | at most 6 cycles | 6 cycles | 014, `make check-latency` | met |
 | Clock-pin window to all codes | at most 10 cycles | 7 cycles | 014, bench loops | met |
-| Static IR drop | 1.5% a level, 3% a rail in all | top 1.108% VDD, 0.886% VSS; lane 0.052%, 0.092% | 014 | met |
+| Static IR drop | 1.5% a level, 3% a rail in all | top 1.108% VDD, 0.887% VSS; lane 0.052%, 0.092% | 014 | met |
 | Die area | lane 1,626,300 um2, top 7,969,700 um2 | 1,626,210 and 7,969,632 um2 | 014 | met |
 | Lane utilization at start | 52% | 52.0%, 55.2% after routing | 014 | met |
 | Channels between lanes | at most 30 um | 24 um | 014 | met |
