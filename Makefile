@@ -19,9 +19,10 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 	git diff --exit-code -- tests/cases
 
-# RELEASE 1.1 SOURCES
-# The ECO's RTL, model and testbench changes are patches in eco/, applied to a copy of the frozen
-# sources under build/eco/src. The patched generator then writes the copy's case files again.
+# ECO SOURCES
+# A functional ECO on a routed top takes its RTL, model and testbench changes as patches in eco/,
+# applied to a copy of the frozen sources under build/eco/src. The patched generator then writes
+# the copy's case files again. With no patch in eco/ the copy equals the sources.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
@@ -36,20 +37,18 @@ eco-sources: build/eco/sources
 
 # THE PATCH
 # Registers whose next state differs between the two netlists, proved by an SMT solver, and the
-# patched netlist's cones for them, as edits to release 1.0's routed top. The script also writes
-# the [frozen] table of the ECO's sign-off configuration, which is committed and must match.
+# patched netlist's cones for them, as edits to the routed top. The script also writes the [frozen]
+# table for the ECO's own sign-off configuration.
 KIT_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 $(eval $(call stamped,build/top_eco/patch.tcl,scripts/eco_patch.py build/synth/sst_top/sst_top.v \
 	  build/synth/sst_top_eco/sst_top.v build/top/final.def build/lane/sst_lane.lef $(KIT_SLOW_LIB),\
 	$(PYTHON) scripts/eco_patch.py --old build/synth/sst_top/sst_top.v --new build/synth/sst_top_eco/sst_top.v \
 	  --routed build/top/final.def --liberty $(KIT_SLOW_LIB) --block-lef build/lane/sst_lane.lef \
-	  --tcl $$@ --summary build/top_eco/patch.json --frozen build/top_eco/frozen.toml && \
-	cmp -s build/top_eco/frozen.toml signoff/sst_top_eco.frozen.toml || { \
-	  echo "signoff/sst_top_eco.frozen.toml differs from build/top_eco/frozen.toml (written by the patch)"; rm -f $$@; exit 1; }))
+	  --tcl $$@ --summary build/top_eco/patch.json --frozen build/top_eco/frozen.toml))
 
 # FUNCTION
-.PHONY: bench bench-lane bench-eco mutants mutants-eco
+.PHONY: bench bench-lane mutants
 bench:
 	$(SIGNOFF) run signoff/sst_top.toml --only lock,design,bench,coverage --out $(SO_DIR)/top-bench
 bench-lane:
@@ -57,10 +56,6 @@ bench-lane:
 mutants:
 	$(SIGNOFF) run signoff/sst_top.toml --only mutants --out $(SO_DIR)/top-mutants
 	$(SIGNOFF) run signoff/sst_lane.toml --only mutants --out $(SO_DIR)/lane-mutants
-bench-eco: build/eco/sources
-	$(SIGNOFF) run signoff/sst_top_eco.toml --only lock,design,bench,coverage --out $(SO_DIR)/eco-bench
-mutants-eco: build/eco/sources
-	$(SIGNOFF) run signoff/sst_top_eco.toml --only mutants --out $(SO_DIR)/eco-mutants
 
 # PLACED DESIGN CHECKS
 .PHONY: check-lane-floorplan check-top-floorplan early
@@ -74,16 +69,16 @@ early: build/lane/5_stitch.odb build/synth/sst_top/sst_top.v
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both
-# levels and on the release 1.1 sources, the lane through global placement
+# levels, the lane through global placement
 # with its checks, equivalence of that netlist, and the early constraint
 # checks of both levels.
 .PHONY: ci
 ci:
-	$(MAKE) bench bench-lane bench-eco
+	$(MAKE) bench bench-lane
 	$(MAKE) lane-place check-lane-floorplan
 	$(MAKE) equiv-placed-lane
 	$(MAKE) early
-	$(MAKE) mutants mutants-eco
+	$(MAKE) mutants
 
 .PHONY: all
 all: views
@@ -97,12 +92,10 @@ LANE_VIEWS_FOR_TOP := LANE_LIB=build/lane/sst_lane_slow.lib LANE_LEF=build/lane/
 views:
 	$(MAKE) lane-outputs
 	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-outputs
-	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-eco-outputs
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, release 1.0's top and the ECO'd
-# top of release 1.1, then the sign-off command on each, the lane first
-# because the tops need its pass, then the own checks on both tops. A failing
+# Every level from a clean checkout to GDS, then the sign-off command on
+# each, the lane first because the top needs its pass, then the own checks. A failing
 # step does not stop the later ones; the target fails at the end.
 .PHONY: signoff
 signoff: views
@@ -110,16 +103,15 @@ signoff: views
 	$(MAKE) lane-power-sources || status=1; \
 	$(SIGNOFF) run signoff/sst_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml || status=1; \
-	$(SIGNOFF) run signoff/sst_top_eco.toml || status=1; \
-	$(MAKE) -k -j 3 checks check-latency checks-eco || status=1; \
+	$(MAKE) -k -j 3 checks check-latency || status=1; \
 	exit $$status
 
-# The release bars, on the lane and on the release 1.1 top.
+# The release bars, on the lane and on the top.
 .PHONY: release
 release:
 	status=0; \
 	$(SIGNOFF) run signoff/sst_lane.toml --release --out $(SO_DIR)/release-lane || status=1; \
-	$(SIGNOFF) run signoff/sst_top_eco.toml --release --out $(SO_DIR)/release-top-eco || status=1; \
+	$(SIGNOFF) run signoff/sst_top.toml --release --out $(SO_DIR)/release-top || status=1; \
 	exit $$status
 
 # Worst slack per launch and capture clock of the top, from its last sign-off run.
@@ -157,7 +149,7 @@ checks-eco: check-antenna-eco check-sdc-top_eco
 DRC_DEEP_DIR := $(CHECKS_DIR)/drc_deep
 
 .PHONY: check-drc-deep check-drc-deep-lane check-drc-deep-top check-drc-deep-top-eco check-drc-deep-fault
-check-drc-deep: check-drc-deep-lane check-drc-deep-top check-drc-deep-top-eco
+check-drc-deep: check-drc-deep-lane check-drc-deep-top
 check-drc-deep-lane:
 	$(PYTHON) scripts/drc_deep.py --gds build/lane/final.gds --top sst_lane --out $(DRC_DEEP_DIR)/lane --threads 4
 check-drc-deep-top:

@@ -68,7 +68,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=saturation +sram_preload=tests/cases/saturation_sram.hex"
+      "+test=saturation +sram_preload=tests/cases/saturation_sram.hex",
+      "+test=mask"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,6 +29,7 @@ CODE_RESET = 512
 RING_ID = 5
 ID_VALUE = 0x53535401
 INTERVAL_MIN = 400
+PIN_MASK_BITS = (1 << BUS_PINS) - 1
 
 # RING MESSAGE FIELDS
 KIND_READ = 0
@@ -237,6 +238,7 @@ TOP_REGISTERS = {
     0x006: ("FAIL", "RO"),
     0x007: ("SWAPS", "RO"),
     0x008: ("CLOCK_CODE", "RO"),
+    0x009: ("PIN_MASK", "RW"),
 }
 
 LANE_REGISTERS = {
@@ -258,6 +260,7 @@ FIELD_MASKS = {
     "PASS": 0xFFFFF, "FAIL": 0xFFFFF, "SWAPS": MASK32, "CLOCK_CODE": 0x3FF, "BASE": 0x3FF,
     "SCALE": 0xFF, "MIN_EVENTS": MASK32, "WIDTH_SHIFT": 0x7, "KERNEL": 0xF, "RESULT": 0x1FFF,
     "OFFSET": 0x3FF, "EVENTS": MASK32, "HIST": MASK32,
+    "PIN_MASK": MASK32,  # bits 31..20 are checked to read 0
 }
 
 
@@ -374,6 +377,7 @@ class Block:
         self.interval = INTERVAL_MIN
         self.center_tol = 4
         self.min_width = 8
+        self.pin_mask = 0  # a ring reset alone keeps it
         self.accumulating = 0
         self.swap_count = 0
         self.pass_fail = (0, 0)
@@ -433,6 +437,11 @@ class Block:
                     passed |= bit
                 else:
                     failed |= bit
+        entry["raw_pass_fail"] = (passed, failed)
+
+        # masked pins read 0 on both, with the mask in force when the results load
+        passed &= ~self.pin_mask
+        failed &= ~self.pin_mask
         self.pass_fail = (passed, failed)
         entry["pass_fail"] = self.pass_fail
         entry["results_done"] = True
@@ -537,8 +546,10 @@ class Block:
                 self.interval = max(INTERVAL_MIN, value & 0xFFFF)
             elif name == "CENTER_TOL":
                 self.center_tol = value & 0x3F
-            else:
+            elif name == "MIN_WIDTH":
                 self.min_width = value & 0x3F
+            else:
+                self.pin_mask = value & PIN_MASK_BITS
             return STATUS_DONE
         lane = self.lanes[station - 1]
         if name == "SCALE":
@@ -559,7 +570,8 @@ class Block:
         if station == 0:
             values = {"ID": ID_VALUE, "INTERVAL": self.interval, "CENTER_TOL": self.center_tol,
                       "MIN_WIDTH": self.min_width, "PASS": self.pass_fail[0],
-                      "FAIL": self.pass_fail[1], "SWAPS": self.swap_count}
+                      "FAIL": self.pass_fail[1], "SWAPS": self.swap_count,
+                      "PIN_MASK": self.pin_mask}
             if name == "STATUS":
                 value = 1 | (self.readable << 2) | (self.result_valid << 3) | ((state or 0) << 5)
                 return STATUS_DONE, value, 0x0D | (0x60 if state is not None else 0)

@@ -7,9 +7,11 @@ module results_unit (
   input  logic             swap,
   input  logic             center_tol_write,
   input  logic             min_width_write,
-  input  logic [5:0]       write_data,
+  input  logic             pin_mask_write,
+  input  logic [19:0]      write_data,
   output logic [5:0]       center_tol,
   output logic [5:0]       min_width,
+  output logic [19:0]      pin_mask,
   output logic [19:0]      seq_pass,
   output logic [19:0]      seq_fail,
   output logic             seq_result_valid
@@ -72,9 +74,10 @@ module results_unit (
       seq_fail <= 20'd0;
       seq_result_valid <= 1'b0;
     end else begin
+      // A masked pin reads 0 in both words.
       if (complete) begin
-        seq_pass <= passed;
-        seq_fail <= ~passed;
+        seq_pass <= passed & ~pin_mask;
+        seq_fail <= ~passed & ~pin_mask;
       end
 
       if (swap) begin
@@ -92,11 +95,20 @@ module results_unit (
       min_width <= 6'd8;
     end else begin
       if (center_tol_write) begin
-        center_tol <= write_data;
+        center_tol <= write_data[5:0];
       end
       if (min_width_write) begin
-        min_width <= write_data;
+        min_width <= write_data[5:0];
       end
+    end
+  end
+
+  // PIN MASK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_mask <= 20'd0;
+    end else if (pin_mask_write) begin
+      pin_mask <= write_data;
     end
   end
 

@@ -23,11 +23,13 @@ module ring_core (
   output logic        interval_write,
   output logic        center_tol_write,
   output logic        min_width_write,
+  output logic        pin_mask_write,
   output logic [31:0] write_data,
   input  logic [6:0]  status,
   input  logic [15:0] interval,
   input  logic [5:0]  center_tol,
   input  logic [5:0]  min_width,
+  input  logic [19:0] pin_mask,
   input  logic [19:0] pass,
   input  logic [19:0] fail,
   input  logic [31:0] swaps,
@@ -104,11 +106,13 @@ module ring_core (
       12'h006: local_data = {12'd0, fail};
       12'h007: local_data = swaps;
       12'h008: local_data = {22'd0, clock_code};
+      12'h009: local_data = {12'd0, pin_mask};
       default: local_read_ok = 1'b0;
     endcase
   end
 
-  assign local_write_ok = (register == 12'h002) | (register == 12'h003) | (register == 12'h004);
+  assign local_write_ok = (register == 12'h002) | (register == 12'h003) | (register == 12'h004)
+                        | (register == 12'h009);
   assign refused = ~ready | kind[1] | (station > 4'd4)
                  | ((station == 4'd0) & (kind == KIND_READ) & ~local_read_ok)
                  | ((station == 4'd0) & (kind == KIND_WRITE) & ~local_write_ok);
@@ -119,6 +123,7 @@ module ring_core (
   assign interval_write = decode_done & ~refused & (station == 4'd0) & (kind == KIND_WRITE) & (register == 12'h002);
   assign center_tol_write = decode_done & ~refused & (station == 4'd0) & (kind == KIND_WRITE) & (register == 12'h003);
   assign min_width_write = decode_done & ~refused & (station == 4'd0) & (kind == KIND_WRITE) & (register == 12'h004);
+  assign pin_mask_write = decode_done & ~refused & (station == 4'd0) & (kind == KIND_WRITE) & (register == 12'h009);
 
   // HANDSHAKE
   always_ff @(posedge clk or negedge rst_n) begin

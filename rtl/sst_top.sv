@@ -66,12 +66,14 @@ module sst_top #(
   logic             interval_write;
   logic             center_tol_write;
   logic             min_width_write;
+  logic             pin_mask_write;
   logic [31:0]      write_data;
   logic [15:0]      interval;
   logic [1:0]       interval_state;
   logic [31:0]      swaps;
   logic [5:0]       center_tol;
   logic [5:0]       min_width;
+  logic [19:0]      pin_mask;
   logic [6:0]       status;
 
   // RESETS
@@ -258,9 +260,11 @@ module sst_top #(
     .swap             (swap),
     .center_tol_write (center_tol_write),
     .min_width_write  (min_width_write),
-    .write_data       (write_data[5:0]),
+    .pin_mask_write   (pin_mask_write),
+    .write_data       (write_data[19:0]),
     .center_tol       (center_tol),
     .min_width        (min_width),
+    .pin_mask         (pin_mask),
     .seq_pass         (seq_pass),
     .seq_fail         (seq_fail),
     .seq_result_valid (seq_result_valid)
@@ -288,11 +292,13 @@ module sst_top #(
     .interval_write   (interval_write),
     .center_tol_write (center_tol_write),
     .min_width_write  (min_width_write),
+    .pin_mask_write   (pin_mask_write),
     .write_data       (write_data),
     .status           (status),
     .interval         (interval),
     .center_tol       (center_tol),
     .min_width        (min_width),
+    .pin_mask         (pin_mask),
     .pass             (seq_pass),
     .fail             (seq_fail),
     .swaps            (swaps),

@@ -140,3 +140,10 @@ reason = "the answer is held while the acknowledge is high, and the ring side ta
 scheme = "qualified"
 from = ["u_ring.u_ring_side.txn_word", "u_ring.u_ring_side.request_tag", "u_ring.u_ring_side.request_address", "u_ring.u_ring_side.request_kind"]
 reason = "the request word is held while the request is high, and the core half takes it only after the synchronized request"
+
+# FAULTS
+# The results unit without the pin mask must fail the bench, in the mask run.
+[[fault]]
+name = "unmasked_results"
+build = "patch -p1 -s < tests/cases/unmasked_results.patch"
+fails = "bench"

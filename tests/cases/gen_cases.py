@@ -24,6 +24,7 @@ PHASE_WORDS = 16
 
 SIGNAL_READABLE = 1
 SIGNAL_RESULT_VALID = 2
+RAW_RESULTS = 2  # with a result rise: pass and fail before the pin mask
 
 OP_READ = 0
 OP_WRITE = 1
@@ -35,6 +36,9 @@ CHECK_STATUS = 2
 
 GROUP_AUTO = 0
 GROUP_MANUAL = 1
+GROUP_RACE = 2
+
+PIN_MASK = 0x009
 
 
 def pin_index(lane, pin):
@@ -100,6 +104,7 @@ class Phase:
         self.profiles = None
         self.kernel_exempt = ()
         self.preload = None  # image of every bank after the init clear
+        self.raced = ()  # results whose pin mask is written while they load
 
 
 # GENERATION
@@ -171,10 +176,40 @@ def evaluate(block, spans, op, frame):
     return value, mask
 
 
+def writes_pin_mask(group):
+    return any(op.kind == OP_WRITE and op.station == 0 and op.register == PIN_MASK
+               for op in group.ops)
+
+
+def check_mask_writes(phase, spans, name):
+    """The model takes a group's writes at its start. A PIN_MASK write must therefore end
+    before a result can load or start after it, except in a race, which spans one load."""
+    results = spans["result"]
+    for group in phase.groups:
+        if group.mode == GROUP_RACE:
+            if not any(group.start < results[k].lo - 1 and group.deadline > results[k].hi
+                       for k in phase.raced if k < len(results)):
+                raise ValueError(f"{name}: the race from frame {group.start} spans no raced result")
+            continue
+        if not writes_pin_mask(group):
+            continue
+        for result in results:
+            if not (group.deadline < result.lo - 1 or group.start > result.hi):
+                raise ValueError(f"{name}: PIN_MASK written in frames {group.start} to "
+                                 f"{group.deadline}, when a result can load")
+
+
+def raced_shown(phase, spans, frame):
+    results = spans["result"]
+    return any(results[k].lo - 1 <= frame and (k + 1 >= len(results) or frame <= results[k + 1].hi)
+               for k in phase.raced if k < len(results))
+
+
 def generate_phase(phase, name):
     interval = interval_function(phase)
     spans = model.timing_spans(phase.frames, READY_FRAME, phase.run, phase.hold, interval,
                                phase.pass_delay)
+    check_mask_writes(phase, spans, name)
 
     # the bench runs on for a few frames after the program, which must bring no swap
     tail = model.timing_spans(phase.frames + 30, READY_FRAME, phase.run, phase.hold, interval,
@@ -205,6 +240,10 @@ def generate_phase(phase, name):
                 elif op.kind in (OP_KIND2, OP_KIND3):
                     op.status = model.STATUS_ERROR
                 else:
+                    if (op.station == 0 and op.register in (0x005, 0x006)
+                            and raced_shown(phase, spans, frame)):
+                        raise ValueError(f"{name}: PASS or FAIL read in frame {frame}, whose pin "
+                                         "mask the model does not know")
                     op.expected, op.mask = evaluate(block, spans, op, frame)
                     if (op.station - 1, op.register - 0x010) in phase.kernel_exempt:
                         op.mask &= ~0x3F
@@ -266,7 +305,11 @@ def generate_phase(phase, name):
             entry = block.frozen_results[k]
             if "pass_fail" in entry:
                 result = spans["result"][k]
-                timeline.append((SIGNAL_RESULT_VALID, 1, result.lo, result.hi) + entry["pass_fail"])
+                if k in phase.raced:
+                    timeline.append((SIGNAL_RESULT_VALID, 1 | RAW_RESULTS, result.lo, result.hi)
+                                    + entry["raw_pass_fail"])
+                else:
+                    timeline.append((SIGNAL_RESULT_VALID, 1, result.lo, result.hi) + entry["pass_fail"])
                 if k + 1 < len(spans["swap"]):
                     after = spans["swap"][k + 1]
                     timeline.append((SIGNAL_RESULT_VALID, 0, after.lo, after.hi, 0, 0))
@@ -681,7 +724,7 @@ def loops():
 
 
 def register_map_ops():
-    ops = [read(0, register) for register in range(0x009)]
+    ops = [read(0, register) for register in range(0x00A)]
     for lane in range(model.LANES):
         station = lane + 1
         registers = [0x000, 0x001, 0x002, 0x003, 0x004, 0x005, 0x010, 0x014, 0x018, 0x01B, 0x020,
@@ -695,8 +738,9 @@ def register_map_ops():
 
 
 def error_ops():
+    # 0x009 holds PIN_MASK from release 1.1, so the top's unlisted read is probed at 0x00A
     ops = []
-    for station, register in ((0, 0x009), (0, 0x0FF), (0, 0x800), (0, 0xFFF), (1, 0x006),
+    for station, register in ((0, 0x00A), (0, 0x0FF), (0, 0x800), (0, 0xFFF), (1, 0x006),
                               (1, 0x00F), (2, 0x015), (2, 0x01C), (3, 0x017), (3, 0x025),
                               (4, 0x7FF), (1, 0xA80), (2, 0xB3F), (4, 0xBFF), (3, 0xC00),
                               (5, 0x000), (6, 0x002), (15, 0x800)):
@@ -908,6 +952,110 @@ def saturation():
     return [phase]
 
 
+# Each pin carries two bits, X and A, five pins to each of the four codes, strobes included.
+# The first results of a phase pass the pins whose bits agree, then those whose bits differ;
+# the second phase passes the A pins, then the others. With masks X, about ~X, 0 and all
+# pins, every pin is masked and unmasked both while it passes and while it fails.
+PIN_CODES = [[0, 1, 2, 3, 1], [3, 0, 1, 2, 2], [2, 2, 3, 0, 3], [1, 3, 0, 1, 0]]
+MASK_X = sum(1 << pin_index(lane, pin) for lane in range(model.LANES) for pin in range(model.PINS)
+             if PIN_CODES[lane][pin] & 1)
+MASK_A = sum(1 << pin_index(lane, pin) for lane in range(model.LANES) for pin in range(model.PINS)
+             if PIN_CODES[lane][pin] & 2)
+RACE_WRITES = 12
+RING_OP_FRAMES = 11  # frames that one top register access takes on an idle ring
+
+
+def mask_profiles(passing, idle_allowed):
+    """Passing pins sit within a bin of 32, failing ones 9 bins off. Where idle_allowed, the
+    failing pins 0, 2 and 4 are idle instead, high or low."""
+    out = []
+    for lane in range(model.LANES):
+        for pin in range(model.PINS):
+            index = pin_index(lane, pin)
+            strobe = pin == 4
+            if passing >> index & 1:
+                center = 31 + index % 3
+            elif idle_allowed and pin % 2 == 0:
+                out.append(Profile(kind=QUIET, level=index % 2))
+                continue
+            else:
+                center = 41 if index % 2 else 23
+            out.append(Profile(kind=RANDOM, center=center, spread=1, density=28 if strobe else 24,
+                               polarity=ALTERNATE if strobe else RANDOM_POLARITY))
+    out.append(Profile(kind=RANDOM, center=32, spread=1, density=28))
+    return out
+
+
+def race_value(index):
+    value = ~MASK_X ^ (1 << (7 * index % model.BUS_PINS))
+    return value & (model.MASK32 if index % 2 else model.PIN_MASK_BITS)
+
+
+def mask():
+    """PIN_MASK over four result sets: set at the start, written at the rise of the results,
+    raced against the load of the second results, cleared by two core resets and kept by a
+    ring reset."""
+    every = model.PIN_MASK_BITS
+    first = Phase(frames=1140, seed=0x9A5C0001)
+    second = Phase(frames=1140, seed=0x9A5C0002)
+    busy = mask_profiles(every, False)
+
+    def patterns(phase, sets):
+        spans = model.timing_spans(phase.frames, READY_FRAME, phase.run, phase.hold,
+                                   interval_function(phase), phase.pass_delay)
+        swaps = spans["swap"]
+        if any(swap.lo != swap.hi for swap in swaps):
+            raise ValueError("mask: a swap frame is not decided")
+
+        def profiles(frame, block):
+            if frame < ARM_FRAME:
+                return phase.seed, 0, quiet_profiles()
+            for swap, profile in zip(swaps, sets):
+                if frame < swap.lo:
+                    return phase.seed, 0, profile
+            return phase.seed, 0, busy
+        phase.profiles = profiles
+        return spans["result"]
+
+    agree = every & ~(MASK_X ^ MASK_A)
+    results = patterns(first, [mask_profiles(agree, False), mask_profiles(every & ~agree, True)])
+    # half of the race's writes come before the load
+    race_start = results[1].lo - RING_OP_FRAMES * RACE_WRITES // 2
+
+    def shown():
+        return [read(0, 0x005), read(0, 0x006)]
+    first.groups = [
+        Group(41, 160, [write(0, PIN_MASK, 0xFFF00000 | MASK_X), read(0, PIN_MASK)] + shown()
+              + [read(0, 0x004)], GROUP_MANUAL),
+        Group(results[0].hi + 1, results[0].hi + 250,
+              shown() + [write(0, PIN_MASK, ~MASK_X & model.MASK32), read(0, PIN_MASK)] + shown()
+              + [read(1, 0x013), read(2, 0x014), read(4, 0x014), read(1, 0x012), read(3, 0x022)],
+              GROUP_MANUAL),
+        Group(race_start, results[1].hi + RING_OP_FRAMES * (RACE_WRITES // 2 + 4),
+              [read(0, PIN_MASK)] + [write(0, PIN_MASK, race_value(k)) for k in range(RACE_WRITES)]
+              + [read(0, PIN_MASK)], GROUP_RACE),
+    ]
+    first.raced = (1,)
+
+    # a short phase between the two core resets
+    between = Phase(frames=90, seed=0x9A5C0003)
+    patterns(between, [])
+    between.groups = [Group(READY_FRAME, 85, [read(0, PIN_MASK), write(0, PIN_MASK, 0xFFFF0F0F),
+                                              read(0, PIN_MASK)], GROUP_MANUAL)]
+
+    results = patterns(second, [mask_profiles(MASK_A, False), mask_profiles(every & ~MASK_A, True)])
+    second.groups = [
+        Group(READY_FRAME, 120, [read(0, PIN_MASK)] + shown(), GROUP_MANUAL),
+        Group(results[0].hi + 1, results[0].hi + 120,
+              shown() + [write(0, PIN_MASK, model.MASK32), read(0, PIN_MASK)] + shown(), GROUP_MANUAL),
+        Group(760, 835, [read(0, PIN_MASK), read(0, 0x003), read(4, 0x002)], GROUP_MANUAL),
+        Group(results[1].hi + 1, results[1].hi + 150,
+              shown() + [read(0, PIN_MASK), read(0, 0x001), read(3, 0x010), read(3, 0x014),
+                         read(4, 0x014), read(4, 0x012), read(3, 0x024)], GROUP_MANUAL),
+    ]
+    return [first, between, second]
+
+
 SCENARIOS = {
     "workload": (workload, "dense traffic, interval 400, read-back of the second interval"),
     "hazards": (hazards, "same-bin bursts, forwarding distances, slot windows, first swap"),
@@ -918,6 +1066,7 @@ SCENARIOS = {
     "core_reset": (core_reset, "traffic before and after a core reset"),
     "ring_reset": (ring_reset, "traffic and lane 3 reads around ring resets"),
     "saturation": (saturation, "counts, totals and kernel sums near 2^32 from a preload of every bank"),
+    "mask": (mask, "pin mask over four result sets, written at and across the results, and both resets"),
 }
 
 
