@@ -296,8 +296,9 @@ which the results load, so a write takes effect with the next results, and
 both words still change only together with the rise of
 ``seq_result_valid``. The lanes, the result words, the completion of a set
 and the timing of ``seq_result_valid`` are as in release 1.0. The mask
-resets with the core, not with the ring. It is made as an ECO on the routed
-top of release 1.0 (doc/flow.rst, Release 1.1 ECO).
+resets with the core, not with the ring. Release 1.1 made it as an ECO on
+the routed top of release 1.0, and from release 1.2 it is part of the RTL
+(RTL freeze, below).
 
 Ring
 ----
@@ -591,3 +592,16 @@ The outline that the frozen RTL gives:
   with the SRAMs, 55.2% after routing;
 * top: 6,312.48 x 1,262.52 um, 5:1 with its long edges north and south, a
   die area of 7,969,632 um2 (7.97 mm2).
+
+Changes after freeze:
+
+========= ================= ==================================================
+Release   Change            Reason
+========= ================= ==================================================
+1.2       pin mask in the   The change of release 1.1 (``PIN_MASK``, above),
+          RTL               made there as a patch and an ECO, with its review
+                            rows R1.1-a to R1.1-h. Release 1.2 lays both
+                            levels out again, so the patch moves into
+                            ``rtl/``, the model, the testbench and the cases.
+                            No other function changes.
+========= ================= ==================================================

@@ -24,6 +24,9 @@ STAGES = [
     ("final", "final", "extracted"),
 ]
 LIMIT_NS = 0.2
+# These stages repair setup up to their margin, so a margin that reads far below sign-off buys repairs
+# on paths that meet. They are held within the limit on the pessimistic side too.
+REPAIR_STAGES = {"8_clock", "9_global", "11_eco", "12_patch"}
 
 
 def main():
@@ -103,7 +106,9 @@ def main():
             continue
         optimism = slack - margin - signoff
         verdict = "pass" if optimism <= LIMIT_NS else "FAIL"
-        failed |= verdict == "FAIL"
+        if stage in REPAIR_STAGES and optimism < -LIMIT_NS:
+            verdict = "FAIL, pessimistic"
+        failed |= verdict != "pass"
         table.append((stage, step, parasitics, f"{slack:.3f}", f"{margin:.2f}", f"{optimism:+.3f}", verdict))
     header = ("Stage", "Step", "Parasitics", "WNS (ns)", "Margin (ns)", "Less margin, over sign-off (ns)", "Verdict")
     widths = [max(len(row[column]) for row in table + [header]) for column in range(len(header))]
@@ -113,6 +118,8 @@ def main():
              "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) for row in table]
     lines += [rule, ""]
+    lines.append(f"No stage may read more than {LIMIT_NS:.1f} ns over sign-off, and the repairing stages "
+                 f"({', '.join(sorted(REPAIR_STAGES))}) no more than {LIMIT_NS:.1f} ns under it.")
     if signoff is None:
         lines.append(f"{options.report} gives no setup_slack_ns, so no stage is judged.")
     if any(row[3] is not None and row[4] is None for row in rows):
