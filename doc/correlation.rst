@@ -10,293 +10,347 @@ installed kit. The flow is delivered with two measured results:
 * no stage's worst setup slack, less the setup margin it declares, is more
   than 0.2 ns optimistic against sign-off, at either level.
 
-Every figure here is measured on the layout of run 013, a clean ``make
-signoff`` of commit 0d64055, which built both levels with rows cut every
-240 um and the kit's wide fill cells, signed both off and ran the own
-checks. The stage result holds at both levels. The RC result holds for the
-net totals but misses per layer at both levels. What the figures leave out
-is listed at the end.
+Release 1.2 gives each level its own per-layer RC. The values were set from
+the routed layout of run 015 (release 1.0's flow on the 1.2 RTL, whose lane
+is run 013's byte for byte) and are judged on trial run 016, the same RTL
+laid out again with the new set-up. Run 016 is therefore not the layout the
+values were set from. The RC figures below are from both layouts. The stage
+margins section below still rests on run 013.
 
-Per-layer RC from the kit
--------------------------
+Per-layer RC per level
+----------------------
 
 ``make_tech.py`` reads the kit's OpenRCX pattern rules
 (``IHP_rcx_patterns.rules``, the file that the flow's extraction also uses),
-the technology LEF and the cell LEF, and writes one resistance and one
-capacitance per um for each routing layer:
+the technology LEF and the cell LEF. For each level and routing layer it
+writes one resistance and one capacitance per um:
 
-* Resistance is the rules' value for the layer. Via resistance is the cut
-  resistance of the technology LEF.
-* Capacitance comes from the rules' coupling and fringe tables at the
-  layer's width and track pitch. Metal1 to Metal5 take the cell grid's
-  pitch (0.48 um in x, 0.42 um in y), the top metals their LEF pitch.
-* On each side of the wire, the next track is taken with probability 0.2
-  (0.1 for clock wires). If it is free, the track after it is taken with the
-  same probability, and so on out to the table's last distance, beyond which
-  the wire counts as alone on that side.
-* Above and below, a wire runs under or over a crossing wire on 36% of its
-  length where the neighbour layer is one of Metal2 to Metal5 (a crossing
-  wire covers two tracks, so 1 - 0.8 x 0.8). Over Metal1 the share is the
-  rail width plus one track over the row height, 22.8%. TopMetal1 and
-  TopMetal2 count as empty, since they carry supply straps in the lane. The
-  rules' tables for a wire with nothing, a layer below, a layer above and
-  layers on both sides are weighted by these shares.
+* Resistance is the rules' value for the layer, and via resistance the cut
+  resistance of the technology LEF. Both are the same at both levels.
+* Capacitance is the rules' coupling and fringe at the layer's width and
+  track pitch (the cell grid's 0.48 um in x and 0.42 um in y on Metal1 to
+  Metal5, the LEF pitch above), weighted by a model of the wire's
+  surroundings.
+* On its own layer, the first track beside the wire is taken with
+  occupancy q1. If it is free, the second is taken with q2, and every
+  further track with q3, out to the table's last distance, beyond which the
+  wire counts as alone on that side.
+* Across, a share of the wire's length has metal of the layer below in the
+  same track cell, and a share has metal of the layer above. The rules'
+  tables for nothing, a layer below, a layer above and both are weighted by
+  these shares, taken as independent.
 * The slow and fast files scale capacitance by 1.12 and 0.88, as sign-off
   scales the nominal rules at its maximum and minimum RC corners.
 
-The occupancy of 0.2 was measured on this project's routed blocks (run 006).
-The kit has no figure for it. The values in ``build/tech/rc_summary.tsv``:
+The kit gives none of the five surroundings figures, so they are measured
+on a routed layout and typed into ``make_tech.py`` with the run named.
+``make_tech.py --measure LEVEL DEF`` prints them. It lays every wire of the
+DEF, supply wires included, on the cell grid, and measures along the signal
+or clock wire of the nets that the RC check measures a layer by: nets over
+100 um with a quarter of their routed length on the layer.
 
-=========== ========== ============ ============ ============ ==============
-Layer       Pitch (um) R (ohm/um)   C (fF/um)    Clock C      Covers its
-                                                 (fF/um)      neighbours
-=========== ========== ============ ============ ============ ==============
-Metal1      0.42       0.6875       0.1282       0.1128       22.8%
-Metal2      0.48       0.4400       0.1344       0.1184       36.0%
-Metal3      0.42       0.4400       0.1428       0.1225       36.0%
-Metal4      0.48       0.4400       0.1339       0.1166       36.0%
-Metal5      0.42       0.4400       0.1322       0.1082       36.0%
-TopMetal1   2.28       0.0110       0.1272       0.1202       0
-TopMetal2   4.0        0.0055       0.0899       0.0761       0
-=========== ========== ============ ============ ============ ==============
+Surroundings measured on run 015 (``build/LEVEL/final.def``):
 
-Vias Via1 to Via4 are 20 ohm a cut, TopVia1 4 ohm and TopVia2 2.2 ohm. The
-router's estimates apply the layer values to every net, clock nets
-included, as its estimate log states. The clock capacitance reaches the
-flow's files only through ``set_wire_rc -clock``, which those estimates
-leave aside.
+===== ====== ========= ===== ===== ===== ===== ===== ===========
+Level Nets   Layer     q1    q2    q3    Below Above Length (um)
+===== ====== ========= ===== ===== ===== ===== ===== ===========
+lane  signal Metal2    0.191 0.271 0.177 0.103 0.258 35,250
+lane  signal Metal3    0.191 0.358 0.238 0.198 0.185 127,758
+lane  signal Metal4    0.247 0.398 0.197 0.244 0.104 247,883
+lane  signal Metal5    0.123 0.342 0.184 0.160 0.105 233,727
+lane  clock  Metal2    0.053 0.203 0.168 0.108 0.254 13,238
+lane  clock  Metal3    0.022 0.359 0.258 0.209 0.184 27,341
+lane  clock  Metal4    0.013 0.358 0.219 0.253 0.096 13,549
+lane  clock  Metal5    0.002 0.133 0.087 0.206 0.106 4,844
+top   signal Metal2    0.040 0.037 0.019 0.107 0.097 11,969
+top   signal Metal3    0.195 0.370 0.161 0.028 0.036 235,383
+top   signal Metal4    0.068 0.114 0.080 0.131 0.110 37,732
+top   signal Metal5    0.284 0.333 0.143 0.042 0.083 338,903
+top   clock  Metal2    0.081 0.145 0.128 0.108 0.308 683
+top   clock  Metal3    0.005 0.244 0.378 0.072 0.063 5,755
+top   clock  Metal4    0.001 0.209 0.147 0.318 0.243 1,526
+top   clock  Metal5    0.003 0.336 0.237 0.052 0.108 11,339
+top   clock  TopMetal1 0.001 0.129 0.099 0.023 0.163 6,996
+===== ====== ========= ===== ===== ===== ===== ===== ===========
+
+The same measurement on run 016 moves q1 of every signal layer by 0.032 at
+most (the top's Metal5, 0.284 to 0.252), so the surroundings of the two
+layouts are close.
+
+No measured signal net of the top lies on TopMetal1, so that layer, Metal1
+and TopMetal2 keep the kit default: one occupancy of 0.2 (0.1 for clock
+wires) on every track, 36% crossing cover from Metal2 to Metal5 and the
+Metal1 rails' 22.8%. The shared files ``rc_nominal.tcl``, ``rc_slow.tcl``,
+``rc_fast.tcl`` and ``rc_corners.tcl`` keep that default for every layer.
+Synthesis reads them, and they are byte for byte those of run 015, so the
+netlists did not change with the per-level values.
+
+Each stage reads the shared files and then ``layers_LEVEL.tcl``, which now
+also sets the level's per-layer values for its corners, so those are the
+values the stages use. ``rc_LEVEL_nominal.tcl`` holds the nominal values
+for the RC check and ``rc_summary_LEVEL.tsv`` names the source of each.
+
+========= ========= =========== =========== =========== ===========
+Layer     R         C lane      C top       Clock C     Clock C
+          (ohm/um)  (fF/um)     (fF/um)     lane        top
+========= ========= =========== =========== =========== ===========
+Metal1    0.6875    0.1282 (d)  0.1282 (d)  0.1128 (d)  0.1128 (d)
+Metal2    0.4400    0.1293      0.0959      0.1091      0.1121
+Metal3    0.4400    0.1397      0.1342      0.1144      0.1042
+Metal4    0.4400    0.1359      0.0987      0.1038      0.1022
+Metal5    0.4400    0.1237      0.1466      0.0920      0.1040
+TopMetal1 0.0110    0.1272 (d)  0.1272 (d)  0.1202 (d)  0.0950
+TopMetal2 0.0055    0.0899 (d)  0.0899 (d)  0.0761 (d)  0.0761 (d)
+========= ========= =========== =========== =========== ===========
+
+(d) is the kit default. Vias Via1 to Via4 are 20 ohm a cut, TopVia1 4 ohm
+and TopVia2 2.2 ohm. The clock capacitance reaches the stages only as the
+average of Metal3 and Metal4 in ``set_wire_rc -clock``, which the placement
+estimates read. The global-route estimate has no clock value and prices
+clock nets at the layer values.
 
 Pre-route RC against OpenRCX
 ----------------------------
 
 ``make check-rc`` measures the result on each level's final database:
 
-* The estimate is the router's global-route estimate with the nominal
-  values (``build/tech/rc_nominal.tcl``), made on the global routes that the
-  final layout was routed from (``scripts/rc_estimate.tcl``). It is written
-  a second time with each layer at its clock capacitance, for the clock
-  rows.
+* The estimate is the router's global-route estimate with the level's
+  nominal values (``rc_LEVEL_nominal.tcl``), made on the global routes that
+  the final layout was routed from (``scripts/rc_estimate.tcl``).
 * The extraction is the level's hand-off SPEF, ``build/LEVEL/final.spef``,
-  which OpenRCX writes from the final DEF with the nominal rules
-  (``flow/extract.tcl``).
+  written by OpenRCX from the final DEF with the nominal rules.
 * Nets with over 100 um of routed wire count. For each net we compare wire
   capacitance, wire resistance and the largest Elmore delay from the driver
-  to a load over the wire network, as (estimate - extraction) / extraction,
-  and give the median over the nets and the 10th to 90th percentile.
-* The signal nets, and the clock nets priced at the clock capacitance, are
-  judged on their medians against 10%. The clock nets priced at the layer
-  values, as the router's own estimates charge them, are shown beside.
+  to a load, as (estimate - extraction) / extraction.
+* Judged against 10% are the medians of the signal nets and of the clock
+  nets priced at the layer values, as the global-route estimate prices
+  them. Clock trunk nets (a load drives another clock net) and leaf nets are
+  shown apart. A second estimate prices clock nets at the set-up's clock
+  capacitance per layer. No stage prices them so, and its rows are shown
+  only.
 
-A long net runs on several layers, and in the lane a median of 53 to 64%
-of it lies on its main one, so a net total cannot tell one layer from
-another. Per layer we
-therefore compare unit values, measured the same way on both sides:
+Per layer, the unit C and R of each side are fitted over all long nets of a
+group, as the values that make the net totals err high as often as low: the
+estimate's on the lengths it charged to each layer (each layer priced alone
+at 1 ohm and 1 fF per um), the extraction's on the routed length per layer
+and the routed vias per cut. A layer is measured when at least 20 long nets
+carry a quarter of their routed length on it. A measured signal layer passes
+when its fitted C and R are within 10% of the extraction's and, where at
+least 20 nets lie 90% or more on it (vias aside), their median capacitance
+error is within 10% as well. A layer with fewer nets is printed as not
+measured, with its count and its share of the group's routed length, and is
+never passed. Nets from 20 um are counted beside it but never judged. Clock
+layers are shown with their error at the layer value and at the clock's own
+value. Every failure is a line starting with FAIL, and the check then exits
+non-zero.
 
-* The estimate's lengths are not the global routes' lengths. On a net and
-  layer it may charge a quarter more length to capacitance than to resistance,
-  and over all the lane's long nets it charges 0.76 of the routed Metal3
-  length to Metal3 and 1.12 of the routed Metal5 length to Metal5. The
-  estimate step therefore prices each layer alone at 1 ohm and 1 fF per um,
-  and the vias alone, which gives for every net the length that the real
-  estimate charged to each layer.
-* The unit C and R of each side are fitted over all long nets of a group:
-  the estimate's net totals on the lengths it charged, the extraction's net
-  totals on the routed length per layer and the routed vias per cut. The
-  fit makes the net totals err high as often as low, the median form of
-  least squares, so a few nets in unusual surroundings do not move it. On
-  the estimate side it returns the set-up's values exactly, which checks the
-  method.
-* A layer is measured when at least 20 long nets of the group carry a
-  quarter of their routed length on it. It passes when its fitted C and R
-  are within 10% of the extraction's and, where at least 20 nets lie 90% or
-  more on it (vias aside), their median capacitance error is within 10% as
-  well. These alone nets need no fit, but they are the long straight runs
-  of a layer and often lie in other surroundings than the mixed nets.
-* A layer with too few nets fails and says so. Vias are judged as one
-  scale on the set-up's cut values. Every failure is printed as a line
-  that starts with FAIL and names the group and the layer, and the check
-  then exits non-zero.
-
-We chose the fit over alone nets alone because the lane's long nets almost
-never lie on Metal2 alone (2 nets) and no clock net lies on one layer, so
-alone nets would leave the lane's lowest layer and every clock layer
-unmeasured. We chose it over a per-segment comparison because the SPEF
-files hold no layer per segment.
+The check still fails on a bad input. ``tests/cases/scale_layer_rc.py``
+scales one layer in every nominal file. With the lane's Metal4 at 1.2 times
+its value on run 016, the signal totals pass (-0.1%) and the check fails on
+``FAIL signal Metal4: capacitance per um +20.5%`` and on Metal4's 96 alone
+nets (+14.0%). A SPEF scaled by 1.15 fails the net totals (+15.0%).
 
 Results
 ~~~~~~~
 
-Every figure here is from ``make check-rc`` run on the layout of run 013
-(the final databases and SPEF files in ``build/``), after the run, with the
-per-layer method above. Net totals:
+Net medians, nets over 100 um. Run 015 is the layout the values were set
+from, run 016 the layout they are judged on:
 
-.. list-table::
-   :header-rows: 1
+===== ========================= === ===== ======= ======= =========== =======
+Level Nets                      Run Count C error R error Delay error Verdict
+===== ========================= === ===== ======= ======= =========== =======
+lane  signal                    015 2,760 -6.8%   +4.3%   -5.6%       pass
+lane  signal                    016 2,627 -6.9%   +4.1%   -5.1%       pass
+lane  clock, layer values       015 283   +1.7%   +7.3%   +4.5%       pass
+lane  clock, layer values       016 285   +1.7%   +8.6%   +5.1%       pass
+lane  clock trunk, layer values 015 117   +2.9%   +9.5%   +7.6%       shown
+lane  clock trunk, layer values 016 122   +2.4%   +9.6%   +7.1%       shown
+lane  clock leaf, layer values  015 166   +1.2%   +5.0%   +1.9%       shown
+lane  clock leaf, layer values  016 163   +1.3%   +4.9%   +2.5%       shown
+lane  clock, clock C            015 283   -17.4%  +7.3%   -16.0%      shown
+lane  clock, clock C            016 285   -17.4%  +8.6%   -15.1%      shown
+top   signal                    015 867   -10.7%  +1.9%   -9.9%       FAIL
+top   signal                    016 827   -9.0%   +1.9%   -6.8%       pass
+top   clock, layer values       015 55    +10.8%  +1.4%   +12.5%      FAIL
+top   clock, layer values       016 52    +10.8%  +1.3%   +13.4%      FAIL
+top   clock trunk, layer values 015 42    +19.0%  +1.3%   +21.2%      shown
+top   clock trunk, layer values 016 41    +17.5%  +1.2%   +19.9%      shown
+top   clock leaf, layer values  015 13    -17.9%  +6.0%   -4.8%       shown
+top   clock leaf, layer values  016 11    -12.1%  +13.9%  -19.6%      shown
+top   clock, clock C            015 55    -15.2%  +1.4%   -12.1%      shown
+top   clock, clock C            016 52    -13.5%  +1.3%   -11.6%      shown
+===== ========================= === ===== ======= ======= =========== =======
 
-   * - Level
-     - Nets over 100 um
-     - Count
-     - C error
-     - C spread
-     - R error
-     - Delay error
-     - Verdict
-   * - lane
-     - signal
-     - 2,760
-     - -4.9%
-     - -22.5 to +16.1%
-     - +4.3%
-     - -3.4%
-     - pass
-   * - lane
-     - clock, clock capacitance
-     - 283
-     - -10.0%
-     - -17.9 to -0.3%
-     - +7.3%
-     - -7.6%
-     - pass
-   * - lane
-     - clock, layer values
-     - 283
-     - +4.1%
-     - -5.2 to +15.5%
-     - +7.3%
-     - +7.2%
-     - not judged
-   * - top
-     - signal
-     - 877
-     - +0.5%
-     - -21.0 to +28.2%
-     - +2.2%
-     - +3.2%
-     - pass
-   * - top
-     - clock, clock capacitance
-     - 54
-     - -7.4%
-     - -16.2 to +6.0%
-     - +1.4%
-     - -4.7%
-     - pass
-   * - top
-     - clock, layer values
-     - 54
-     - +9.6%
-     - -1.1 to +27.0%
-     - +1.4%
-     - +12.8%
-     - not judged
+Per layer, signal nets. C in fF/um, fitted. Global route and Charged are
+the length that the saved global routes lay on the layer, and that the
+estimate charges to it, over the detailed-routed length:
 
-Per layer, signal nets. C is in fF/um, nets on it are those with a
-quarter of their routed length on the layer, and the charged length is the
-length the estimate charged to the layer over the routed length:
+=== ===== ===== ========== ============ ======= ======== ========= ======= ======= ========== ============= ============
+Run Level Layer Nets on it Global route Charged C set-up C OpenRCX C error R error Alone nets Alone C error Verdict
+=== ===== ===== ========== ============ ======= ======== ========= ======= ======= ========== ============= ============
+015 lane  M2    503        0.98         1.00    0.1293   0.1378    -6.1%   -0.0%   2          too few       pass
+015 lane  M3    1,251      0.76         0.76    0.1398   0.1400    -0.2%   -0.1%   49         +2.4%         pass
+015 lane  M4    1,406      0.95         0.97    0.1359   0.1377    -1.3%   +0.1%   99         -7.0%         pass
+015 lane  M5    1,140      1.14         1.12    0.1237   0.1094    +13.0%  +0.2%   72         +7.0%         FAIL
+016 lane  M2    490        1.00         1.01    0.1293   0.1411    -8.3%   -0.1%   10         too few       pass
+016 lane  M3    1,147      0.75         0.74    0.1397   0.1353    +3.3%   -0.2%   50         +7.5%         pass
+016 lane  M4    1,318      0.95         0.96    0.1359   0.1353    +0.4%   +0.1%   96         -3.9%         pass
+016 lane  M5    1,098      1.15         1.12    0.1237   0.1126    +9.9%   +0.2%   80         +9.2%         pass
+015 top   M2    89         1.15         0.94    0.0959   0.0968    -0.9%   +0.3%   33         +1.1%         pass
+015 top   M3    443        1.07         1.05    0.1342   0.1452    -7.6%   -0.0%   74         +18.4%        FAIL
+015 top   M4    193        0.94         0.75    0.0987   0.0982    +0.5%   +0.1%   59         +7.1%         pass
+015 top   M5    492        0.94         1.00    0.1466   0.1391    +5.3%   +0.0%   118        +23.7%        FAIL
+015 top   TM1   0                               0.1272                             0                        not measured
+016 top   M2    86         1.13         0.93    0.0959   0.0979    -2.0%   +0.2%   37         -0.4%         pass
+016 top   M3    442        1.07         1.03    0.1342   0.1437    -6.6%   -0.0%   64         +14.4%        FAIL
+016 top   M4    168        0.94         0.73    0.0987   0.0946    +4.3%   +0.1%   56         +9.2%         pass
+016 top   M5    449        0.93         0.99    0.1466   0.1392    +5.3%   +0.0%   98         +13.0%        FAIL
+016 top   TM1   0                               0.1272                             0                        not measured
+=== ===== ===== ========== ============ ======= ======== ========= ======= ======= ========== ============= ============
 
-========= ========= ====== ======= ======== ======== ======= ======= ====== ======= =========
-Level     Layer     Nets   Charged C set-up C        C error R error Alone  Alone C Verdict
-                    on it  length           OpenRCX                  nets   error
-========= ========= ====== ======= ======== ======== ======= ======= ====== ======= =========
-lane      Metal2    503    1.00    0.1344   0.1378   -2.4%   -0.0%   2      too few pass
-lane      Metal3    1,251  0.76    0.1428   0.1400   +2.0%   -0.1%   49     +4.7%   pass
-lane      Metal4    1,406  0.97    0.1339   0.1377   -2.8%   +0.1%   99     -8.2%   pass
-lane      Metal5    1,140  1.12    0.1322   0.1094   +20.8%  +0.2%   72     +13.9%  FAIL
-top       Metal2    79     0.74    0.1344   0.0967   +38.9%  +0.1%   42     +42.2%  FAIL
-top       Metal3    448    1.10    0.1428   0.1492   -4.3%   -0.0%   76     +16.6%  FAIL
-top       Metal4    167    0.81    0.1339   0.0967   +38.5%  +0.1%   54     +44.9%  FAIL
-top       Metal5    499    0.98    0.1322   0.1210   +9.3%   +0.0%   115    +17.3%  FAIL
-top       TopMetal1 1      0.70    0.1272   0.1634   -22.2%  -13.2%  0      too few too few
-========= ========= ====== ======= ======== ======== ======= ======= ====== ======= =========
+The top's signal TopMetal1 carries no net over 100 um with a quarter on
+it, 0.0% of the long nets' routed length, on either layout, and none from
+20 um either. The vias read within 0.2% at both levels on both layouts.
 
-Per layer, clock nets at the clock capacitance. No clock net lies on one
-layer alone, so only the fits count:
+Per layer, clock nets at the layer values (shown). Clock C is the set-up's
+value for the clock's own surroundings, which the estimate cannot take:
 
-========= ========= ====== ======= ======== ======== ======= ======= =========
-Level     Layer     Nets   Charged C set-up C        C error R error Verdict
-                    on it  length           OpenRCX
-========= ========= ====== ======= ======== ======== ======= ======= =========
-lane      Metal2    160    0.87    0.1184   0.1094   +8.2%   +0.7%   pass
-lane      Metal3    241    0.75    0.1225   0.1254   -2.3%   -0.6%   pass
-lane      Metal4    103    0.87    0.1166   0.1051   +10.9%  +2.1%   FAIL
-lane      Metal5    37     1.64    0.1082   0.0856   +26.4%  +0.5%   FAIL
-top       Metal2    8      0.87    0.1184   0.1261   -6.1%   -2.1%   too few
-top       Metal3    22     0.95    0.1225   0.1091   +12.3%  -0.2%   FAIL
-top       Metal4    15     0.83    0.1166   0.1142   +2.1%   -0.3%   too few
-top       Metal5    31     0.92    0.1082   0.1024   +5.7%   +0.4%   pass
-top       TopMetal1 3      0.89    0.1202   0.1126   +6.7%   +0.2%   too few
-========= ========= ====== ======= ======== ======== ======= ======= =========
+===== ========= ========= ===== ======= ========== ======= ========= ============
+Run   Level     Layer     Nets  Charged C OpenRCX  Error   Clock C   Its error
+                          on it                    (layer)
+===== ========= ========= ===== ======= ========== ======= ========= ============
+015   lane      Metal2    160   0.87    0.1094     +18.2%  0.1091    -0.3%
+015   lane      Metal3    241   0.75    0.1254     +11.5%  0.1144    -8.7%
+015   lane      Metal4    103   0.87    0.1051     +29.3%  0.1038    -1.3%
+015   lane      Metal5    37    1.64    0.0856     +44.5%  0.0920    +7.5%
+016   lane      Metal2    170   0.90    0.1175     +10.0%  0.1091    -7.2%
+016   lane      Metal3    238   0.79    0.1192     +17.3%  0.1144    -4.0%
+016   lane      Metal4    110   0.86    0.1101     +23.5%  0.1038    -5.7%
+016   lane      Metal5    39    1.31    0.0927     +33.4%  0.0920    -0.7%
+015   top       Metal3    25    1.15    0.1124     +19.4%  0.1042    -7.3%
+015   top       Metal5    29    0.84    0.1048     +39.8%  0.1040    -0.8%
+016   top       Metal3    28    0.69    0.1038     +29.3%  0.1042    +0.4%
+016   top       Metal5    25    1.12    0.0964     +52.1%  0.1040    +7.9%
+===== ========= ========= ===== ======= ========== ======= ========= ============
 
-A layer with too few nets fails. Its fitted figures are shown but rest on
-too little wire to judge.
+The top's clock Metal2, Metal4 and TopMetal1 are not measured: 11, 14 and 3
+nets on run 015 (3.9%, 8.8% and 11.7% of the clock's long routed length),
+7, 18 and 3 on run 016 (2.8%, 13.1% and 8.0%). ``table.rst`` of each level
+also gives every clock layer for trunk and leaf nets apart. On run 016 the
+lane's trunk nets read +9.2% to +29.9% on Metal2 to Metal4 and its leaf
+nets +9.2% to +46.4%, and of the top's clock layers only the trunk's Metal5
+is measured (+39.5% on run 015).
 
-The vias read within 0.4% in every group. The check fails at both levels:
+Verdicts: the lane fails on run 015 (signal Metal5 fitted +13.0%) and
+passes on run 016. The top fails on both: its clock nets at the layer
+values (+10.8% in capacitance, +12.5% and +13.4% in delay), the alone nets
+of signal Metal3 and Metal5, and on run 015 also its signal capacitance
+median (-10.7%).
 
-* Lane: signal Metal5 (+20.8%, and +13.9% on its 72 alone nets), clock
-  Metal4 (+10.9%) and clock Metal5 (+26.4%).
-* Top: signal Metal2 (+38.9%), Metal3 (+16.6% on its alone nets, -4.3%
-  fitted), Metal4 (+38.5%) and Metal5 (+17.3% on its alone nets, +9.3%
-  fitted), and clock Metal3 (+12.3%). Signal TopMetal1 and clock Metal2,
-  Metal4 and TopMetal1 have too few nets to measure (1, 8, 15 and 3).
+Length charged to each layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The net totals still pass because the layers err in both directions and
-the estimate charges lengths to other layers than the routes use.
+The estimate charges the length that global routing laid on each layer, not
+the length that the detailed router lays there. The check now lists both
+ratios. In the lane, the global routes carry 0.76 of the long nets' routed
+Metal3 length and 1.14 of their Metal5 length, and the estimate charges 0.76
+and 1.12. For the clock the global routes carry 0.79 to 0.93 of Metal2 to
+Metal4 and 1.93 of Metal5, against the charged 0.75 to 0.87 and 1.64. We
+put this down to the flow's layer adjustments at global route (0.65 on
+Metal2, 0.5 on Metal3, 0.15 above), which keep Metal2 and Metal3 free for
+pin access under the SRAM strips. Global routing sees half of Metal3 and
+lays long runs on Metal5, which the detailed router, with all of Metal3,
+lays on Metal3. On Metal2 to Metal5 the
+resistance per um is one value, so the move costs nothing in resistance.
+Priced at the lane's values it takes 0.6% off the long signal nets' total
+capacitance on run 015. The adjustments stay, since they are set for
+routability and the error they bring is far inside the limit.
 
-Causes
-~~~~~~
+Two smaller effects remain:
 
-* Resistance is right. The set-up takes each layer's resistance from the
-  same rules as OpenRCX, and the fitted unit R agrees within 0.2% on every
-  signal layer. The lane's Metal2 and Metal3 nets that read 13 to 17% high
-  in resistance on run 013 did so through the lengths that the estimate
-  charges, not through the unit values.
-* The lane's Metal3 nets that read 10.5% low in capacitance on run 013 did
-  so for the same reason. The estimate charges 0.76 of their routed Metal3
-  length to Metal3 and more to Metal5. Metal3's unit C is within 2%.
-* Capacitance rests on one next-track occupancy, 0.2 for signal wires and
-  0.1 for clock wires, on every layer at both levels. ``make_tech.py``'s
-  own model, with the same rules, widths and pitches, gives the fitted
-  OpenRCX values at an occupancy of about 0.2 for the lane's Metal2 to
-  Metal4, but about 0.1 for the lane's Metal5 and for the top's Metal5
-  (0.12 to 0.15). The top's Metal2 and Metal4 read lower than the model
-  gives for a wire with no neighbour on its own layer. They match only
-  with the crossing layers' 36% coverage near zero as well, because these
-  wires run mostly alone.
-* The top's Metal3 nets disagree between the two measures, 0.149 fF/um
-  fitted over 448 nets against 0.122 on its 76 alone nets (occupancy about
-  0.23 and 0.10). The long straight Metal3 runs lie in emptier surroundings
-  than the Metal3 of the mixed nets.
-* Clock wires use no non-default rule. The lane's clock Metal2 and Metal3
-  match the 0.1 occupancy, but its Metal4 and Metal5 read as with 0.04 and
-  0.02, since the tree's upper wires run nearly alone. The clock nets'
-  totals read 10.0% (lane) and 7.4% (top) low although most layers read
-  high, because the estimate charges only 0.75 to 0.87 of the routed clock
-  length on Metal2 to Metal4.
+* The estimate's lengths run between gcell centres, 3.0% short of the
+  routed length in the lane and 0.6% at the top (run 015).
+* At the top, the estimate charges less length to capacitance than to
+  resistance on Metal2 and Metal4 (0.94 and 0.75 of the routed length
+  against 1.17 and 0.90), inside the router's estimator. The global routes
+  themselves carry 1.15 and 0.94. We found no setting for it.
 
-The per-layer values that would meet the extraction on run 013's layout,
-from the fits above (fF/um):
+The estimate also gives a via no capacitance. A fit of the extraction with a
+term per via puts 0.12 fF on each via in the lane and 0.39 fF at the top,
+and 5% of the long nets' capacitance on the vias at both levels. This and the short gcell
+lengths are why the signal medians read -7% to -11% while the fitted
+per-layer values agree within a few percent.
 
-========= ============= ============= ============= =============
-Layer     Lane signal   Top signal    Lane clock    Top clock
-========= ============= ============= ============= =============
-Metal2    0.1344 (now)  0.097         0.1184 (now)  not measured
-Metal3    0.1428 (now)  0.13 to 0.14  0.1225 (now)  0.109
-Metal4    0.1339 (now)  0.097         0.105         not measured
-Metal5    0.109         0.113 to 0.12 0.086         0.1082 (now)
-TopMetal1               not measured                not measured
-========= ============= ============= ============= =============
+Clock nets and the estimate's limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two levels need different values on Metal2, Metal4 and Metal5, so one
-set of per-layer RC for both levels cannot meet the result. The
-derivation is not changed in this release, because the fix lays the base
-out again. Its later release needs a value per level, or an occupancy per
-level and layer, and a measure for TopMetal1 and the top's clock layers,
-which carry too little long wire on this layout.
+Clock wires use no non-default rule, but the router keeps the track next to
+them nearly always free (q1 of 0.001 to 0.08 against 0.04 to 0.28 for
+signal wires). At the layer values their capacitance per um therefore reads
+10% to 52% high on every measured layer, while the clock's own values read
+-8.7% to +7.9%. The global-route estimate has one value per layer for every
+net, so it cannot take the clock's value. This is the estimate's limit.
 
-A bad input must fail. ``tests/cases/scale_layer_rc.py`` copies the
-technology set-up with one layer's capacitance scaled. With the lane's
-Metal4 at 1.2 times its value, the signal totals still pass (+2.2%) and
-the check fails on ``FAIL signal Metal4: capacitance per um +16.7%``.
+The tree stage prices clock nets with ``set_wire_rc -clock``, the clock's
+own average of Metal3 and Metal4, so the limit falls on the global-route
+stage, the last one before extraction:
+
+* Lane: the high values per layer and the short lengths charged to
+  Metal2 to Metal4 largely cancel in the net totals (+1.7% in capacitance,
+  +5.1% in delay on run 016), so that stage sees clock wire delays a few
+  percent long, common to most launch and capture paths.
+* Top: the H-tree trunks run on Metal5 and TopMetal1 in the north strip,
+  and the trunk nets also on Metal3, with almost no neighbour. They read
+  +17.5% in capacitance and +19.9% in wire delay on run 016, the leaf nets
+  -12.1% and -19.6%. The global-route stage's slack reads 0.103 ns below
+  the final stage's on run 016 (0.208 against 0.311 ns). That includes the
+  clock error and the repair after the stage, and we did not separate the
+  two.
+
+Causes of the remaining misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Resistance is right everywhere (fitted within 0.3%), and so are the vias.
+* The top's nets that lie on Metal3 or Metal5 alone run in emptier
+  surroundings than the mixed nets. On run 015 they measure q1 of
+  0.12 and 0.17 with almost nothing crossing, against 0.20 and 0.28 for all
+  nets on the layers. One value per layer cannot serve both: on run 016 the
+  fit wants 0.1437 fF/um on Metal3 and the alone nets 0.117, so no value is
+  within 10% of both. Metal5 would pass both only between 0.125 and
+  0.143 fF/um, against the measured 0.1466.
+* The lane's Metal5 fit reads +13.0% on run 015 and +9.9% on run 016, while
+  its alone nets read +7.0% and +9.2%. The model with the measured
+  surroundings gives more than the fit on the lane's Metal5 only. Both
+  layouts leave it close to the limit.
+* The top's clock median is the estimate's limit above. Its figure is
+  +10.8% in capacitance on both layouts.
+
+Stage slack after the per-level set-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack that each stage printed (ns). The lane's netlist is the
+same on both runs, so its changes come from the set-up and the layout it
+led to. The top was synthesized again against run 016's lane views.
+
+=========== ========== ========== ======== ========== ========== ========
+Stage       Lane 015   Lane 016   Moved    Top 015    Top 016    Moved
+=========== ========== ========== ======== ========== ========== ========
+1_floorplan 1.192      1.192      0        -4.830     -4.973     -0.143
+2_scan      0.941      0.941      0        -5.293     -5.436     -0.143
+3_grid      0.941      0.941      0        -5.293     -5.436     -0.143
+4_global    0.124      0.164      +0.040   -1.031     0.451      +1.482
+5_stitch    0.100      0.114      +0.014   -1.071     0.445      +1.516
+6_repair    0.201      -0.052     -0.253   0.359      0.445      +0.086
+7_detail    0.209      -0.013     -0.222   0.407      0.453      +0.046
+8_clock     0.790      0.947      +0.157   0.629      0.380      -0.249
+9_global    0.518      0.473      -0.045   0.440      0.208      -0.232
+10_route    0.973      0.859      -0.114   0.635      0.311      -0.324
+11_eco      0.973      0.859      -0.114   0.635      0.311      -0.324
+final       0.973      0.859      -0.114   0.635      0.311      -0.324
+=========== ========== ========== ======== ========== ========== ========
+
+Sign-off and the stage slack check were not run on run 016, so these
+figures are not set against sign-off here.
 
 Stage setup margins
 -------------------
@@ -460,24 +514,25 @@ Runs, commits and what was not measured
 ============================ ========================================= ===============
 Figures                      Made by                                   Layout
 ============================ ========================================= ===============
-Per-layer RC values          ``make tech`` in run 013, with            none, from the
-                             ``make_tech.py`` as changed by run 006's  kit alone
-                             fix (b3c875c)
-RC, signal nets (judged)     ``make check-rc`` in the own checks of    run 013,
-                             run 013                                   0d64055
-RC, per layer, clock nets    ``make check-rc`` with the per-layer      run 013,
-                             fits, in the own checks of run 014        0d64055
+Surroundings per level       ``make_tech.py --measure`` on run 015's   run 015
+                             final DEFs, typed into ``make_tech.py``
+Per-layer RC values          ``make tech`` with those figures          none, from the
+                                                                       kit and them
+RC, both layouts             ``make check-rc`` by hand, on run 015's   runs 015
+                             folder (``RC_INPUT_DIR``) and on run      and 016
+                             016's build
+Stage slacks, RC section     stage logs of runs 015 and 016            runs 015
+                                                                       and 016
 Stage slacks and margins     ``make check-stage-slack`` in the own     run 013,
                              checks of run 013                         0d64055
 Sign-off setup slack         sign-off runs of run 013,                 run 013,
                              ``build/signoff/*/report.json``           0d64055
 ============================ ========================================= ===============
 
-Every figure but the per-layer ones was read from the one build folder of
-run 013 after the run. The per-layer figures come from the RC check in the
-own checks of run 014, whose lane and release 1.0 top are run 013's byte
-for byte. Its tables equal those of a run by hand on run 013's folder, and
-its net totals equal run 013's own.
+Run 015 is release 1.0's flow on the 1.2 RTL, with the lane of run 013 byte
+for byte. Run 016 is the same sources with the per-level set-up, built with
+``make lane-outputs`` and then ``top-outputs`` on 4 threads. Neither was
+signed off here.
 
 Not measured:
 
@@ -485,7 +540,10 @@ Not measured:
 * the slow and fast RC files against sign-off's own corner extraction;
 * the placement estimate (``estimate_parasitics -placement``) against
   extraction, since the RC check prices the final layout's global routes;
-* nets of 100 um or less.
+* nets of 100 um or less;
+* sign-off and the stage slack check on run 016;
+* the effect of the clock nets' error on the global-route stage's slack,
+  apart from that stage's repair.
 
 To measure again, build the layout and sign it off, then run both checks
 (4 threads each, ``CHECK_THREADS``). ``make signoff`` does all of this in

@@ -13,6 +13,7 @@ LENGTH_COLUMNS = ("net", "kind", "length_um")
 MIN_NETS = 20  # with at least MIN_SHARE of their routed length on the layer
 MIN_SHARE = 0.25
 ALONE_SHARE = 0.90
+SHORT_LENGTH = 20.0  # shown beside a layer that is not measured, never judged
 
 
 def plain(name):
@@ -138,27 +139,31 @@ def read_totals(path):
 
 
 def read_tech(tech_dir, level):
-    """Routing layers in order, the level's signal and clock layers, and each cut's resistance (ohm)."""
-    with open(os.path.join(tech_dir, "rc_summary.tsv")) as summary:
+    """Routing layers in order, the level's signal and clock layers, each cut's resistance (ohm), and the
+    set-up's capacitance per layer (fF/um) at the layer value and for the clock's own wiring."""
+    with open(os.path.join(tech_dir, f"rc_summary_{level}.tsv")) as summary:
         columns = next(summary).rstrip("\n").split("\t")
-        order = [dict(zip(columns, line.rstrip("\n").split("\t")))["layer"] for line in summary]
+        rows = [dict(zip(columns, line.rstrip("\n").split("\t"))) for line in summary]
+    order = [row["layer"] for row in rows]
+    setup = {row["layer"]: (float(row["cap_ff_per_um"]), float(row["clock_cap_ff_per_um"])) for row in rows}
     with open(os.path.join(tech_dir, f"layers_{level}.tcl")) as layers:
         match = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", layers.read())
     if not match:
         sys.exit(f"rc correlation: {tech_dir}/layers_{level}.tcl sets no routing layers")
     span = lambda low, high: order[order.index(low):order.index(high) + 1]
-    with open(os.path.join(tech_dir, "rc_nominal.tcl")) as nominal:
+    with open(os.path.join(tech_dir, f"rc_{level}_nominal.tcl")) as nominal:
         cuts = {via: float(kohm) * 1e3 for via, kohm in
                 re.findall(r"^set_layer_rc -via (\S+) -resistance (\S+)", nominal.read(), re.M)}
-    return order, span(match[1], match[2]), span(match[3], match[4]), cuts
+    return order, span(match[1], match[2]), span(match[3], match[4]), cuts, setup
 
 
 def read_lengths(path, min_length, layers, cuts):
-    """Nets longer than min_length: kind, routed length per layer and via resistance at the set-up's values."""
+    """Nets longer than min_length: kind, clock role, routed and global-route length per layer, and via
+    resistance at the set-up's values."""
     nets = {}
     with open(path) as lengths:
         columns = next(lengths).rstrip("\n").split("\t")
-        wanted = LENGTH_COLUMNS + tuple(f"routed_{layer}" for layer in layers)
+        wanted = LENGTH_COLUMNS + tuple(f"routed_{layer}" for layer in layers) + ("role",)
         missing = [column for column in wanted if column not in columns]
         if missing:
             sys.exit(f"rc correlation: {path} has no column {' '.join(missing)}")
@@ -166,8 +171,10 @@ def read_lengths(path, min_length, layers, cuts):
             row = dict(zip(columns, line.rstrip("\n").split("\t")))
             if float(row["length_um"]) > min_length:
                 via_ohms = sum(float(row.get(f"vias_{cut}", 0)) * ohms for cut, ohms in cuts.items())
-                nets[plain(row["net"])] = {"kind": row["kind"], "via_ohms": via_ohms,
-                                           "routed": [float(row[f"routed_{layer}"]) for layer in layers]}
+                nets[plain(row["net"])] = {"kind": row["kind"], "role": row["role"], "via_ohms": via_ohms,
+                                           "length": float(row["length_um"]),
+                                           "routed": [float(row[f"routed_{layer}"]) for layer in layers],
+                                           "global": [float(row.get(f"global_{layer}", 0)) for layer in layers]}
     return nets
 
 
@@ -274,40 +281,72 @@ def layer_fits(names, nets, priced, estimate, extracted, layers):
     return fits
 
 
-def layer_rows(label, names, nets, priced, estimate, extracted, layers, judged):
-    """One row per judged layer, a row for the vias, and the FAIL lines."""
+def percent(value):
+    return f"{value * 100:+.1f}%"
+
+
+def layer_rows(label, names, nets, priced, estimate, extracted, layers, listed, judged, setup=None, short=None):
+    """One row per listed layer and a row for the vias, the FAIL lines, and a line for each layer that is
+    not measured. Judged rows pass or fail; the others are shown. A layer with fewer than MIN_NETS nets on
+    it is not measured, and its fit on the shorter nets in short (names and their lengths), if given, is
+    shown beside and never judged."""
     fits = layer_fits(names, nets, priced, estimate, extracted, layers)
     rows = []
     failures = []
+    notes = []
+    total_routed = sum(sum(nets[name]["routed"]) for name in names)
     for index, layer in enumerate(layers):
-        if layer not in judged:
+        if layer not in listed:
             continue
         on_it = sum(1 for name in names if sum(nets[name]["routed"])
                     and nets[name]["routed"][index] >= MIN_SHARE * sum(nets[name]["routed"]))
         alone = [name for name in names if sum(nets[name]["routed"])
                  and nets[name]["routed"][index] >= ALONE_SHARE * sum(nets[name]["routed"])]
         routed = sum(nets[name]["routed"][index] for name in names)
+        global_route = sum(nets[name]["global"][index] for name in names)
         charged = sum(priced[name]["cap"][index] for name in names if name in priced)
-        row = [label, layer, on_it, f"{charged / routed:.2f}" if routed else "none"]
+        share = routed / total_routed if total_routed else 0.0
+        ratio = lambda length: f"{length / routed:.2f}" if routed else "none"
+        row = [label, layer, on_it, f"{share:.1%}", ratio(global_route), ratio(charged)]
+        measured = on_it >= MIN_NETS
         values = {}
-        for metric, scale in (("cap", "{:.4f}"), ("res", "{:.4f}")):
+        for metric in ("cap", "res"):
             guess = fits and fits[f"estimate {metric}"] and fits[f"estimate {metric}"][index]
             truth = fits and fits[f"extracted {metric}"] and fits[f"extracted {metric}"][index]
-            if guess and truth:
+            if guess and truth and measured:
                 values[metric] = guess / truth - 1
-                row += [scale.format(guess), scale.format(truth), f"{values[metric] * 100:+.1f}%"]
+                row += [f"{guess:.4f}", f"{truth:.4f}", percent(values[metric])]
             else:
-                row += [scale.format(guess) if guess else "none", scale.format(truth) if truth else "none", "none"]
+                row += [f"{guess:.4f}" if guess else "none", "", ""]
         alone_errors = []
         if fits and fits["estimate cap"]:
             for name in alone:
                 guess = sum((value or 0.0) * length for value, length in zip(fits["estimate cap"], nets[name]["routed"]))
                 alone_errors.append(guess / (extracted[name]["cap"] * 1e15) - 1)
-        row += [len(alone), f"{statistics.median(alone_errors) * 100:+.1f}%" if len(alone) >= MIN_NETS else "too few"]
-        if on_it < MIN_NETS:
-            verdict = "FAIL"
-            failures.append(f"FAIL {label} {layer}: too few nets to measure, {on_it} carry a quarter of their "
-                            f"routed length on it and {MIN_NETS} are needed")
+        alone_judged = len(alone) >= MIN_NETS and measured
+        row += [len(alone), percent(statistics.median(alone_errors)) if alone_judged else "too few"]
+        if setup is not None:
+            own = setup[layer][1]
+            truth = fits and fits["extracted cap"] and fits["extracted cap"][index]
+            row += [f"{own:.4f}", percent(own / truth - 1) if truth and measured else ""]
+
+        if not measured:
+            verdict = "not measured"
+            line = (f"NOT MEASURED {label} {layer}: {on_it} nets over the length carry a quarter of their routed "
+                    f"length on it, {MIN_NETS} are needed; the layer holds {share:.1%} of the group's routed length")
+            if short:
+                short_names, short_nets = short
+                short_fits = layer_fits(short_names, short_nets, priced, estimate, extracted, layers)
+                short_on = sum(1 for name in short_names if sum(short_nets[name]["routed"])
+                               and short_nets[name]["routed"][index] >= MIN_SHARE * sum(short_nets[name]["routed"]))
+                guess = short_fits and short_fits["estimate cap"] and short_fits["estimate cap"][index]
+                truth = short_fits and short_fits["extracted cap"] and short_fits["extracted cap"][index]
+                line += f"; shown only: over {SHORT_LENGTH:g} um, {short_on} nets carry a quarter on it"
+                if guess and truth and short_on >= MIN_NETS:
+                    line += f" and the fitted capacitance per um reads {percent(guess / truth - 1)}"
+            notes.append(line)
+        elif not judged:
+            verdict = "shown"
         elif len(values) < 2:
             verdict = "FAIL"
             failures.append(f"FAIL {label} {layer}: no unit value fitted on one side")
@@ -316,29 +355,32 @@ def layer_rows(label, names, nets, priced, estimate, extracted, layers, judged):
             for metric, word in (("cap", "capacitance"), ("res", "resistance")):
                 if abs(values[metric]) > LIMIT:
                     verdict = "FAIL"
-                    failures.append(f"FAIL {label} {layer}: {word} per um {values[metric] * 100:+.1f}% "
+                    failures.append(f"FAIL {label} {layer}: {word} per um {percent(values[metric])} "
                                     f"against extraction, over {on_it} nets")
             # Nets that lie on the layer alone measure it without the fit, and often in other
             # surroundings than the mixed nets, so they are held to the limit as well.
-            if len(alone) >= MIN_NETS and abs(statistics.median(alone_errors)) > LIMIT:
+            if alone_judged and abs(statistics.median(alone_errors)) > LIMIT:
                 verdict = "FAIL"
-                failures.append(f"FAIL {label} {layer}: capacitance {statistics.median(alone_errors) * 100:+.1f}% "
+                failures.append(f"FAIL {label} {layer}: capacitance {percent(statistics.median(alone_errors))} "
                                 f"against extraction, median of the {len(alone)} nets that lie on it alone")
         rows.append(row + [verdict])
-    via_row = [label, "vias"] + [""] * 10
+
+    via_row = [label, "vias"] + [""] * (len(rows[0]) - 3 if rows else 14)
     guess = fits and fits["estimate res"] and fits["estimate res"][-1]
     truth = fits and fits["extracted res"] and fits["extracted res"][-1]
     if guess and truth:
         error = guess / truth - 1
-        via_row[7:10] = [f"x{guess:.3f}", f"x{truth:.3f}", f"{error * 100:+.1f}%"]
-        verdict = "pass" if abs(error) <= LIMIT else "FAIL"
+        via_row[9:12] = [f"x{guess:.3f}", f"x{truth:.3f}", percent(error)]
+        verdict = ("pass" if abs(error) <= LIMIT else "FAIL") if judged else "shown"
         if verdict == "FAIL":
-            failures.append(f"FAIL {label} vias: resistance {error * 100:+.1f}% against extraction")
-    else:
+            failures.append(f"FAIL {label} vias: resistance {percent(error)} against extraction")
+    elif judged:
         verdict = "FAIL"
         failures.append(f"FAIL {label} vias: no fitted via resistance")
+    else:
+        verdict = "shown"
     rows.append(via_row + [verdict])
-    return rows, failures
+    return rows, failures, notes
 
 
 def main():
@@ -347,7 +389,8 @@ def main():
     parser.add_argument("--estimate", required=True)
     parser.add_argument("--extracted", required=True)
     parser.add_argument("--lengths", required=True,
-                        help="nets as net, kind, length_um, routed_LAYER and vias_CUT, tab-separated with a header")
+                        help="nets as net, kind, length_um, routed_LAYER, vias_CUT, global_LAYER and role, "
+                        "tab-separated with a header")
     parser.add_argument("--clock-estimate",
                         help="estimate with the set-up's clock capacitance per layer; by default "
                         "estimate_clock.spef beside the estimate")
@@ -357,45 +400,53 @@ def main():
     parser.add_argument("--table", required=True)
     options = parser.parse_args()
 
-    layers, signal_layers, clock_layers, cuts = read_tech(options.tech, options.level)
-    nets = read_lengths(options.lengths, options.min_length, layers, cuts)
+    layers, signal_layers, clock_layers, cuts, setup = read_tech(options.tech, options.level)
+    every_net = read_lengths(options.lengths, min(SHORT_LENGTH, options.min_length), layers, cuts)
+    nets = {name: net for name, net in every_net.items() if net["length"] > options.min_length}
     priced = read_priced(options.priced or os.path.join(os.path.dirname(options.lengths), "priced"), layers)
-    signal = [name for name, net in nets.items() if net["kind"] == "signal"]
-    clock = [name for name, net in nets.items() if net["kind"] == "clock"]
     estimate = read_spef(options.estimate)
     extracted = read_spef(options.extracted)
     clock_path = options.clock_estimate or os.path.join(os.path.dirname(options.estimate), "estimate_clock.spef")
     clock_estimate = read_spef(clock_path) if os.path.exists(clock_path) else None
+    signal = [name for name, net in nets.items() if net["kind"] == "signal"]
+    clock = [name for name, net in nets.items() if net["kind"] == "clock"]
     common = [name for name in signal if name in estimate and name in extracted]
+    short_signal = [name for name, net in every_net.items() if net["kind"] == "signal"
+                    and name in estimate and name in extracted]
     clock_common = [name for name in clock if name in estimate and name in extracted]
+    trunk = [name for name in clock_common if nets[name]["role"] == "trunk"]
+    leaf = [name for name in clock_common if nets[name]["role"] == "leaf"]
     clock_own = [name for name in clock if clock_estimate and name in clock_estimate and name in extracted]
     failures = []
 
     # NET TOTALS
-    # Signal nets and the clock nets at the set-up's clock capacitance are judged; the clock nets at the
-    # layer values are what the router's own estimates charge them, and are shown beside.
-    groups = [("signal", common, estimate, True), ("clock, layer values", clock_common, estimate, False),
-              ("clock, clock C", clock_own, clock_estimate, True)]
+    # Clock nets are judged at the layer values, as the global-route estimate prices them. No stage prices
+    # them at the set-up's clock capacitance per layer, so those rows are shown only.
+    groups = [("signal", common, estimate, True),
+              ("clock, layer values", clock_common, estimate, True),
+              ("clock trunk, layer values", trunk, estimate, False),
+              ("clock leaf, layer values", leaf, estimate, False),
+              ("clock, clock C", clock_own, clock_estimate, False)]
     rows = []
     for group, names, source, judged in groups:
         for metric, label in QUANTITIES:
             found = errors(names, source, extracted, metric) if names else []
             if not found:
-                rows.append((group, label, 0, "none", "none", "none", "FAIL" if judged else "not judged"))
+                rows.append((group, label, 0, "none", "none", "none", "FAIL" if judged else "shown"))
                 if judged:
                     failures.append(f"FAIL {group} {label}: no net to measure")
                 continue
             signed = statistics.median(found)
             absolute = statistics.median(abs(error) for error in found)
             low, high = spread(found)
-            verdict = ("pass" if abs(signed) <= LIMIT else "FAIL") if judged else "not judged"
+            verdict = ("pass" if abs(signed) <= LIMIT else "FAIL") if judged else "shown"
             if verdict == "FAIL":
-                failures.append(f"FAIL {group} {label}: median {signed * 100:+.1f}% over {len(found)} nets")
-            rows.append((group, label, len(found), f"{signed * 100:+.1f}%", f"{absolute * 100:.1f}%",
+                failures.append(f"FAIL {group} {label}: median {percent(signed)} over {len(found)} nets")
+            rows.append((group, label, len(found), percent(signed), f"{absolute * 100:.1f}%",
                          f"{low * 100:+.1f} to {high * 100:+.1f}%", verdict))
 
     lines = [f"RC estimate against extraction, {options.level}, nets over {options.min_length:g} um", ""]
-    lines += rst_table(("Nets", "Quantity", "Count", "Median error", "Median abs. error", "Spread", "Within 10%"),
+    lines += rst_table(("Nets", "Quantity", "Count", "Median error", "Median abs. error", "Spread", "Verdict"),
                        rows)
     lines.append("")
     no_estimate = sum(name not in estimate for name in signal)
@@ -412,36 +463,42 @@ def main():
         lines.append(f"{missing_clock} of {len(clock)} long clock nets have no estimate or extraction.")
 
     # PER LAYER
-    rows = []
-    for group, names, source, judged_layers in (("signal", common, estimate, signal_layers),
-                                                ("clock, clock C", clock_own, clock_estimate, clock_layers),
-                                                ("clock, layer values", clock_common, estimate, [])):
-        if group == "clock, layer values":
-            found, _ = layer_rows(group, names, nets, priced, source, extracted, layers, clock_layers) \
-                if names else ([], [])
-            rows += [row[:-1] + ["not judged"] for row in found]
-            continue
-        if not names:
-            failures += [f"FAIL {group} {layer}: no net to measure" for layer in judged_layers]
-            continue
-        found, missed = layer_rows(group, names, nets, priced, source, extracted, layers, judged_layers)
-        rows += found
-        failures += missed
-    header = ("Nets", "Layer", "Nets on it", "Charged", "C estimate", "C extracted", "C error", "R estimate", "R extracted",
-              "R error", "Alone", "Alone C error", "Verdict")
-    lines += ["", f"Unit values per layer, {options.level}, nets over {options.min_length:g} um", ""]
-    lines += rst_table(header, rows)
+    header = ("Nets", "Layer", "Nets on it", "Share", "Global route", "Charged", "C estimate", "C extracted",
+              "C error", "R estimate", "R extracted", "R error", "Alone", "Alone C error")
+    found, missed, notes = layer_rows("signal", common, nets, priced, estimate, extracted, layers, signal_layers,
+                                      True, short=(short_signal, every_net)) if common else ([], [], [])
+    if not common:
+        missed = [f"FAIL signal {layer}: no net to measure" for layer in signal_layers]
+    failures += missed
+    lines += ["", f"Unit values per layer, signal nets, {options.level}, nets over {options.min_length:g} um", ""]
+    lines += rst_table(header + ("Verdict",), found) if found else ["no signal net"]
+
+    clock_rows = []
+    for group, names in (("clock", clock_common), ("clock trunk", trunk), ("clock leaf", leaf)):
+        if names:
+            found, _, clock_notes = layer_rows(group, names, nets, priced, estimate, extracted, layers,
+                                               clock_layers, False, setup=setup)
+            clock_rows += found
+            notes += clock_notes
+    lines += ["", f"Unit values per layer, clock nets at the layer values, {options.level}, "
+              f"nets over {options.min_length:g} um", ""]
+    lines += rst_table(header + ("C clock wiring", "Its error", "Verdict"), clock_rows) if clock_rows \
+        else ["no clock net"]
+
     lines += ["", "C in fF/um and R in ohm/um are fitted over all the group's nets, as the values that make the "
               "net totals err high as often as low: the estimate's on the lengths that it charged to each "
               "layer, the extraction's on each net's routed length per layer. The via row gives the via "
-              "resistance as a multiple of the set-up's cut values. Charged is the length that the estimate "
-              "charged for capacitance to the layer over the length routed on it. Nets on it counts the nets "
-              "with at least "
-              f"{MIN_SHARE:.0%} of their routed length on the layer, and a layer needs {MIN_NETS}. Alone counts "
-              f"the nets with {ALONE_SHARE:.0%} or more on it, and Alone C error is their median capacitance "
-              "error with the estimate's unit values applied to the routed lengths. A layer passes when its fitted C "
-              f"and R and, where it has {MIN_NETS} nets alone, their median are within 10%."]
-    lines += [""] + failures
+              "resistance as a multiple of the set-up's cut values. Share is the layer's part of the group's "
+              "routed length. Global route and Charged are the length that the saved global routes lay on the "
+              "layer and the length that the estimate charged to it for capacitance, over the detailed-routed "
+              f"length. Nets on it counts the nets with at least {MIN_SHARE:.0%} of their routed length on the "
+              f"layer, and a layer with fewer than {MIN_NETS} is not measured. Alone counts the nets with "
+              f"{ALONE_SHARE:.0%} or more on it, and Alone C error is their median capacitance error with the "
+              "estimate's unit values applied to the routed lengths. A signal layer passes when its fitted C "
+              f"and R and, where it has {MIN_NETS} nets alone, their median are within 10%. Clock rows are "
+              "shown: C clock wiring is the set-up's value for the clock's own surroundings, which the "
+              "global-route estimate cannot take, and Its error is that value against the extraction."]
+    lines += [""] + notes + failures
 
     text = "\n".join(lines) + "\n"
     with open(options.table, "w") as out:

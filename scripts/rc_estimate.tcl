@@ -6,20 +6,22 @@ set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
 # PER-LAYER ESTIMATE
-# The nominal per-layer RC, vias included, stands against the nominal extraction rules. It is applied to the
-# global routes that the detailed routes were made from, so each net is priced on its own layers and vias.
-source $tech_dir/rc_nominal.tcl
+# The level's nominal per-layer RC, vias included, stands against the nominal extraction rules. It is applied
+# to the global routes that the detailed routes were made from, so each net is priced on its own layers and
+# vias, clock nets at the layer values as the flow's global-route estimates price them.
+set nominal_file $tech_dir/rc_${level}_nominal.tcl
+source $nominal_file
 estimate_parasitics -global_routing -spef_file $out_dir/estimate.spef
 
 # CLOCK CAPACITANCE
-# The router prices clock nets by the layer values above and leaves set_wire_rc -clock aside. A second
-# estimate takes each layer's clock capacitance from the set-up, with the same resistance.
-set summary [open $tech_dir/rc_summary.tsv]
+# A second estimate takes each layer's clock capacitance from the level's set-up, with the same resistance.
+# No stage prices clock nets so, and its rows are shown only.
+set summary [open $tech_dir/rc_summary_${level}.tsv]
 set columns [split [gets $summary] \t]
 set layer_column [lsearch -exact $columns layer]
 set clock_column [lsearch -exact $columns clock_cap_ff_per_um]
 if {$layer_column < 0 || $clock_column < 0} {
-  error "$tech_dir/rc_summary.tsv has no layer or clock_cap_ff_per_um column"
+  error "$tech_dir/rc_summary_${level}.tsv has no layer or clock_cap_ff_per_um column"
 }
 set clock_cap [dict create]
 while {[gets $summary line] >= 0} {
@@ -28,7 +30,7 @@ while {[gets $summary line] >= 0} {
 }
 close $summary
 
-set nominal [open $tech_dir/rc_nominal.tcl]
+set nominal [open $nominal_file]
 foreach line [split [read $nominal] \n] {
   if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> layer resistance]} {
     set_layer_rc -layer $layer -resistance $resistance -capacitance [dict get $clock_cap $layer]
@@ -54,7 +56,7 @@ foreach layer [$tech getLayers] {
   }
 }
 set via_resistance [dict create]
-set nominal [open $tech_dir/rc_nominal.tcl]
+set nominal [open $nominal_file]
 foreach line [split [read $nominal] \n] {
   if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
     dict set via_resistance $via $resistance
@@ -77,14 +79,17 @@ foreach priced [concat $routing_layers vias none] {
 
 # ROUTED LENGTHS
 # Each net is listed with its detailed-routed length on every routing layer, vias aside, and its vias per
-# cut layer, as the extraction sees them.
+# cut layer, as the extraction sees them. Beside them stands its global-route length per layer, from the
+# saved guides: a guide over n gcells carries a route of n - 1 gcell pitches between gcell centres.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set gcell_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $gcell_x 1] - [lindex $gcell_x 0]}]
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set lengths [open $out_dir/lengths.tsv w]
 puts $lengths [join [concat net kind length_um [lmap layer $routing_layers {string cat routed_$layer}] \
-  [lmap cut $cut_layers {string cat vias_$cut}]] \t]
+  [lmap cut $cut_layers {string cat vias_$cut}] [lmap layer $routing_layers {string cat global_$layer}] role] \t]
 foreach net [$block getNets] {
   set wire [$net getWire]
   set kind [string tolower [$net getSigType]]
@@ -113,6 +118,33 @@ foreach net [$block getNets] {
   foreach cut $cut_layers {
     lappend row [expr {[dict exists $vias $cut] ? [dict get $vias $cut] : 0}]
   }
+  set global [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr global [[$guide getLayer] getName] [expr {max([$box dx], [$box dy], $gcell) - $gcell}]
+  }
+  foreach layer $routing_layers {
+    set length [expr {[dict exists $global $layer] ? [dict get $global $layer] : 0}]
+    lappend row [format %.2f [expr {$length / double($dbu)}]]
+  }
+
+  # A clock net is a trunk when one of its loads drives another clock net, else a leaf.
+  set role -
+  if {$kind eq "clock"} {
+    set role leaf
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      foreach pin [[$load getInst] getITerms] {
+        set driven [$pin getNet]
+        if {[$pin isOutputSignal] && $driven ne "NULL" && [$driven getSigType] eq "CLOCK"} {
+          set role trunk
+        }
+      }
+    }
+  }
+  lappend row $role
   puts $lengths [join $row \t]
 }
 close $lengths

@@ -49,6 +49,51 @@ GLOBAL_ROUTE_ADJUSTMENT = 0.3
 # tracks of a crossing wire, and a Metal1 rail as covering its width plus one track.
 CROSSING_TRACKS = 2
 
+# SURROUNDINGS PER LEVEL
+# Measured with --measure on run 015's routed layouts (build/LEVEL/final.def), along the signal and clock
+# wire of the nets that the RC check measures a layer by: over 100 um, with a quarter of it on the layer.
+# Per layer: occupancy of the first, second and further tracks beside the wire, each given that the nearer
+# ones are free, then the share of the wire's length that has metal of the layer below and of the layer
+# above in the same track cell (supply wires included).
+SURROUNDINGS_RUN = "015"
+SURROUNDINGS = {
+    "lane": {
+        "signal": {
+            "Metal2": ((0.191, 0.271, 0.177), 0.103, 0.258),
+            "Metal3": ((0.191, 0.358, 0.238), 0.198, 0.185),
+            "Metal4": ((0.247, 0.398, 0.197), 0.244, 0.104),
+            "Metal5": ((0.123, 0.342, 0.184), 0.160, 0.105),
+        },
+        "clock": {
+            "Metal2": ((0.053, 0.203, 0.168), 0.108, 0.254),
+            "Metal3": ((0.022, 0.359, 0.258), 0.209, 0.184),
+            "Metal4": ((0.013, 0.358, 0.219), 0.253, 0.096),
+            "Metal5": ((0.002, 0.133, 0.087), 0.206, 0.106),
+        },
+    },
+    "top": {
+        "signal": {
+            "Metal2": ((0.040, 0.037, 0.019), 0.107, 0.097),
+            "Metal3": ((0.195, 0.370, 0.161), 0.028, 0.036),
+            "Metal4": ((0.068, 0.114, 0.080), 0.131, 0.110),
+            "Metal5": ((0.284, 0.333, 0.143), 0.042, 0.083),
+        },
+        "clock": {
+            "Metal2": ((0.081, 0.145, 0.128), 0.108, 0.308),
+            "Metal3": ((0.005, 0.244, 0.378), 0.072, 0.063),
+            "Metal4": ((0.001, 0.209, 0.147), 0.318, 0.243),
+            "Metal5": ((0.003, 0.336, 0.237), 0.052, 0.108),
+            "TopMetal1": ((0.001, 0.129, 0.099), 0.023, 0.163),
+        },
+    },
+}
+# No measured signal net of the top runs on TopMetal1 on run 015, so that layer keeps the kit default.
+
+# MEASURING
+MEASURED_TRACKS = 6
+LONG_NET_UM = 100.0
+ON_LAYER_SHARE = 0.25
+
 # RC SPREAD
 # Sign-off scales the nominal rules' capacitance by these factors at its max and min RC corners.
 CORNER_CAP_SCALE = {"slow": 1.12, "fast": 0.88}
@@ -138,11 +183,13 @@ def side_capacitance(table, distance):
 
 
 def expected_side(table, pitch, width, spacing, occupancy):
-    """One side's capacitance per um when each track beside the wire is taken with the given probability."""
+    """One side's capacitance per um. The k-th track beside the wire is taken with the k-th occupancy (the
+    last one for every track beyond), given that the nearer tracks are free."""
     total = 0.0
     free = 1.0
     far = table[-1][0]
     track = 1
+    taken = 0
     while True:
         distance = track * pitch - width
         track += 1
@@ -150,8 +197,10 @@ def expected_side(table, pitch, width, spacing, occupancy):
             continue
         if distance >= far:
             return total + free * side_capacitance(table, far)
-        total += free * occupancy * side_capacitance(table, distance)
-        free *= 1.0 - occupancy
+        share = occupancy[min(taken, len(occupancy) - 1)]
+        taken += 1
+        total += free * share * side_capacitance(table, distance)
+        free *= 1.0 - share
 
 
 def rail_coverage(path):
@@ -170,14 +219,14 @@ def crossing_coverage(occupancy):
     return 1.0 - (1.0 - occupancy) ** CROSSING_TRACKS
 
 
-def layer_rc(level, name, layers, routing, tables, resistance, occupancy, coverage, pitch):
+def layer_rc(level, name, layers, routing, tables, resistance, occupancy, density_below, density_above, pitch):
     layer = layers[name]
     width = layer["width"]
     spacing = max(layer.get("spacing", 0.0), min(table[0][0] for key, table in tables.items() if key[0] == level))
     below = level - 1
     above = level + 1 if level < len(routing) else None
-    density_below = coverage.get(below, 0.0)
-    density_above = coverage.get(above, 0.0) if above else 0.0
+    if above is None:
+        density_above = 0.0
     environments = [
         ((level, "OVER", 0, None), (1 - density_below) * (1 - density_above)),
         ((level, "OVER", below, None), density_below * (1 - density_above)),
@@ -201,6 +250,108 @@ def layer_rc(level, name, layers, routing, tables, resistance, occupancy, covera
         capacitance += share * 2 * expected_side(table, pitch, width, spacing, occupancy)
         weight += share
     return resistance[level], capacitance / weight
+
+
+def read_routes(path, layers):
+    """Die size, and per net its kind, routed length and straight pieces (layer, x1, y1, x2, y2, width) in um."""
+    text = Path(path).read_text()
+    unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [float(value) / unit for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    nets = []
+    for section in ("SPECIALNETS", "NETS"):
+        body = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)[1]
+        for net in body.split("\n    - "):
+            kind = "supply"
+            if section == "NETS":
+                kind = "clock" if "+ USE CLOCK" in net else "signal" if "+ USE SIGNAL" in net else "other"
+            pieces = []
+            for layer, rest in re.findall(r"(?:ROUTED|NEW) (\w+) ([^\n]*)", net):
+                if layer not in layers:
+                    continue
+                width = layers[layer]["width"]
+                shape = re.match(r"(\d+) \+ SHAPE \w+ (.*)", rest)
+                if shape:
+                    width, rest = float(shape[1]) / unit, shape[2]
+                points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", rest)
+                if len(points) < 2 or width == 0:
+                    continue
+                x1, y1 = float(points[0][0]) / unit, float(points[0][1]) / unit
+                x2 = x1 if points[1][0] == "*" else float(points[1][0]) / unit
+                y2 = y1 if points[1][1] == "*" else float(points[1][1]) / unit
+                pieces.append((layer, x1, y1, x2, y2, width))
+            length = sum(abs(x2 - x1) + abs(y2 - y1) for _, x1, y1, x2, y2, _ in pieces)
+            nets.append((kind, length, pieces))
+    return die, nets
+
+
+def grid_cells(low, high, pitch):
+    """Track cells whose centre lies within [low, high], or the nearest one."""
+    first, last = -(-low // pitch), high // pitch
+    if first > last:
+        first = last = round((low + high) / 2 / pitch)
+    return max(int(first), 0), int(last)
+
+
+def measure_surroundings(path, layers, names):
+    """Occupancies and crossing shares of the measured nets' wire on each layer of a routed DEF, as SURROUNDINGS
+    holds them, and the length measured. Each layer is a row of bit masks on the cell grid, one per 0.42 um
+    of y, so a track beside a wire is the next row (horizontal layers) or the next bit (vertical layers)."""
+    die, nets = read_routes(path, {name: layers[name] for name in names})
+    rows = int(die[3] / GRID_Y) + 2
+    metal = {name: [0] * rows for name in names}
+    wire = {(name, kind): [0] * rows for name in names for kind in ("signal", "clock")}
+    for kind, length, pieces in nets:
+        on_layer = {}
+        for layer, x1, y1, x2, y2, _ in pieces:
+            on_layer[layer] = on_layer.get(layer, 0.0) + abs(x2 - x1) + abs(y2 - y1)
+        for layer, x1, y1, x2, y2, width in pieces:
+            half = width / 2
+            first_column, last_column = grid_cells(min(x1, x2) - half, max(x1, x2) + half, GRID_X)
+            first_row, last_row = grid_cells(min(y1, y2) - half, max(y1, y2) + half, GRID_Y)
+            bits = ((1 << (last_column - first_column + 1)) - 1) << first_column
+            along = (y1 == y2) if layers[layer]["direction"] == "HORIZONTAL" else (x1 == x2)
+            sampled = (kind in ("signal", "clock") and length > LONG_NET_UM
+                       and on_layer[layer] >= ON_LAYER_SHARE * length and along and (x1, y1) != (x2, y2))
+            for row in range(first_row, min(last_row, rows - 1) + 1):
+                metal[layer][row] |= bits
+                if sampled:
+                    wire[(layer, kind)][row] |= bits
+
+    found = {}
+    for index, name in enumerate(names):
+        horizontal = layers[name]["direction"] == "HORIZONTAL"
+        step = 1 if name in CELL_GRID_LAYERS else round(layers[name]["pitch"] / (GRID_Y if horizontal else GRID_X))
+        for kind in ("signal", "clock"):
+            sample = wire[(name, kind)]
+            total = sum(row.bit_count() for row in sample)
+            if not total:
+                continue
+            taken = [0, 0, 0]
+            seen = [0, 0, 0]
+            for sign in (1, -1):
+                free = list(sample)
+                for track in range(1, MEASURED_TRACKS + 1):
+                    slot = min(track, 3) - 1
+                    for row in range(rows):
+                        if horizontal:
+                            other = row + sign * step * track
+                            beside = metal[name][other] if 0 <= other < rows else 0
+                        elif sign > 0:
+                            beside = metal[name][row] >> (step * track)
+                        else:
+                            beside = metal[name][row] << (step * track)
+                        seen[slot] += free[row].bit_count()
+                        taken[slot] += (free[row] & beside).bit_count()
+                        free[row] &= ~beside
+            occupancy = tuple(hit / count if count else 0.0 for hit, count in zip(taken, seen))
+            shares = []
+            for other in (index - 1, index + 1):
+                covered = 0
+                if 0 <= other < len(names):
+                    covered = sum((row & metal[names[other]][number]).bit_count() for number, row in enumerate(sample))
+                shares.append(covered / total)
+            found[(name, kind)] = (occupancy, shares[0], shares[1], total * (GRID_X if horizontal else GRID_Y))
+    return found
 
 
 def track_pitch(name, layer):
@@ -254,7 +405,22 @@ def main():
                         "routed blocks at our density fill about a fifth")
     parser.add_argument("--clock-occupancy", type=float, default=0.1,
                         help="the same for clock wires, which the router keeps further apart")
+    parser.add_argument("--measure", nargs=2, metavar=("LEVEL", "DEF"),
+                        help="print the surroundings of a level's routed layout, as SURROUNDINGS holds them, and stop")
     args = parser.parse_args()
+
+    if args.measure:
+        level_name, path = args.measure
+        layers, routing, _ = read_tech_lef(TECH_LEF)
+        found = measure_surroundings(path, layers, routing)
+        for kind in ("signal", "clock"):
+            print(f"{level_name} {kind}: occupancy of tracks 1, 2 and further, share below, share above, length")
+            for name in routing:
+                if (name, kind) in found:
+                    occupancy, below, above, length = found[(name, kind)]
+                    print(f'    "{name}": (({", ".join(f"{value:.3f}" for value in occupancy)}), '
+                          f'{below:.3f}, {above:.3f}),  # {length:.0f} um')
+        return
 
     for path in (TECH_LEF, CELL_LEF, SLOW_LIB, PLATFORM_CONFIG, KIT_CELL_CONFIG, RCX_RULES):
         if not path.exists():
@@ -343,45 +509,62 @@ def main():
     highest = min(routing.index(limits["signal"][1]) for limits in LEVELS.values())
     shared_signal = routing[lowest:highest + 1]
 
-    # Only layers that carry signals at both levels cover a wire from above or below. TopMetal1 holds the
-    # lanes' supply straps, which cover a few percent of Metal5.
+    # Kit default, one occupancy for every layer. Only layers that carry signals at both levels cover a wire
+    # from above or below. TopMetal1 holds the lanes' supply straps, which cover a few percent of Metal5.
     coverage = {1: rail_coverage(CELL_LEF)}
     for name in routing[1:]:
         coverage[levels[name]] = crossing_coverage(args.occupancy) if name in shared_signal else 0.0
-    nominal = {}
-    clock = {}
-    for name in routing:
+
+    def default_rc(name, occupancy):
         level = levels[name]
-        pitch = track_pitch(name, layers[name])
-        nominal[name] = layer_rc(level, name, layers, routing, tables, resistance, args.occupancy, coverage, pitch)
-        clock[name] = layer_rc(level, name, layers, routing, tables, resistance, args.clock_occupancy, coverage, pitch)
+        return layer_rc(level, name, layers, routing, tables, resistance, (occupancy,), coverage.get(level - 1, 0.0),
+                        coverage.get(level + 1, 0.0), track_pitch(name, layers[name]))
+
+    nominal = {name: default_rc(name, args.occupancy) for name in routing}
+    clock = {name: default_rc(name, args.clock_occupancy) for name in routing}
+
+    # Each level from its own measured surroundings, the kit default where it has none.
+    level_values = {}
+    for level_name in LEVELS:
+        for kind, fallback in (("signal", nominal), ("clock", clock)):
+            values = {}
+            for name in routing:
+                measured = SURROUNDINGS[level_name][kind].get(name)
+                if measured:
+                    occupancy, below, above = measured
+                    values[name] = layer_rc(levels[name], name, layers, routing, tables, resistance, occupancy,
+                                            below, above, track_pitch(name, layers[name]))
+                else:
+                    values[name] = fallback[name]
+            level_values[(level_name, kind)] = values
 
     # Liberty units: kilohm and picofarad, so per um and per cut.
-    def rc_lines(scale, corner):
+    def rc_lines(signal_values, clock_values, scale, corner):
         option = f" -corner {corner}" if corner else ""
         text = []
         for name in routing:
-            res, cap = nominal[name]
+            res, cap = signal_values[name]
             text.append(f"set_layer_rc{option} -layer {name} -resistance {fmt(res)} -capacitance {fmt(cap * scale)}")
         for name in cuts:
             if "cut_resistance" in layers[name]:
                 text.append(f"set_layer_rc{option} -via {name} -resistance {fmt(layers[name]['cut_resistance'] / 1000)}")
         # Long signal nets run on every layer that both levels route on, most of them above Metal3.
-        for level_name, limits in (("signal", shared_signal), ("clock", ("Metal3", "Metal4"))):
-            chosen = nominal if level_name == "signal" else clock
+        for kind, limits in (("signal", shared_signal), ("clock", ("Metal3", "Metal4"))):
+            chosen = signal_values if kind == "signal" else clock_values
             res = sum(chosen[name][0] for name in limits) / len(limits)
             cap = sum(chosen[name][1] for name in limits) / len(limits) * scale
-            text.append(f"set_wire_rc{option} -{level_name} -resistance {fmt(res)} -capacitance {fmt(cap)}")
+            text.append(f"set_wire_rc{option} -{kind} -resistance {fmt(res)} -capacitance {fmt(cap)}")
         return text
 
-    lines = ["# NOMINAL"] + rc_lines(1.0, None)
+    # Shared files, read by synthesis and by each stage before its level's values
+    lines = ["# NOMINAL"] + rc_lines(nominal, clock, 1.0, None)
     (out / "rc_nominal.tcl").write_text("\n".join(lines) + "\n")
     lines = []
     for corner, scale in CORNER_CAP_SCALE.items():
-        lines += [f"# {corner.upper()} CORNER"] + rc_lines(scale, corner) + [""]
+        lines += [f"# {corner.upper()} CORNER"] + rc_lines(nominal, clock, scale, corner) + [""]
     (out / "rc_corners.tcl").write_text("\n".join(lines))
     for corner, scale in CORNER_CAP_SCALE.items():
-        (out / f"rc_{corner}.tcl").write_text("\n".join(rc_lines(scale, None)) + "\n")
+        (out / f"rc_{corner}.tcl").write_text("\n".join(rc_lines(nominal, clock, scale, None)) + "\n")
 
     summary = ["layer\tpitch_um\tres_ohm_per_um\tcap_ff_per_um\tclock_cap_ff_per_um\tcoverage"]
     for name in routing:
@@ -390,17 +573,45 @@ def main():
                        f"\t{clock[name][1] * 1000:.4f}\t{coverage[levels[name]]:.3f}")
     (out / "rc_summary.tsv").write_text("\n".join(summary) + "\n")
 
+    # Level files
+    for level_name in LEVELS:
+        signal_values = level_values[(level_name, "signal")]
+        clock_values = level_values[(level_name, "clock")]
+        lines = [f"# NOMINAL, {level_name.upper()}"] + rc_lines(signal_values, clock_values, 1.0, None)
+        (out / f"rc_{level_name}_nominal.tcl").write_text("\n".join(lines) + "\n")
+        summary = ["layer\tpitch_um\tres_ohm_per_um\tcap_ff_per_um\tclock_cap_ff_per_um\tsignal_from\tclock_from"]
+        for name in routing:
+            res, cap = signal_values[name]
+            sources = [f"run {SURROUNDINGS_RUN}" if name in SURROUNDINGS[level_name][kind] else "kit default"
+                       for kind in ("signal", "clock")]
+            summary.append(f"{name}\t{track_pitch(name, layers[name])}\t{res * 1000:.4f}\t{cap * 1000:.4f}"
+                           f"\t{clock_values[name][1] * 1000:.4f}\t{sources[0]}\t{sources[1]}")
+        (out / f"rc_summary_{level_name}.tsv").write_text("\n".join(summary) + "\n")
+
     # LAYER LIMITS
     for level_name, limits in LEVELS.items():
         low, high = limits["signal"]
         clock_low, clock_high = limits["clock"]
+        signal_values = level_values[(level_name, "signal")]
+        clock_values = level_values[(level_name, "clock")]
         lines = [
             f"set_routing_layers -signal {low}-{high} -clock {clock_low}-{clock_high}",
             f"set_global_routing_layer_adjustment {low}-{high} {GLOBAL_ROUTE_ADJUSTMENT}",
             f"set tech_min_signal_layer {low}",
             f"set tech_max_signal_layer {high}",
             f"set tech_max_supply_layer {limits['supply_top']}",
+            "",
+            "# PER-LAYER RC",
+            "# The level's own values replace the shared ones, which every stage has read before this file.",
+            "# Plain Tcl readers of these settings have no RC commands and pass over them.",
+            "if {[llength [info commands set_layer_rc]]} {",
+            "  if {[info exists fast_corner]} {",
         ]
+        for corner, scale in CORNER_CAP_SCALE.items():
+            lines += [f"    {line}" for line in rc_lines(signal_values, clock_values, scale, corner)]
+        lines += ["  } else {"]
+        lines += [f"    {line}" for line in rc_lines(signal_values, clock_values, CORNER_CAP_SCALE["slow"], None)]
+        lines += ["  }", "}"]
         (out / f"layers_{level_name}.tcl").write_text("\n".join(lines) + "\n")
 
     print(f"make_tech: wrote {out}")
