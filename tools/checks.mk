@@ -68,8 +68,9 @@ check-flat-timing:
 	$(FLAT_ENV) SIGNOFF_MODE=shift OUT_DIR=$(FLAT_DIR) $(ROUTER_RUN) -log $(FLAT_DIR)/shift.log scripts/flat_timing.tcl
 
 # PRE-ROUTE RC AGAINST EXTRACTION
-# The per-layer estimate is made on the routed design's own global routes, so only the RC
-# model differs from the extraction. RC_INPUT_DIR holds each level's final database and SPEF.
+# The estimate prices the routed design's own global routes with the level's per-layer RC, so it
+# differs from the extraction by the RC model and by the layers and lengths that global routing
+# chose. RC_INPUT_DIR holds each level's final database and SPEF.
 RC_INPUT_DIR ?= build
 .PHONY: check-rc check-rc-lane check-rc-top
 check-rc: check-rc-lane check-rc-top
