@@ -513,38 +513,51 @@ ECO stages repair setup up to their margin. The stage slack check requires
 each stage's worst slack less its margin to stand at most 0.2 ns above the
 sign-off setup slack.
 
-The margins were derived from one measurement of the layout before they were
-introduced, against sign-off slacks of +0.619 ns (lane) and +0.378 ns (top).
-Each margin is the stage's optimism over sign-off, rounded to the nearest
-0.05 ns. A stage that reads pessimistic gets no margin, except that the tree
-and global-route stages keep the 0.1 ns they repaired to before, so that
-they repair no less than they used to.
+Release 1.2 sets the margins again, after the per-layer RC of each level
+changed every stage's estimate. They come from trial run 016, the layout of
+release 1.2's RTL and RC set-up, against its sign-off setup slacks of
++0.795 ns (lane) and +0.305 ns (top). Each margin is the stage's worst slack
+less sign-off's, rounded to the nearest 0.05 ns, so a stage that reads
+pessimistic gets a negative margin. The tree, global-route and ECO stages
+repair to their margin, so the stage slack check also holds them within
+0.2 ns on the pessimistic side. A margin too far below sign-off makes these
+stages repair paths that meet. On run 013 the lane's global-route stage
+read 0.51 ns pessimistic at a 0.10 ns margin, and its repair resized 1,811
+cells and added 299 buffers.
 
 =========== =========== ========== ========== ======== ========== ========== ========
-Stage       Parasitics  Lane WNS   Lane over  Lane     Top WNS    Top over   Top
-                        (ns)       (ns)       margin   (ns)       (ns)       margin
+Stage       Parasitics  Lane WNS   Lane less  Lane     Top WNS    Top less   Top
+                        (ns)       sign-off   margin   (ns)       sign-off   margin
 =========== =========== ========== ========== ======== ========== ========== ========
-1_floorplan ideal       1.192      +0.573     0.55     -4.342     -4.720     0
-2_scan      ideal       0.941      +0.322     0.30     -4.801     -5.179     0
-3_grid      ideal       0.941      +0.322     0.30     -4.801     -5.179     0
-4_global    placement   0.537      -0.082     0        0.137      -0.241     0
-5_stitch    placement   0.523      -0.096     0        0.097      -0.281     0
-6_repair    placement   0.530      -0.089     0        0.560      +0.182     0.20
-7_detail    placement   0.553      -0.066     0        0.572      +0.194     0.20
-8_clock     placement   0.873      +0.254     0.25     0.257      -0.121     0.10
-9_global    global      0.259      -0.360     0.10     0.202      -0.176     0.10
+1_floorplan ideal       1.192      +0.397     0.40     -4.973     -5.278     -5.30
+2_scan      ideal       0.941      +0.146     0.15     -5.436     -5.741     -5.75
+3_grid      ideal       0.941      +0.146     0.15     -5.436     -5.741     -5.75
+4_global    placement   0.164      -0.631     -0.65    0.451      +0.146     0.15
+5_stitch    placement   0.114      -0.681     -0.70    0.445      +0.140     0.15
+6_repair    placement   -0.052     -0.847     -0.85    0.445      +0.140     0.15
+7_detail    placement   -0.013     -0.808     -0.80    0.453      +0.148     0.15
+8_clock     placement   0.947      +0.152     0.15     0.380      +0.075     0.10
+9_global    global      0.473      -0.322     -0.30    0.208      -0.097     -0.10
             route
-10_route    extracted   0.668      +0.049     0.05     0.380      +0.002     0
-11_eco      extracted   0.668      +0.049     0.05     0.380      +0.002     0
-final       extracted   0.668      +0.049     0.05     0.380      +0.002     0
+10_route    extracted   0.859      +0.064     0.05     0.311      +0.006     0
+11_eco      extracted   0.859      +0.064     0.05     0.311      +0.006     0
+final       extracted   0.859      +0.064     0.05     0.311      +0.006     0
 =========== =========== ========== ========== ======== ========== ========== ========
 
 The lane's ideal stages are optimistic by the wire delay that they leave
 out, and the floorplan stage also times the flops before they become scan
-flops (0.25 ns). The top's read several ns short because the reset synchronizer's
-output is not buffered until placement repair (11.2 ns through its mux to
-the lanes' ``core_rst_n``). The lane's tree stage has a built tree but
-estimated wires, and reads 0.25 ns better than the routed lane.
+flops (0.25 ns). The lane's placement stages read 0.6 to 0.85 ns
+pessimistic because setup is first repaired at the tree stage. Their worst
+paths (on trial run 016, ``u_ring_node.width_shift[0]`` to
+``u_estimator.busy[2][6]``, -0.052 ns at 6_repair) are mended there. The top's
+ideal stages read several ns short because the core reset synchronizer's
+output drives 542 pins through its scan mux unbuffered (11.6 ns to the
+lanes' ``core_rst_n``) until the reset fan-out is built.
+
+The margins of the repairing stages change what those stages build, so the
+final layout differs from trial run 016 from the lane's tree stage on, and
+the stage slack check judges the margins on the final layout
+(doc/correlation.rst).
 
 Power
 -----

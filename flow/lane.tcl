@@ -62,18 +62,19 @@ set route_top_layer Metal5
 set protect_block_pins 0
 
 # SETUP MARGINS
-# Each margin is the optimism over sign-off measured at that stage (doc/plan.rst). The tree, global-route
-# and ECO stages repair setup up to it.
+# Each margin is the stage's worst setup slack less sign-off's, measured on trial run 016, so a negative
+# margin is a stage that reads pessimistic (doc/plan.rst). The tree, global-route and ECO stages repair
+# setup up to it.
 set setup_margins {
-  1_floorplan 0.55
-  2_scan      0.30
-  3_grid      0.30
-  4_global    0.0
-  5_stitch    0.0
-  6_repair    0.0
-  7_detail    0.0
-  8_clock     0.25
-  9_global    0.10
+  1_floorplan 0.40
+  2_scan      0.15
+  3_grid      0.15
+  4_global    -0.65
+  5_stitch    -0.70
+  6_repair    -0.85
+  7_detail    -0.80
+  8_clock     0.15
+  9_global    -0.30
   10_route    0.05
   11_eco      0.05
   final       0.05

@@ -63,17 +63,18 @@ set route_top_layer TopMetal1
 set protect_block_pins 1
 
 # SETUP MARGINS
-# As in the lane, each margin is the optimism measured at that stage (doc/plan.rst).
+# As in the lane, from trial run 016. Until the reset fan-out is built after global placement, the core
+# reset's scan mux drives 542 pins alone (11.6 ns), so the first stages read far below sign-off.
 set setup_margins {
-  1_floorplan 0.0
-  2_scan      0.0
-  3_grid      0.0
-  4_global    0.0
-  5_stitch    0.0
-  6_repair    0.20
-  7_detail    0.20
+  1_floorplan -5.30
+  2_scan      -5.75
+  3_grid      -5.75
+  4_global    0.15
+  5_stitch    0.15
+  6_repair    0.15
+  7_detail    0.15
   8_clock     0.10
-  9_global    0.10
+  9_global    -0.10
   10_route    0.0
   11_eco      0.0
   final       0.0
