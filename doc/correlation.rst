@@ -77,10 +77,13 @@ The same measurement on run 016 moves q1 of every signal layer by 0.032 at
 most (the top's Metal5, 0.284 to 0.252), so the surroundings of the two
 layouts are close.
 
-No measured signal net of the top lies on TopMetal1, so that layer, Metal1
-and TopMetal2 keep the kit default: one occupancy of 0.2 (0.1 for clock
-wires) on every track, 36% crossing cover from Metal2 to Metal5 and the
-Metal1 rails' 22.8%. The shared files ``rc_nominal.tcl``, ``rc_slow.tcl``,
+The top's TopMetal1 carries the lane clock trunk and no signal wire
+(2,767 um of clock wire and none of signal on run 015, 2,044 um and 4 um on
+run 016, as ``--measure`` prints for every net). Its signal value is
+therefore set from the clock wire's surroundings, like its clock value.
+Metal1 and TopMetal2, and TopMetal1 in the lane, keep the kit default: one
+occupancy of 0.2 (0.1 for clock wires) on every track, 36% crossing cover
+from Metal2 to Metal5 and the Metal1 rails' 22.8%. The shared files ``rc_nominal.tcl``, ``rc_slow.tcl``,
 ``rc_fast.tcl`` and ``rc_corners.tcl`` keep that default for every layer.
 Synthesis reads them, and they are byte for byte those of run 015, so the
 netlists did not change with the per-level values.
@@ -99,11 +102,11 @@ Metal2    0.4400    0.1293      0.0959      0.1091      0.1121
 Metal3    0.4400    0.1397      0.1342      0.1144      0.1042
 Metal4    0.4400    0.1359      0.0987      0.1038      0.1022
 Metal5    0.4400    0.1237      0.1466      0.0920      0.1040
-TopMetal1 0.0110    0.1272 (d)  0.1272 (d)  0.1202 (d)  0.0950
+TopMetal1 0.0110    0.1272 (d)  0.0950 (c)  0.1202 (d)  0.0950
 TopMetal2 0.0055    0.0899 (d)  0.0899 (d)  0.0761 (d)  0.0761 (d)
 ========= ========= =========== =========== =========== ===========
 
-(d) is the kit default. Vias Via1 to Via4 are 20 ohm a cut, TopVia1 4 ohm
+(d) is the kit default and (c) the clock wire's value. Vias Via1 to Via4 are 20 ohm a cut, TopVia1 4 ohm
 and TopVia2 2.2 ohm. The clock capacitance reaches the stages only as the
 average of Metal3 and Metal4 in ``set_wire_rc -clock``, which the placement
 estimates read. The global-route estimate has no clock value and prices
@@ -171,10 +174,10 @@ lane  clock, clock C            015 283   -17.4%  +7.3%   -16.0%      shown
 lane  clock, clock C            016 285   -17.4%  +8.6%   -15.1%      shown
 top   signal                    015 867   -10.7%  +1.9%   -9.9%       FAIL
 top   signal                    016 827   -9.0%   +1.9%   -6.8%       pass
-top   clock, layer values       015 55    +10.8%  +1.4%   +12.5%      FAIL
-top   clock, layer values       016 52    +10.8%  +1.3%   +13.4%      FAIL
-top   clock trunk, layer values 015 42    +19.0%  +1.3%   +21.2%      shown
-top   clock trunk, layer values 016 41    +17.5%  +1.2%   +19.9%      shown
+top   clock, layer values       015 55    +9.1%   +1.4%   +12.5%      FAIL
+top   clock, layer values       016 52    +9.9%   +1.3%   +12.9%      FAIL
+top   clock trunk, layer values 015 42    +13.7%  +1.3%   +18.3%      shown
+top   clock trunk, layer values 016 41    +14.6%  +1.2%   +18.3%      shown
 top   clock leaf, layer values  015 13    -17.9%  +6.0%   -4.8%       shown
 top   clock leaf, layer values  016 11    -12.1%  +13.9%  -19.6%      shown
 top   clock, clock C            015 55    -15.2%  +1.4%   -12.1%      shown
@@ -200,12 +203,12 @@ Run Level Layer Nets on it Global route Charged C set-up C OpenRCX C error R err
 015 top   M3    443        1.07         1.05    0.1342   0.1452    -7.6%   -0.0%   74         +18.4%        FAIL
 015 top   M4    193        0.94         0.75    0.0987   0.0982    +0.5%   +0.1%   59         +7.1%         pass
 015 top   M5    492        0.94         1.00    0.1466   0.1391    +5.3%   +0.0%   118        +23.7%        FAIL
-015 top   TM1   0                               0.1272                             0                        not measured
+015 top   TM1   0                               0.0950                             0                        not measured
 016 top   M2    86         1.13         0.93    0.0959   0.0979    -2.0%   +0.2%   37         -0.4%         pass
 016 top   M3    442        1.07         1.03    0.1342   0.1437    -6.6%   -0.0%   64         +14.4%        FAIL
 016 top   M4    168        0.94         0.73    0.0987   0.0946    +4.3%   +0.1%   56         +9.2%         pass
 016 top   M5    449        0.93         0.99    0.1466   0.1392    +5.3%   +0.0%   98         +13.0%        FAIL
-016 top   TM1   0                               0.1272                             0                        not measured
+016 top   TM1   0                               0.0950                             0                        not measured
 === ===== ===== ========== ============ ======= ======== ========= ======= ======= ========== ============= ============
 
 The top's signal TopMetal1 carries no net over 100 um with a quarter on
@@ -241,11 +244,29 @@ lane's trunk nets read +9.2% to +29.9% on Metal2 to Metal4 and its leaf
 nets +9.2% to +46.4%, and of the top's clock layers only the trunk's Metal5
 is measured (+39.5% on run 015).
 
+The top's rows are priced with TopMetal1 at the clock wire's value. Run
+016 was laid out with the kit default there (0.1272 fF/um), which the
+check read so:
+
+====================== === ========== ========== ========== ==========
+Top clock nets, layer  Run C, TM1     Delay,     C, TM1     Delay,
+values                     0.1272     TM1 0.1272 0.0950     TM1 0.0950
+====================== === ========== ========== ========== ==========
+all                    015 +10.8%     +12.5%     +9.1%      +12.5%
+all                    016 +10.8%     +13.4%     +9.9%      +12.9%
+trunk                  015 +19.0%     +21.2%     +13.7%     +18.3%
+trunk                  016 +17.5%     +19.9%     +14.6%     +18.3%
+====================== === ========== ========== ========== ==========
+
+Apart from the set-up value shown for TopMetal1, no other figure of either
+level moved, since no long signal net lies on TopMetal1 and the lane's files
+did not change.
+
 Verdicts: the lane fails on run 015 (signal Metal5 fitted +13.0%) and
-passes on run 016. The top fails on both: its clock nets at the layer
-values (+10.8% in capacitance, +12.5% and +13.4% in delay), the alone nets
-of signal Metal3 and Metal5, and on run 015 also its signal capacitance
-median (-10.7%).
+passes on run 016. The top fails on both: the delay of its clock nets at
+the layer values (+12.5% and +12.9%), the alone nets of signal Metal3 and
+Metal5, and on run 015 also its signal capacitance median (-10.7%). Its
+clock capacitance median now passes on both (+9.1% and +9.9%).
 
 Length charged to each layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,18 +296,38 @@ Two smaller effects remain:
   against 1.17 and 0.90), inside the router's estimator. The global routes
   themselves carry 1.15 and 0.94. We found no setting for it.
 
-The estimate also gives a via no capacitance. A fit of the extraction with a
-term per via puts 0.12 fF on each via in the lane and 0.39 fF at the top,
-and 5% of the long nets' capacitance on the vias at both levels. This and the short gcell
-lengths are why the signal medians read -7% to -11% while the fitted
-per-layer values agree within a few percent.
+The estimate also gives a via no capacitance, and it cannot take one. The
+router accepts ``set_layer_rc -via Via2 -capacitance`` without a word and
+writes a byte-identical estimate on run 016, and OpenROAD itself drops the
+value with a warning. A fit of the extraction with a term per via puts
+0.39 fF on each via at the top (0.387 on run 016, 0.385 on run 015), 5.0%
+of the long signal nets' capacitance. That is as much as 3 um of Metal3
+wire, and the term takes up layer capacitance of the short mixed nets, whose
+via count rises with their Metal3 length:
+
+* With the via term the top's fitted Metal3 falls from 0.1437 to
+  0.1166 fF/um and Metal5 from 0.1392 to 0.1331 (run 016; 0.1452 to 0.1153
+  and 0.1391 to 0.1290 on run 015).
+* Adding 0.387 fF per routed via to the present estimate moves the top's
+  signal median from -9.0% to +4.8% and its clock median from +9.9% to
+  +33.8% (run 016), so the fitted via term and the layer values cannot be
+  used together.
+
+The missing via capacitance and the short gcell lengths are still why the
+signal medians read -7% to -11% while the fitted per-layer values agree
+within a few percent.
 
 Clock nets and the estimate's limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock wires use no non-default rule, but the router keeps the track next to
-them nearly always free (q1 of 0.001 to 0.08 against 0.04 to 0.28 for
-signal wires). At the layer values their capacitance per um therefore reads
+The clock tree's upper nets carry the rule that tree synthesis writes by
+default (``CTS_NDR_0``: 0.44 um spacing on Metal3 and Metal5, 0.56 um on
+Metal2 and Metal4), which rules out the first track beside the wire. At the
+top it covers 24 of the 52 long clock nets on run 016 (25 of 55 on run 015),
+all of them trunks, and in the lane 12 of 285. The other clock nets carry no
+rule, and yet the router leaves the track beside them nearly as empty (q1
+of 0.003 on Metal5 and 0.027 on Metal3 at the top, run 016). Over all clock
+wires q1 is 0.001 to 0.08, against 0.04 to 0.28 for signal wires. At the layer values their capacitance per um therefore reads
 10% to 52% high on every measured layer, while the clock's own values read
 -8.7% to +7.9%. The global-route estimate has one value per layer for every
 net, so it cannot take the clock's value. This is the estimate's limit.
@@ -300,9 +341,9 @@ stage, the last one before extraction:
   +5.1% in delay on run 016), so that stage sees clock wire delays a few
   percent long, common to most launch and capture paths.
 * Top: the H-tree trunks run on Metal5 and TopMetal1 in the north strip,
-  and the trunk nets also on Metal3, with almost no neighbour. They read
-  +17.5% in capacitance and +19.9% in wire delay on run 016, the leaf nets
-  -12.1% and -19.6%. The global-route stage's slack reads 0.103 ns below
+  and the trunk nets also on Metal3, with almost no neighbour. With
+  TopMetal1 at the clock wire's value they read +14.6% in capacitance and
+  +18.3% in wire delay on run 016, the leaf nets -12.1% and -19.6%. The global-route stage's slack reads 0.103 ns below
   the final stage's on run 016 (0.208 against 0.311 ns). That includes the
   clock error and the repair after the stage, and we did not separate the
   two.
@@ -311,19 +352,44 @@ Causes of the remaining misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Resistance is right everywhere (fitted within 0.3%), and so are the vias.
-* The top's nets that lie on Metal3 or Metal5 alone run in emptier
-  surroundings than the mixed nets. On run 015 they measure q1 of
-  0.12 and 0.17 with almost nothing crossing, against 0.20 and 0.28 for all
-  nets on the layers. One value per layer cannot serve both: on run 016 the
-  fit wants 0.1437 fF/um on Metal3 and the alone nets 0.117, so no value is
-  within 10% of both. Metal5 would pass both only between 0.125 and
-  0.143 fF/um, against the measured 0.1466.
+* The top's alone nets lie where the mixed nets lie. Of their Metal3 and
+  Metal5 wire 99% to 100% runs in the north strip, against 96% to 97% for
+  the mixed nets, and the rest in the centre column. The channels between
+  lanes carry no Metal3 or Metal5 wire of the top, because the lanes'
+  halos close them. Region
+  therefore does not separate the two groups, and no weighting by region
+  can.
+* Within the strip the alone nets are long single-layer runs (median
+  890 um on run 016) with emptier surroundings and few vias. On run 016
+  they measure q1 of 0.089 on Metal3 and 0.169 on Metal5 and 0.8 and 1.2
+  vias per 100 um, against 0.207 and 0.297 and 4.4 and 2.5 for the nets
+  with a quarter to 90% on the layer.
+* The surroundings model holds for each group within 7%. At the alone
+  nets' own q1 and crossing shares it gives 0.1127 fF/um on Metal3 and
+  0.1273 on Metal5 on run 016, against their extracted 0.1171 and 0.1280
+  per um of net, vias included (0.1187 against 0.1114 on Metal3, run 015).
+* One value per layer cannot serve both groups. On run 016 the fit wants
+  0.1437 fF/um on Metal3 and the alone nets 0.117, and no value is within
+  10% of both. Most of that gap is the mixed nets' via capacitance, which
+  the fit without a via term puts on Metal3 (above). Metal5 would pass both
+  on both layouts only between 0.1253 and 0.1304 fF/um, and there the top's
+  signal median falls to -13.6% on run 016.
+* Other weightings move the values the wrong way. Weighting each measured
+  net alike, as the medians do, raises q1 (Metal3 0.243, Metal5 0.305 on
+  run 015). Measuring all wire on the layer gives q1 of 0.214 and 0.274 in
+  the north strip, close to the present figures.
 * The lane's Metal5 fit reads +13.0% on run 015 and +9.9% on run 016, while
   its alone nets read +7.0% and +9.2%. The model with the measured
   surroundings gives more than the fit on the lane's Metal5 only. Both
   layouts leave it close to the limit.
-* The top's clock median is the estimate's limit above. Its figure is
-  +10.8% in capacitance on both layouts.
+* The top's clock median is the estimate's limit above. With TopMetal1 at
+  the clock wire's value its capacitance passes (+9.1% and +9.9%) and its
+  delay does not (+12.5% and +12.9%). No layer value fixes the delay
+  without pushing the signal median out. With Metal5 at 0.92 times its
+  value the clock delay reads +3.6% and +8.8%, and the signal median -14.1%
+  and -11.9% (runs 015 and 016). The signal median needs the layers
+  higher for the vias' capacitance, and the clock and the alone nets need
+  them lower for their empty surroundings.
 
 Stage slack after the per-level set-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,7 +586,10 @@ Per-layer RC values          ``make tech`` with those figures          none, fro
                                                                        kit and them
 RC, both layouts             ``make check-rc`` by hand, on run 015's   runs 015
                              folder (``RC_INPUT_DIR``) and on run      and 016
-                             016's build
+                             016's build, TopMetal1 of the top at
+                             the clock wire's value
+Alone nets, vias, clock rule per-net figures from the final DEFs,      runs 015
+                             SPEFs and databases, by hand              and 016
 Stage slacks, RC section     stage logs of runs 015 and 016            runs 015
                                                                        and 016
 Stage slacks and margins     ``make check-stage-slack`` in the own     run 013,

@@ -87,7 +87,9 @@ SURROUNDINGS = {
         },
     },
 }
-# No measured signal net of the top runs on TopMetal1 on run 015, so that layer keeps the kit default.
+# The top's TopMetal1 holds the lane clock trunk and no signal wire (run 015: 2,767 um of clock wire, none of
+# signal), so its one value is set from the clock wire's surroundings.
+CLOCK_LAYERS = {"lane": (), "top": ("TopMetal1",)}
 
 # MEASURING
 MEASURED_TRACKS = 6
@@ -294,8 +296,9 @@ def grid_cells(low, high, pitch):
 
 def measure_surroundings(path, layers, names):
     """Occupancies and crossing shares of the measured nets' wire on each layer of a routed DEF, as SURROUNDINGS
-    holds them, and the length measured. Each layer is a row of bit masks on the cell grid, one per 0.42 um
-    of y, so a track beside a wire is the next row (horizontal layers) or the next bit (vertical layers)."""
+    holds them, and the length measured, then the signal and clock wire of every net on each layer. Each layer
+    is a row of bit masks on the cell grid, one per 0.42 um of y, so a track beside a wire is the next row
+    (horizontal layers) or the next bit (vertical layers)."""
     die, nets = read_routes(path, {name: layers[name] for name in names})
     rows = int(die[3] / GRID_Y) + 2
     metal = {name: [0] * rows for name in names}
@@ -317,6 +320,9 @@ def measure_surroundings(path, layers, names):
                 if sampled:
                     wire[(layer, kind)][row] |= bits
 
+    laid = {(name, kind): sum(abs(x2 - x1) + abs(y2 - y1) for net_kind, _, pieces in nets if net_kind == kind
+                              for layer, x1, y1, x2, y2, _ in pieces if layer == name)
+            for name in names for kind in ("signal", "clock")}
     found = {}
     for index, name in enumerate(names):
         horizontal = layers[name]["direction"] == "HORIZONTAL"
@@ -351,7 +357,7 @@ def measure_surroundings(path, layers, names):
                     covered = sum((row & metal[names[other]][number]).bit_count() for number, row in enumerate(sample))
                 shares.append(covered / total)
             found[(name, kind)] = (occupancy, shares[0], shares[1], total * (GRID_X if horizontal else GRID_Y))
-    return found
+    return found, laid
 
 
 def track_pitch(name, layer):
@@ -412,7 +418,7 @@ def main():
     if args.measure:
         level_name, path = args.measure
         layers, routing, _ = read_tech_lef(TECH_LEF)
-        found = measure_surroundings(path, layers, routing)
+        found, laid = measure_surroundings(path, layers, routing)
         for kind in ("signal", "clock"):
             print(f"{level_name} {kind}: occupancy of tracks 1, 2 and further, share below, share above, length")
             for name in routing:
@@ -420,6 +426,8 @@ def main():
                     occupancy, below, above, length = found[(name, kind)]
                     print(f'    "{name}": (({", ".join(f"{value:.3f}" for value in occupancy)}), '
                           f'{below:.3f}, {above:.3f}),  # {length:.0f} um')
+            print(f"{level_name} {kind}: wire on each layer, every net, um")
+            print("    " + ", ".join(f"{name} {laid[(name, kind)]:.0f}" for name in routing))
         return
 
     for path in (TECH_LEF, CELL_LEF, SLOW_LIB, PLATFORM_CONFIG, KIT_CELL_CONFIG, RCX_RULES):
@@ -530,6 +538,8 @@ def main():
             values = {}
             for name in routing:
                 measured = SURROUNDINGS[level_name][kind].get(name)
+                if name in CLOCK_LAYERS[level_name]:
+                    measured = SURROUNDINGS[level_name]["clock"][name]
                 if measured:
                     occupancy, below, above = measured
                     values[name] = layer_rc(levels[name], name, layers, routing, tables, resistance, occupancy,
@@ -584,6 +594,8 @@ def main():
             res, cap = signal_values[name]
             sources = [f"run {SURROUNDINGS_RUN}" if name in SURROUNDINGS[level_name][kind] else "kit default"
                        for kind in ("signal", "clock")]
+            if name in CLOCK_LAYERS[level_name]:
+                sources[0] = f"run {SURROUNDINGS_RUN}, clock wire"
             summary.append(f"{name}\t{track_pitch(name, layers[name])}\t{res * 1000:.4f}\t{cap * 1000:.4f}"
                            f"\t{clock_values[name][1] * 1000:.4f}\t{sources[0]}\t{sources[1]}")
         (out / f"rc_summary_{level_name}.tsv").write_text("\n".join(summary) + "\n")
