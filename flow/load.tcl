@@ -72,6 +72,11 @@ proc save_stage {name} {
   set margin [dict get $::setup_margins $name]
   puts [format "%s: worst setup slack %.3f ns, setup margin %.2f ns, slack less margin %.3f ns" \
     $name $slack $margin [expr {$slack - $margin}]]
+  set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+  set flops [llength [lsearch -all -regexp $names {^spare_flop_[0-9]+$}]]
+  set gates [expr {[llength [lsearch -all -regexp $names {^spare_[a-z0-9]+_[0-9]+$}]] - $flops}]
+  set ties [llength [lsearch -all -regexp $names {^spare_[a-z0-9]+_[0-9]+_tie_(low|high)$}]]
+  puts "spares: $gates gates, $flops flops, $ties ties"
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }

@@ -1,12 +1,19 @@
 set stage_input 4_global
 source flow/load.tcl
 set block [ord::get_db_block]
+source flow/spares.tcl
 set dbu [$block getDbUnitsPerMicron]
 
 # FLOPS BY CLOCK
+# Spare flops have their clock tied and join no chain.
 set domains [dict create]
+set passed 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $tech_scan_flops [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  if {[regexp $spare_flop_name [$inst getName]]} {
+    incr passed
     continue
   }
   set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
@@ -15,6 +22,7 @@ foreach inst [$block getInsts] {
   }
   dict lappend domains [lindex $clocks 0] $inst
 }
+puts "spare flops left off the chains: $passed"
 foreach clock [dict keys $domains] {
   if {![dict exists $scan_chains $clock]} {
     error "[llength [dict get $domains $clock]] flops on $clock, which has no chain"
@@ -153,8 +161,25 @@ puts "long scan links buffered: $buffers"
 global_connect
 
 # CONSTRAINT GAPS
+# The spare flops' clock pins are tied, so they are listed as unclocked. Those pins alone are taken
+# off the report, and its count must then be exactly theirs.
 check_setup -verbose > $build_dir/5_stitch.setup.rpt
-if {[file size $build_dir/5_stitch.setup.rpt] > 0} {
+set report [open $build_dir/5_stitch.setup.rpt]
+set gaps {}
+set spare_clocks 0
+foreach line [split [read $report] "\n"] {
+  if {[regexp "^\\s+[string range $spare_flop_name 1 end-1]/CLK\$" $line]} {
+    incr spare_clocks
+  } elseif {[string trim $line] ne ""} {
+    lappend gaps $line
+  }
+}
+close $report
+set header [lsearch -regexp $gaps "There (are|is) $spare_clocks unclocked register"]
+if {$header >= 0} {
+  set gaps [lreplace $gaps $header $header]
+}
+if {$spare_clocks != $passed || [llength $gaps]} {
   error "the constraints leave gaps, see $build_dir/5_stitch.setup.rpt"
 }
 

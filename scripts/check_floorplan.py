@@ -7,6 +7,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from scan_chains import SPARE_FLOP
+
 UTILIZATION = (0.50, 0.54)
 BANK_CHANNEL = (80.0, 100.0)
 PLAIN_CHANNEL_MAX = 30.0
@@ -382,6 +384,8 @@ def trace_clock(net, design, drivers, macros, depth=0):
 def check_scan(design, macros, level, settings):
     scan_flops = settings["tech_scan_flops"].split()
     flops = {name for name, item in design["components"].items() if item["master"] in scan_flops}
+    spares = {name for name in flops if SPARE_FLOP.fullmatch(name)}
+    flops -= spares
     pin_net = {}
     drivers = {}
     for net, pins in design["nets"].items():
@@ -425,6 +429,13 @@ def check_scan(design, macros, level, settings):
         check(bool(chain) and ends, f"chain {number} runs from scan_in to scan_out through {len(chain)} flops")
         chains[number] = chain
     check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops on a chain")
+    ties = {name for name in macros if re.match(r"sg13g2_tie(hi|lo)$", name)}
+    untied = sorted(name for name in spares for pin in ("D", "SCD", "SCE", "CLK", "RESET_B")
+                    if design["components"].get(drivers.get(pin_net.get((name, pin)), ("",))[0], {}).get("master")
+                    not in ties)
+    check(not (spares & seen) and not untied, f"{len(spares - seen)} of {len(spares)} spare flops off the chains, "
+          "every input tied" +
+          (f" ({untied[0]} is not)" if untied else ""))
     domains = defaultdict(list)
     for number, chain in chains.items():
         clocks = {trace_clock(pin_net.get((inst, "CLK")), design, drivers, macros) for inst in chain}

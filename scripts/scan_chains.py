@@ -1,4 +1,9 @@
 import re
+from collections import defaultdict
+
+# Spare cells for metal-only changes, made by the layout. An ECO that takes one renames it.
+SPARE = re.compile(r"spare_([a-z0-9]+)_\d+")
+SPARE_FLOP = re.compile(r"spare_flop_\d+")
 
 
 # LIBERTY
@@ -195,17 +200,22 @@ class Design:
         self.cells = cells
         self.blocks = blocks
         self.drivers = {}
+        self.readers = defaultdict(list)
         self.flops = {}
         self.gates = {}
         self.problems = []
         for left, right in module.assigns:
             self.drivers[left] = ("assign", right)
+            self.readers[right].append(("assign", left))
         for master, name, pins in module.instances:
             if master in blocks:
                 for pin, bits in pins.items():
                     if pin == "scan_out":
                         for offset, bit in enumerate(bits):
                             self.drivers[bit] = ("block", name, master, len(bits) - 1 - offset)
+                    else:
+                        for bit in bits:
+                            self.readers[bit].append((name, pin))
                 continue
             info = cells.get(master)
             if info is None:
@@ -215,6 +225,9 @@ class Design:
                 if pin in info["outputs"]:
                     for bit in bits:
                         self.drivers[bit] = ("cell", name, master, pin)
+                elif pin in info["inputs"]:
+                    for bit in bits:
+                        self.readers[bit].append((name, pin))
             if info["flop"]:
                 self.flops[name] = (master, pins)
             elif info["gate"]:
@@ -258,6 +271,26 @@ class Design:
             inverted ^= through[1]
             bit = self.net(name, through[0])
         return ("loop", bit), inverted
+
+    def spare_faults(self, name):
+        """What keeps a spare from being free: an input not on a tie of its own, or an output with a load."""
+        master, pins = self.instances[name]
+        info = self.cells[master]
+        faults = []
+        for pin in sorted(info["inputs"]):
+            bits = pins.get(pin, [])
+            driver = self.drivers.get(bits[0]) if len(bits) == 1 else None
+            tie = driver is not None and driver[0] == "cell" \
+                and self.cells[driver[2]]["outputs"].get(driver[3]) in ("0", "1")
+            if not tie:
+                faults.append(f"{pin} is not on a tie cell")
+            elif {reader for reader, _ in self.readers[bits[0]]} != {name}:
+                faults.append(f"{pin} shares its tie with other cells")
+        for pin in sorted(info["outputs"]):
+            for bit in pins.get(pin, []):
+                if self.readers.get(bit) or self.module.ports.get(bit.split("[")[0]) == "output":
+                    faults.append(f"{pin} drives a load")
+        return faults
 
     def clock_root(self, instance):
         bit = self.net(instance, "CLK")
@@ -340,8 +373,18 @@ def trace(module, cells, count, clocks, blocks):
                       "clock": roots[0] if len(roots) == 1 else None,
                       "first": names[0] if names else None, "last": names[-1] if names else None})
 
+    # SPARES
+    # Spare flops are left off the chains, and only a free spare is taken as one.
+    spares = sorted(name for _, name, _ in module.instances if SPARE.fullmatch(name))
+    for name in spares:
+        if name in on_chain:
+            problems.append(f"spare {name} is on chain {on_chain[name]}")
+        for fault in design.spare_faults(name):
+            problems.append(f"spare {name}: {fault}")
+    spare_flops = {name for name in spares if SPARE_FLOP.fullmatch(name) and name in design.flops}
+
     # FLOPS OFF THE CHAINS
-    for flop in sorted(set(design.flops) - set(on_chain)):
+    for flop in sorted(set(design.flops) - set(on_chain) - spare_flops):
         master, pins = design.flops[flop]
         kind = "scan flop" if "SCD" in pins else f"flop ({master}) without scan"
         problems.append(f"{kind} {flop} is on no chain")
@@ -349,14 +392,15 @@ def trace(module, cells, count, clocks, blocks):
     # TEST ENABLES
     for name in list(design.flops) + list(design.gates):
         master, pins = design.instances[name]
-        if "SCE" not in pins:
+        if "SCE" not in pins or name in spare_flops:
             continue
         (kind, what), inverted = design.source(design.net(name, "SCE"))
         if (kind, what, inverted) != ("port", "scan_en", False):
             problems.append(f"{name}: SCE comes from {kind} {what}, not scan_en")
 
     block_flops = sum(blocks[master]["flops"] for master, _, _ in module.instances if master in blocks)
-    return {"top": module.name, "chains": table, "flops": len(design.flops) + block_flops, "problems": problems}
+    return {"top": module.name, "chains": table, "flops": len(design.flops) - len(spare_flops) + block_flops,
+            "spares": len(spares), "spare_flops": len(spare_flops), "problems": problems}
 
 
 def block_entry(result):

@@ -120,7 +120,8 @@ endmodule
 
 def report(table):
     lengths = [chain["length"] for chain in table["chains"]]
-    print(f"{table['top']}: {len(lengths)} chains, {table['flops']} flops, lengths {min(lengths)} to {max(lengths)}")
+    print(f"{table['top']}: {len(lengths)} chains, {table['flops']} flops, lengths {min(lengths)} to {max(lengths)}, "
+          f"{table['spares']} spares, {table['spare_flops']} of them flops off the chains")
     for chain in table["chains"]:
         source = "none" if chain["source"] is None else f"scan_in[{chain['source']}]"
         print(f"  {source:>12} -> scan_out[{chain['index']}]  {chain['length']:5d} flops  {chain['clock']}"
