@@ -97,6 +97,7 @@ check-stage-slack-top:
 # must contain, $(2) the command.
 BROKEN_DIR := $(CHECKS_DIR)/broken
 BREAK_CHAIN = $(PYTHON) tests/cases/break_chain.py $(addprefix --liberty ,$(CHECK_LIBERTY))
+SPARE_NAME = $(PYTHON) tests/cases/spare_name.py $(addprefix --liberty ,$(CHECK_LIBERTY))
 
 define expect_fault
 	@echo "expecting a failure with '$(1)'"
@@ -114,6 +115,12 @@ checks-fail-on-faults:
 	$(BREAK_CHAIN) $(SCAN_TOP_NETLIST) $(BROKEN_DIR)/top_swapped.v --top sst_top --swap 33 34
 	$(call expect_fault,shift chain 33: .* wrong,$(SCAN_TOP) $(BROKEN_DIR)/top_swapped.v --block $(SCAN_LANE_NETLIST) \
 		--work $(BROKEN_DIR)/scan_top_swapped)
+	$(SPARE_NAME) $(SCAN_LANE_NETLIST) $(BROKEN_DIR)/lane_spare_name.v --top sst_lane --flop 3 200 --off-chain
+	$(call expect_fault,spare spare_flop_[0-9]+: D is not on a tie cell,$(SCAN_LANE) $(BROKEN_DIR)/lane_spare_name.v \
+		--work $(BROKEN_DIR)/scan_spare_name)
+	$(SPARE_NAME) $(SCAN_TOP_NETLIST) $(BROKEN_DIR)/top_spare_name.v --top sst_top --flop 33 5
+	$(call expect_fault,spare spare_flop_[0-9]+ is on chain 33,$(SCAN_TOP) $(BROKEN_DIR)/top_spare_name.v \
+		--block $(SCAN_LANE_NETLIST) --work $(BROKEN_DIR)/scan_top_spare_name)
 	$(call expect_fault,unknown fe_slot,$(CONTROL_X) --design designs/sst_top.json --patch tests/cases/unreset_phase.patch \
 		--work $(BROKEN_DIR)/control_x_phase)
 	$(call expect_fault,unknown fe_code,$(CONTROL_X) --design designs/sst_top.json --patch tests/cases/unreset_integral.patch \

@@ -31,7 +31,7 @@ $(eval $(call pnr_stage,lane,1_floorplan,$(LANE_NETLIST) $(LANE_SDC) flow/pins.t
 $(eval $(call pnr_stage,lane,2_scan,build/lane/1_floorplan.odb flow/scan_swap.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call pnr_stage,lane,3_grid,build/lane/2_scan.odb flow/rows.tcl flow/lane_grid.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call pnr_stage,lane,4_global,build/lane/3_grid.odb flow/global_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
-$(eval $(call pnr_stage,lane,5_stitch,build/lane/4_global.odb flow/scan_stitch.tcl,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stage,lane,5_stitch,build/lane/4_global.odb flow/spares.tcl flow/scan_stitch.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call pnr_stage,lane,6_repair,build/lane/5_stitch.odb flow/reset_tree.tcl flow/repair_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call pnr_stage,lane,7_detail,build/lane/6_repair.odb flow/detail_place.tcl,$(LANE_NETLIST),$(LANE_SDC)))
 
@@ -41,7 +41,7 @@ $(eval $(call pnr_stage,top,1_floorplan,$(LANE_VIEWS) $(TOP_NETLIST) $(TOP_SDC) 
 $(eval $(call pnr_stage,top,2_scan,build/top/1_floorplan.odb flow/scan_swap.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,top,3_grid,build/top/2_scan.odb flow/rows.tcl flow/top_grid.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,top,4_global,build/top/3_grid.odb flow/global_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call pnr_stage,top,5_stitch,build/top/4_global.odb flow/scan_stitch.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,top,5_stitch,build/top/4_global.odb flow/spares.tcl flow/scan_stitch.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,top,6_repair,build/top/5_stitch.odb flow/reset_tree.tcl flow/repair_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,top,7_detail,build/top/6_repair.odb flow/detail_place.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 
