@@ -6,7 +6,10 @@ working concrete cases through it. Each row gives the failing case, the fix
 now in the specification, and the test or run that covers it. Rows R1 to R8
 are serious. Rows N1 to N6 come from a second reading of the plan and were
 entered when they held. Rows R1.1-a to R1.1-h come from a reading of the
-release 1.1 pin mask against the design of release 1.0.
+release 1.1 pin mask against the design of release 1.0. Rows R1.2-a to
+R1.2-g come from a reading of release 1.2, the new base that takes the pin
+mask into the RTL and lays both levels out again, against the design of
+release 1.1.
 
 Bench runs are named by their ``+test=`` value, and numbered runs are the
 records in runs/.
@@ -227,3 +230,67 @@ records in runs/.
      - Bits 31..20 of a write could be stored and read back.
      - The register holds bits 19..0, and bits 31..20 read 0.
      - ``mask``: ones written to bits 31..20
+   * - R1.2-a
+     - serious
+     - Spare flops look like unstitched scan flops. A stitch stage that
+       chains them lengthens chains with cells that drive nothing, a scan
+       check that passes any unchained flop hides a dropped functional
+       flop, a dont_touch spare flop stops the tree builder, and spares
+       could load a functional net or add code that coverage counts.
+     - Spares are named ``spare_<kind>_<n>`` and have their own tie cells.
+       The stitch stage passes over spare flops by name, and the scan check
+       exempts exactly those names, on no chain, with every input on its
+       own tie cell and no load. Spare gates are dont_touch, spare flops
+       are left free with their clock tied low, so the tree does not carry
+       them. Spares are made in the layout, so the RTL and coverage do not
+       see them.
+     - ``make check-scan`` and its fault cases (a functional flop renamed
+       as a spare, on and off its chain), sign-off's ``clocks`` and
+       ``equiv``, run 018
+   * - R1.2-b
+     - moderate
+     - The RC check judged clock nets at the averaged clock capacitance,
+       which only the placement stages read. Global route prices clock
+       nets at the layer values, so a clock error there was not seen.
+     - Clock nets are judged at the layer values, as the global-route
+       estimate prices them, in total, per layer and as trunk and leaf
+       nets. Rows at the clock capacitance are shown, not judged.
+     - ``make check-rc``, run 018 (doc/correlation.rst)
+   * - R1.2-c
+     - moderate
+     - Stage margins judged on the layout they were set from always pass,
+       and the margins of the repairing stages change that layout.
+     - The margins are set from trial run 016 and judged on the final
+       layout of run 018. The record names the stages whose databases the
+       two runs share.
+     - ``make check-stage-slack``, run 018
+   * - R1.2-d
+     - moderate
+     - A mutant survivor that no legal stimulus reaches cannot get a
+       better test, and changing the design to remove it is not allowed.
+     - Such a survivor is argued in the run record with its case, and
+       every other survivor gets a stronger test. Each draw seed's caught
+       counts are recorded before and after.
+     - Mutant draws with seeds 2 to 5 at both levels, run 018
+   * - R1.2-e
+     - moderate
+     - A layer with only a few long nets gives a median that means
+       nothing, and passing it on shorter nets judges another population.
+     - Such a layer is printed as not measured, with its count and its
+       share of the long nets' routed length. It is never passed.
+     - ``make check-rc``, run 018
+   * - R1.2-f
+     - moderate
+     - The pin mask's fault case lived in release 1.1's ECO configuration,
+       which leaves the build. Without it nothing repeatable shows that the
+       bench fails a design without the mask.
+     - The fault case ``unmasked_results`` moves into the top's sign-off
+       configuration, rebased on ``rtl/``.
+     - Sign-off's ``faults``, run 018
+   * - R1.2-g
+     - minor
+     - The RTL was declared frozen at release 1.0, and release 1.2 changes
+       it.
+     - The RTL freeze section lists the pin mask as a change after freeze,
+       with release 1.1's reason and review rows.
+     - doc/plan.rst, RTL freeze
