@@ -56,7 +56,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=saturation +sram_preload=tests/cases/saturation_sram.hex"
+      "+test=saturation +sram_preload=tests/cases/saturation_sram.hex",
+      "+test=sweep"
     ],
     "instance": "dut.u_lane0"
   },

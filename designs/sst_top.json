@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=saturation +sram_preload=tests/cases/saturation_sram.hex",
-      "+test=mask"
+      "+test=mask",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -415,6 +415,11 @@ class Block:
     def _pass1_end(self, k):
         entry = self.frozen_results[k]
         for lane_index, lane in enumerate(self.lanes):
+            # the event minimum is compared once, at the end of pass 1
+            for pin in range(PINS):
+                result = entry["results"][lane_index][pin]
+                entry["results"][lane_index][pin] = dataclasses.replace(
+                    result, no_transitions=result.total < lane.min_events)
             for pin in range(DATA_PINS):
                 result = entry["results"][lane_index][pin]
                 if result.no_transitions:

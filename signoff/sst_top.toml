@@ -147,3 +147,116 @@ reason = "the request word is held while the request is high, and the core half 
 name = "unmasked_results"
 build = "patch -p1 -s < tests/cases/unmasked_results.patch"
 fails = "bench"
+
+# Faults placed by hand in the pin mask's lines. Two more patches there, a mask
+# taken one cycle early or late, are not listed, because no port shows the cycle
+# in which a ring write lands.
+[[fault]]
+name = "mask_pass_word"
+build = "patch -p1 -s < tests/cases/faults/mask_01.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_fail_word_unmasked"
+build = "patch -p1 -s < tests/cases/faults/mask_02.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_pass_inverted"
+build = "patch -p1 -s < tests/cases/faults/mask_03.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_fail_word"
+build = "patch -p1 -s < tests/cases/faults/mask_04.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_pass_bit19"
+build = "patch -p1 -s < tests/cases/faults/mask_05.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_fail_bit0"
+build = "patch -p1 -s < tests/cases/faults/mask_06.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_reload_on_write"
+build = "patch -p1 -s < tests/cases/faults/mask_09.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_reset_ones"
+build = "patch -p1 -s < tests/cases/faults/mask_10.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_kept_over_core_reset"
+build = "patch -p1 -s < tests/cases/faults/mask_11.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_written_every_cycle"
+build = "patch -p1 -s < tests/cases/faults/mask_12.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_write_shifted"
+build = "patch -p1 -s < tests/cases/faults/mask_13.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_bit19_unwritten"
+build = "patch -p1 -s < tests/cases/faults/mask_14.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_read_bit0"
+build = "patch -p1 -s < tests/cases/faults/mask_15.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_read_refused"
+build = "patch -p1 -s < tests/cases/faults/mask_16.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_write_refused"
+build = "patch -p1 -s < tests/cases/faults/mask_17.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_refused_write_lands"
+build = "patch -p1 -s < tests/cases/faults/mask_18.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_read_writes"
+build = "patch -p1 -s < tests/cases/faults/mask_19.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_lane_station_writes"
+build = "patch -p1 -s < tests/cases/faults/mask_20.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_write_data_shifted"
+build = "patch -p1 -s < tests/cases/faults/mask_21.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_strobe_from_min_width"
+build = "patch -p1 -s < tests/cases/faults/mask_22.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_read_zero"
+build = "patch -p1 -s < tests/cases/faults/mask_23.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_strobe_unconnected"
+build = "patch -p1 -s < tests/cases/faults/mask_24.patch"
+fails = "bench"

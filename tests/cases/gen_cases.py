@@ -664,7 +664,12 @@ def estimator():
     ]
     for k, start in enumerate((705, 1105, 1505)):
         groups.append(Group(start, start + 133 if k < 2 else start + 93, reads[k]))
-    phase.groups = groups
+
+    # MIN_EVENTS of lane 2 drops to 0 after pass 1 has compared it, so its quiet pin must
+    # still report no transitions. The minimum is back before the next pass 1 ends.
+    groups.append(Group(990, 1090, [write(3, 0x003, 0), read(3, 0x003)]))
+    groups.append(Group(1245, 1355, [read(3, 0x010), write(3, 0x003, 64), read(3, 0x003)]))
+    phase.groups = sorted(groups, key=lambda group: group.start)
     return [phase]
 
 
@@ -952,6 +957,65 @@ def saturation():
     return [phase]
 
 
+def sweep():
+    """Every pin and strobe takes transitions at every bin from 1 to 63, with glitches, and
+    then equidistant pairs. Set 0 counts this in the first and third intervals, with a clear
+    pass between, and is then held while the ring reads every event total and both bin-0
+    words of every pin, which no transition can reach. A word that the clear missed shows
+    in the totals. Meanwhile each loop in turn locks last after a restart."""
+    phase = Phase(frames=2150, seed=0x5BEE9001)
+
+    def spread_over(center):
+        out = []
+        for pin in range(PIN_COUNT):
+            if pin == CLOCK_PIN:
+                out.append(Profile(kind=RANDOM, center=32, spread=1, density=28))
+            else:
+                out.append(Profile(kind=RANDOM, center=center, spread=15, uniform=1, density=32,
+                                   glitch=4, polarity=RANDOM_POLARITY))
+        return out
+    low = spread_over(31)
+    high = spread_over(33)
+    ties = [Profile(kind=TIE, spread=15, density=32, polarity=RANDOM_POLARITY)
+            if pin != CLOCK_PIN else low[pin] for pin in range(PIN_COUNT)]
+
+    # After the third swap each loop in turn, the clock pin first, is kept off centre after a
+    # restart until the others have locked, so that it locks last and sets seq_locked.
+    loops = [CLOCK_PIN] + [pin_index(lane, 4) for lane in range(model.LANES)]
+    restarts = [1380 + 60 * k for k in range(len(loops))]
+
+    def locking(frame):
+        out = list(ties)
+        k = (frame - restarts[0]) // 60
+        for pin in loops:
+            off = pin == loops[k] and frame - restarts[k] < 30
+            out[pin] = Profile(kind=RANDOM, center=45 if off else 32, spread=1, density=32)
+        return out
+
+    def profiles(frame, block):
+        if frame < ARM_FRAME:
+            return phase.seed, 0, quiet_profiles()
+        if restarts[0] <= frame < restarts[-1] + 60:
+            return phase.seed, 0, locking(frame)
+        local = (frame - ARM_FRAME) % 800 if frame < 840 else frame - 840
+        if local < 140:
+            return phase.seed, 0, low
+        if local < 270:
+            return phase.seed, 0, high
+        return phase.seed, 0, ties
+    phase.profiles = profiles
+    phase.restarts = set(restarts)
+    phase.hold = lambda f: f >= 1245
+    phase.kernel_exempt = tuple((lane, pin) for lane in range(model.LANES)
+                                for pin in range(model.PINS))
+    totals = [read(lane + 1, 0x020 + pin) for lane in range(model.LANES)
+              for pin in range(model.PINS)]
+    empty = [read(lane + 1, model.hist_register(pin, edge, 0)) for lane in range(model.LANES)
+             for pin in range(model.PINS) for edge in (0, 1)]
+    phase.groups = [Group(1375, 2140, totals + empty)]
+    return [phase]
+
+
 # Each pin carries two bits, X and A, five pins to each of the four codes, strobes included.
 # The first results of a phase pass the pins whose bits agree, then those whose bits differ;
 # the second phase passes the A pins, then the others. With masks X, about ~X, 0 and all
@@ -1048,7 +1112,8 @@ def mask():
         Group(READY_FRAME, 120, [read(0, PIN_MASK)] + shown(), GROUP_MANUAL),
         Group(results[0].hi + 1, results[0].hi + 120,
               shown() + [write(0, PIN_MASK, model.MASK32), read(0, PIN_MASK)] + shown(), GROUP_MANUAL),
-        Group(760, 835, [read(0, PIN_MASK), read(0, 0x003), read(4, 0x002)], GROUP_MANUAL),
+        Group(760, 900, [read(0, PIN_MASK), read(0, 0x003), read(4, 0x002),
+                         write(3, PIN_MASK, 0x0005A5A5), read(0, PIN_MASK)], GROUP_MANUAL),
         Group(results[1].hi + 1, results[1].hi + 150,
               shown() + [read(0, PIN_MASK), read(0, 0x001), read(3, 0x010), read(3, 0x014),
                          read(4, 0x014), read(4, 0x012), read(3, 0x024)], GROUP_MANUAL),
@@ -1067,6 +1132,7 @@ SCENARIOS = {
     "ring_reset": (ring_reset, "traffic and lane 3 reads around ring resets"),
     "saturation": (saturation, "counts, totals and kernel sums near 2^32 from a preload of every bank"),
     "mask": (mask, "pin mask over four result sets, written at and across the results, and both resets"),
+    "sweep": (sweep, "transitions at every bin and equidistant pairs on every pin, event totals and empty words"),
 }
 
 
