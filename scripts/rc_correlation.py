@@ -13,6 +13,8 @@ LENGTH_COLUMNS = ("net", "kind", "length_um")
 MIN_NETS = 20  # with at least MIN_SHARE of their routed length on the layer
 MIN_SHARE = 0.25
 ALONE_SHARE = 0.90
+# Fewest nets with wire on a layer for that layer to take part in the fit
+FIT_MIN_NETS = 10
 SHORT_LENGTH = 20.0  # shown beside a layer that is not measured, never judged
 
 
@@ -269,6 +271,13 @@ def layer_fits(names, nets, priced, estimate, extracted, layers):
     """Fitted unit C (fF/um) and R (ohm/um) per layer and the via scale, on each side."""
     usable = [name for name in names if name in priced and extracted[name]["cap"] and extracted[name]["res"]
               and estimate[name]["cap"] and estimate[name]["res"]]
+    # A layer that only a few of these nets touch leaves the fit singular or meaningless, so its nets
+    # are left out of the fit. Such a layer is too thin to be measured in any case.
+    thin = [index for index in range(len(layers))
+            if min(sum(1 for name in usable if priced[name]["cap"][index]),
+                   sum(1 for name in usable if nets[name]["routed"][index])) < FIT_MIN_NETS]
+    usable = [name for name in usable
+              if not any(priced[name]["cap"][index] or nets[name]["routed"][index] for index in thin)]
     if len(usable) <= len(layers) + 1:
         return None
     fits = {}
