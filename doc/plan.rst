@@ -536,7 +536,7 @@ Stage       Parasitics  Lane WNS   Lane less  Lane     Top WNS    Top less   Top
 5_stitch    placement   0.114      -0.681     -0.70    0.445      +0.140     0.15
 6_repair    placement   -0.052     -0.847     -0.85    0.445      +0.140     0.15
 7_detail    placement   -0.013     -0.808     -0.80    0.453      +0.148     0.15
-8_clock     placement   0.947      +0.152     0.15     0.380      +0.075     0.10
+8_clock     placement   0.947      +0.152     -0.05    0.380      +0.075     0.10
 9_global    global      0.473      -0.322     -0.30    0.208      -0.097     -0.10
             route
 10_route    extracted   0.859      +0.064     0.05     0.311      +0.006     0
@@ -554,7 +554,10 @@ ideal stages read several ns short because the core reset synchronizer's
 output drives 542 pins through its scan mux unbuffered (11.6 ns to the
 lanes' ``core_rst_n``) until the reset fan-out is built.
 
-The margins of the repairing stages change what those stages build, so the
+The lane's tree stage is the exception. The reset tree, which run 016 did
+not have, took its slack to +0.705 ns on trial run 017, against sign-off's
++0.764 ns, so its margin of -0.05 ns comes from run 017. The margins of the
+repairing stages change what those stages build, so the
 final layout differs from trial run 016 from the lane's tree stage on, and
 the stage slack check judges the margins on the final layout
 (doc/correlation.rst).

@@ -62,9 +62,9 @@ set route_top_layer Metal5
 set protect_block_pins 0
 
 # SETUP MARGINS
-# Each margin is the stage's worst setup slack less sign-off's, measured on trial run 016, so a negative
-# margin is a stage that reads pessimistic (doc/plan.rst). The tree, global-route and ECO stages repair
-# setup up to it.
+# Each margin is the stage's worst setup slack less sign-off's, measured on trial run 016 (the tree stage
+# on trial run 017, the first with the reset tree), so a negative margin is a stage that reads
+# pessimistic (doc/plan.rst). The tree, global-route and ECO stages repair setup up to it.
 set setup_margins {
   1_floorplan 0.40
   2_scan      0.15
@@ -73,7 +73,7 @@ set setup_margins {
   5_stitch    -0.70
   6_repair    -0.85
   7_detail    -0.80
-  8_clock     0.15
+  8_clock     -0.05
   9_global    -0.30
   10_route    0.05
   11_eco      0.05
