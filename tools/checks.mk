@@ -166,3 +166,19 @@ check-stage-slack-eco:
 	$(PYTHON) scripts/stage_slack.py --level top --build-dir build/top_eco --stages 12_patch,final \
 		--margin 12_patch=0.0 --netlist $(ECO_TOP_NETLIST) --sdc $(TOP_SDC) --tech $(TECH_DIR) \
 		--report $(SIGNOFF_OUT_ECO)/report.json --router "$(ROUTER_RUN)" --work $(CHECKS_DIR)/stage_top_eco
+
+# RESET TREES
+# Depth, cells, fanout, slew and recovery and removal slack of each reset tree, with sign-off's
+# parasitics of each corner. A report for the run record, not a check.
+.PHONY: report-reset-trees
+report-reset-trees:
+	@mkdir -p $(CHECKS_DIR)/reset_trees
+	for level in lane top; do \
+	  for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; \
+	    LEVEL=$$level CORNER=$$corner NETLIST=build/$$level/final.v SDC=constraints/sst_$$level.sdc SIGNOFF_MODE=func \
+	      SPEF=build/signoff/sst_$$level/parasitics/$${pair#*:}.spef LANE_LIB=build/lane/sst_lane_$$corner.lib \
+	      $(ROUTER_RUN) -log $(CHECKS_DIR)/reset_trees/$${level}_$$corner.log scripts/reset_trees.tcl >/dev/null || exit 1; \
+	  done; \
+	done
+	grep -h "^reset tree" $(CHECKS_DIR)/reset_trees/*.log
