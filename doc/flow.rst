@@ -57,15 +57,15 @@ in ``setup_margins`` of ``flow/lane.tcl`` or ``flow/top.tcl``.
 Stage       Script                                           Margin,    Margin,
                                                              lane (ns)  top (ns)
 =========== ================================================ ========== ==========
-1_floorplan ``lane_floorplan.tcl``, ``top_floorplan.tcl``    0.55       0
-2_scan      ``scan_swap.tcl``                                0.30       0
-3_grid      ``lane_grid.tcl``, ``top_grid.tcl``              0.30       0
-4_global    ``global_place.tcl``                             0          0
-5_stitch    ``scan_stitch.tcl``                              0          0
-6_repair    ``repair_place.tcl``                             0          0.20
-7_detail    ``detail_place.tcl``                             0          0.20
-8_clock     ``lane_clock.tcl``, ``top_clock.tcl``            0.25       0.10
-9_global    ``global_route.tcl``                             0.10       0.10
+1_floorplan ``lane_floorplan.tcl``, ``top_floorplan.tcl``    0.40       -5.30
+2_scan      ``scan_swap.tcl``                                0.15       -5.75
+3_grid      ``lane_grid.tcl``, ``top_grid.tcl``              0.15       -5.75
+4_global    ``global_place.tcl``                             -0.65      0.15
+5_stitch    ``spares.tcl``, ``scan_stitch.tcl``              -0.70      0.15
+6_repair    ``reset_tree.tcl``, ``repair_place.tcl``         -0.85      0.15
+7_detail    ``detail_place.tcl``                             -0.80      0.15
+8_clock     ``lane_clock.tcl``, ``top_clock.tcl``            -0.05      0.10
+9_global    ``global_route.tcl``                             -0.30      -0.10
 10_route    ``detail_route.tcl``                             0.05       0
 11_eco      ``eco.tcl``                                      0.05       0
 final       ``final.tcl``                                    0.05       0
@@ -102,11 +102,22 @@ Settings and their reasons:
   the lane and 0.6 at the top. The register on each SRAM data output is
   pulled to its pin and given the stronger flop, because the SRAM's
   clock-to-output leaves about 1 ns.
-* 5_stitch builds the chains by location (8 in the lane, 3 in ``core_clk``
-  and 1 in ``ring_clk`` at the top), buffers links over 150 um and ends no
-  chain on a synchronizer. It stops when the constraints leave a gap.
-* 6_repair and 7_detail repair slew, capacitance and fanout on the
-  placement estimate, then legalize.
+* 5_stitch first places the spare cells (doc/integration.rst, Spare cells)
+  in free sites, each with its own tie cells, and legalizes them without
+  moving a functional cell. It then builds the chains by location (8 in the
+  lane, 3 in ``core_clk`` and 1 in ``ring_clk`` at the top), passing over
+  the spare flops by name, buffers links over 150 um and ends no chain on a
+  synchronizer. It stops when the constraints leave a gap other than the
+  spare flops' tied clock pins.
+* 6_repair first rebuilds every net that drives asynchronous reset pins as
+  a placed buffer tree: the repeaters that placement left on it come out,
+  the sinks are split by location into groups of at most 8, cut at a gap
+  of over 20 um where one exists, and each group gets a buffer at the load
+  nearest its centre, ``buf_4`` for leaves and ``buf_8`` above, up to a
+  ``buf_16`` beside the reset's scan mux. The trees are dont_touch, but for
+  the nets into a lane's pin, on which global route hangs a diode. 6_repair
+  and 7_detail then repair slew, capacitance and fanout on the placement
+  estimate and legalize.
 * 8_clock times both corners from here on. The lane's SRAM clock pins get a
   branch of their own that leads the flops by 0.8 to 1.0 ns, for the SRAMs'
   input hold and read path. The top's lanes hang on a fixed H-tree in the
@@ -114,7 +125,10 @@ Settings and their reasons:
   within 20 ps at both corners. Trees use a skew bound of 0.15 ns and
   clusters of 8, the Liberty fanout limit. The SDC is read again so that
   port budgets count from the built tree, then setup is repaired to the
-  margin and hold to 0.1 ns.
+  margin and hold to 0.1 ns. A negative margin stops the repair short of
+  zero slack where the stage reads pessimistic (doc/plan.rst, Stage setup
+  margins). The router still sizes cells for slack and area in this repair
+  and in the next stage's, most of them on paths that meet.
 * 9_global routes globally with layer adjustments of 0.65 on Metal2, 0.5 on
   Metal3 and 0.15 above, because Metal2 and Metal3 carry the pin access
   under the SRAM strips. It repairs timing and antennas on the global
@@ -156,19 +170,19 @@ difference in these bits can therefore reach a port or an SRAM, but no run
 proves them as register points against the RTL. On run 013's netlists both
 equivalence targets gave EQUIVALENT with no difference.
 
-Release 1.1 ECO
----------------
+Functional ECO
+--------------
 
-Release 1.1 adds the pin mask (doc/plan.rst, Results) as a functional ECO
-on release 1.0's routed top. The frozen RTL, testbench, model and scripts
-stay as they are, and make still builds release 1.0 in ``build/top``. The
-ECO is built beside it in ``build/top_eco``, and the lane is that of
-release 1.0.
+Release 1.1 added the pin mask as a functional ECO on release 1.0's routed
+top (run 014). From release 1.2 the mask is in the RTL, but the ECO's tools
+stay for a later change on the routed top of release 1.2. An ECO is built
+beside the top in ``build/top_eco``.
 
 * Sources: the RTL, model and testbench changes are patches in ``eco/``.
   ``make eco-sources`` copies ``rtl/``, ``tb/``, ``model/`` and
   ``tests/cases/`` to ``build/eco/src``, applies the patches there, and
-  writes the copy's case files again with the patched generator.
+  writes the copy's case files again with the patched generator. Release
+  1.2 holds no patch, so the copy equals the sources.
 * Synthesis: the patched top is synthesized from the copy against the
   lane's views with the same script, so that every register keeps its
   name (``build/synth/sst_top_eco``).
@@ -182,8 +196,8 @@ release 1.0.
   that then drive nothing are swept. A new cell is put at the mean place of
   the changed registers that it feeds, and each of its inputs is taken from
   the member of the routed net's buffer tree whose driver is nearest. The
-  script also writes the ``[frozen]`` table of the ECO's sign-off
-  configuration, which is committed, and make fails when the two differ.
+  script also writes the ``[frozen]`` table for the ECO's own sign-off
+  configuration (``build/top_eco/frozen.toml``).
 * Stage ``12_patch`` (``flow/eco_patch.tcl``): fill comes out only around
   the new cells, and every start cell is locked for the whole stage. The
   new registers come in as scan flops. Their clock comes from new leaf
@@ -199,16 +213,19 @@ release 1.0.
   with a detailed route, the antenna check, fill, and a table of the lanes'
   clock arrivals and the port slacks before and after the change.
 * The final stage, the views and the picture are made from the ECO's
-  database as for release 1.0. The final stage reads its input as
+  database as for the base. The final stage reads its input as
   ``11_eco``, which in ``build/top_eco`` is a link to ``12_patch``.
 
-Sign-off's extraction reads the new cones' long wires and slews higher than
-the flow's (0.39 ns on one 6 ns path of a trial), and setup repair works
-from the worst endpoint, which here is the unchanged ``seq_run`` input path
-that the stage may not touch. The stage therefore repairs the new nets to a
-slew of 0.45 ns, well inside the library's limit. Its sizing settings in
-``tools/`` weigh area far below slack, since a few hundred cells are at
-stake and the base layout cannot move.
+In release 1.1 sign-off's extraction read the new cones' long wires and
+slews higher than the flow's (0.39 ns on one 6 ns path of a trial), and
+setup repair works from the worst endpoint, which there was an unchanged
+input path that the stage may not touch. The stage therefore repairs the
+new nets to a slew of 0.45 ns, well inside the library's limit. Its sizing
+settings in ``tools/`` weigh area far below slack, since a few hundred
+cells are at stake and the base layout cannot move.
+
+A metal-only change takes the spare cells instead (doc/integration.rst,
+Spare cells). No script of the project makes one yet.
 
 Threads and run time
 --------------------

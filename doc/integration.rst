@@ -4,42 +4,32 @@ Integration notes
 The block is delivered as one hard macro, ``sst_top``, 6,312.48 x 1,262.52
 um, with its four lanes inside. It sits between the SiGe front end on its
 south edge and the pattern sequencer on its north edge, and joins the
-chip's ring on its west and east edges. These notes describe the layout of
-run 013, a clean ``make signoff`` of commit 0d64055, which built the views
-with ``make views`` and ran the sign-off and own checks on them. Release
-1.1 changes the top by an ECO and hands over its views in place of release
-1.0's. What that changes is in the next section, and everything else here
-holds for both releases. A figure that comes from elsewhere names its
-source.
+chip's ring on its west and east edges. These notes describe release 1.2,
+the layout of run 018, a clean ``make signoff`` of the commit that the
+README names. A table that still rests on an earlier run names it. The
+outline, the pins, their shapes and order, the clock entry points and the
+power grid are those of release 1.0 (run 013).
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the register ``PIN_MASK`` (station 0, address 0x009,
-doc/interface.rst), which masks pins on ``seq_pass`` and ``seq_fail``. It
-is made as an ECO on the routed top of release 1.0 (doc/flow.rst, Release
-1.1 ECO), and run 014 built and signed it off. The lanes, the outline, the
-ports, the pin shapes and their order, and the power grid are those of
-release 1.0, and the lane's views are unchanged byte for byte.
+Release 1.2 lays both levels out again from the RTL. For the chip it
+differs from release 1.1 as follows.
 
-* Scan: the 20 new registers are scan flops on ``core_clk``. Chain 33
-  grows from 173 to 184 flops and chain 34 from 174 to 183. Chains 0 to 32
-  and the ``ring_clk`` chain 35 keep their lengths, and no chain ends on a
-  new flop.
-* Views: every view of the top is rebuilt from the ECO's database in
-  ``build/top_eco``. The abstract keeps every pin shape and obstruction,
-  and only the antenna figures of 8 pins change (``scan_out[33]``,
-  ``seq_fail[2,16,19]``, ``seq_pass[2,3,5]`` and ``seq_ready``), whose nets
-  were routed again. The Liberty views, the netlist, the SPEF files and the
-  written SDC change with the new logic and wiring.
-* Clocks: the new registers hang on three new leaf buffers of the top's
-  tree. The mean arrival at the top's registers rose by 9 ps at the slow
-  corner and 3 ps at the fast one in sign-off. In the ECO stage's own
-  extraction the four lanes' clock pins moved by 4.8 to 5.4 ps (slow) and
-  1.8 to 2.4 ps (fast), so the lanes stay level with the top's registers
-  within 4 ps of release 1.0.
-* Timing: sign-off gives setup +0.337 ns (slow) and hold +0.137 ns (fast) in
-  ``func``, against +0.346 and +0.131 ns in release 1.0.
+* Function: ``PIN_MASK`` (station 0, address 0x009, doc/interface.rst) is
+  part of the RTL. The register and its behaviour are those of release
+  1.1.
+* Spares: both levels carry spare gates and flops for a metal-only change
+  (Spare cells, below). They drive nothing and are on no scan chain.
+* Resets: the reset fan-out of both levels is a placed buffer tree
+  (Resets, below). Slew at the lanes' ``core_rst_n`` pins is about 0.1 ns.
+* Scan: the lane's chains hold 450 or 451 flops, and the top's 36 chains
+  167 to 451 flops, the lanes' flops included.
+* Views: every view of both levels is rebuilt (Views, below), with the
+  same file names as release 1.0's in ``build/lane`` and ``build/top``.
+  Pin shapes and obstructions of the abstracts follow the new routing, and
+  the Liberty views, netlists, SPEF files and written SDC change with it.
+* Timing: sign-off figures are in the README and ``runs/signoff.csv``.
 
 The lanes (1,478.40 x 1,099.98 um each, all in orientation R0) stand in a
 row along the south edge, two on each side of the centre column. The top's
@@ -537,6 +527,17 @@ does alone in its Resets section, so the chip needs no order between them.
 ``fe_slot`` is first high in the cycle that begins at the third
 ``core_clk`` edge after ``core_rst_n`` rises.
 
+After each synchronizer, and the scan mux that ``test_mode`` sets, the
+released reset reaches its registers through a buffer tree that the
+layout places with them (``flow/reset_tree.tcl``): ``sg13g2_buf_16`` at
+the root beside the mux, ``sg13g2_buf_8`` branches and ``sg13g2_buf_4``
+leaves, at most 8 loads a buffer. In the lane the tree drives 3,599 reset
+pins in 5 levels. The top's core reset tree drives 538 pins and the four
+lanes' ``core_rst_n`` in 5 levels, and its ring reset tree 165 pins and the
+ring reset's synchronizer into ``core_clk`` in 3 levels. Repair does not
+change the trees, except the nets into a lane's pin, which take an antenna
+diode. The trees' figures are in the run record of trial run 017.
+
 Power
 -----
 
@@ -593,16 +594,61 @@ The top's figures rest on the workload power of run 013, 237.7 mW for the
 block, of which 230.0 mW is in the four lanes, each counted with the
 57.5 mW of the lane's own sign-off (top sign-off report).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later metal-only change. The layout
+places them after global placement, at the start of the stitch stage
+(``flow/spares.tcl``), in free sites between the placed cells, so no
+functional cell moves for them. The RTL and the synthesized netlists have
+none. Each spare has tie cells of its own (``sg13g2_tielo``, and
+``sg13g2_tiehi`` where it needs one), so no spare loads a functional net.
+The gates, the ties and the tie nets are dont_touch. The flops are left
+free, because the tree builder stops at a flop that must not be touched.
+
+==================== ========================= ====== ===== ============================
+Kind                 Cell                      Lane   Top   Inputs
+==================== ========================= ====== ===== ============================
+``nand2``            ``sg13g2_nand2_2``        80     30    A, B high
+``nor2``             ``sg13g2_nor2_2``         80     30    A, B low
+``inv``              ``sg13g2_inv_2``          50     18    A low
+``buf``              ``sg13g2_buf_4``          50     18    A low
+``mux2``             ``sg13g2_mux2_1``         30     12    A0, A1, S low
+``flop``             ``sg13g2_sdfrbpq_1``      30     12    RESET_B high, D, SCD, SCE, CLK low
+Total                                          320    120
+==================== ========================= ====== ===== ============================
+
+A spare is named ``spare_<kind>_<n>``, numbered from 0 for each kind at
+each level, and its ties ``spare_<kind>_<n>_tie_low`` and ``_tie_high`` on
+the nets ``spare_<kind>_<n>_low`` and ``_high``. The lane's 320 spares are
+about 1.4% of its other cells, and the top's 120 about 1.5% of its own.
+
+* Lane: spread over the rows in proportion to their length, about one per
+  3,300 um2 of rows, with a median of 53 um from one spare to the next.
+* Top: 48 stand round the results unit and control (x 2,993 to 3,280 um, y
+  1,130 to 1,259 um), where late fixes are most likely. The other 72 are
+  spread as in the lane, 6 in the rows under the lanes, 21 in the centre
+  column and 45 in the north strip.
+
+The spare flops' clock pins are tied low, so the tree does not carry them.
+A clocked spare would be one more sink on a leaf of at most 8, shift the
+tree's balance and burn clock power. An ECO that takes a spare flop must
+therefore bring it a clock from a leaf of its domain. Spare flops are on
+no chain. The stitch stage passes over them by name, and the floorplan and
+scan shift checks exempt exactly the free spares. An ECO that takes a
+spare clears its dont_touch, moves the inputs it uses off the tie net and
+renames it (``eco_<purpose>_<n>``), so that the checks judge it as a
+functional cell. A taken flop also joins its domain's reset, ``scan_en``
+and a chain of its domain. The spare counts of every stage are in each
+stage's log and in the run record.
+
 Views
 -----
 
 ``make views`` builds the hand-off views of both levels from the routed
-layout, release 1.0's top in ``build/top`` and the release 1.1 top in
-``build/top_eco``. The release 1.1 top is the one handed over, with the
-file names of the table below in ``build/top_eco``. ``make views-lane``
-builds the lane's alone, and ``make views-top`` builds the lane's and then
-release 1.0's top, because the top is synthesized and laid out against the
-lane's abstract and slow view. A view is rebuilt only when the content of
+layout. ``make views-lane`` builds the lane's alone, and ``make
+views-top`` builds the lane's and then the top's, because the top is
+synthesized and laid out against the lane's abstract and slow view. A view is rebuilt only when the content of
 its inputs changes.
 
 .. list-table::
