@@ -57,13 +57,13 @@ in ``setup_margins`` of ``flow/lane.tcl`` or ``flow/top.tcl``.
 Stage       Script                                           Margin,    Margin,
                                                              lane (ns)  top (ns)
 =========== ================================================ ========== ==========
-1_floorplan ``lane_floorplan.tcl``, ``top_floorplan.tcl``    0.40       -5.30
-2_scan      ``scan_swap.tcl``                                0.15       -5.75
-3_grid      ``lane_grid.tcl``, ``top_grid.tcl``              0.15       -5.75
-4_global    ``global_place.tcl``                             -0.65      0.15
-5_stitch    ``spares.tcl``, ``scan_stitch.tcl``              -0.70      0.15
-6_repair    ``reset_tree.tcl``, ``repair_place.tcl``         -0.85      0.15
-7_detail    ``detail_place.tcl``                             -0.80      0.15
+1_floorplan ``lane_floorplan.tcl``, ``top_floorplan.tcl``    0.40       -5.10
+2_scan      ``scan_swap.tcl``                                0.15       -5.60
+3_grid      ``lane_grid.tcl``, ``top_grid.tcl``              0.15       -5.60
+4_global    ``global_place.tcl``                             -0.65      0.40
+5_stitch    ``spares.tcl``, ``scan_stitch.tcl``              -0.70      0.40
+6_repair    ``reset_tree.tcl``, ``repair_place.tcl``         -0.85      0.40
+7_detail    ``detail_place.tcl``                             -0.80      0.40
 8_clock     ``lane_clock.tcl``, ``top_clock.tcl``            -0.05      0.10
 9_global    ``global_route.tcl``                             -0.30      -0.10
 10_route    ``detail_route.tcl``                             0.05       0

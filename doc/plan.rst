@@ -525,24 +525,28 @@ stages repair paths that meet. On run 013 the lane's global-route stage
 read 0.51 ns pessimistic at a 0.10 ns margin, and its repair resized 1,811
 cells and added 299 buffers.
 
-=========== =========== ========== ========== ======== ========== ========== ========
-Stage       Parasitics  Lane WNS   Lane less  Lane     Top WNS    Top less   Top
-                        (ns)       sign-off   margin   (ns)       sign-off   margin
-=========== =========== ========== ========== ======== ========== ========== ========
-1_floorplan ideal       1.192      +0.397     0.40     -4.973     -5.278     -5.30
-2_scan      ideal       0.941      +0.146     0.15     -5.436     -5.741     -5.75
-3_grid      ideal       0.941      +0.146     0.15     -5.436     -5.741     -5.75
-4_global    placement   0.164      -0.631     -0.65    0.451      +0.146     0.15
-5_stitch    placement   0.114      -0.681     -0.70    0.445      +0.140     0.15
-6_repair    placement   -0.052     -0.847     -0.85    0.445      +0.140     0.15
-7_detail    placement   -0.013     -0.808     -0.80    0.453      +0.148     0.15
-8_clock     placement   0.947      +0.152     -0.05    0.380      +0.075     0.10
-9_global    global      0.473      -0.322     -0.30    0.208      -0.097     -0.10
+Stage slacks in ns, with each run's sign-off setup slack beneath the run.
+Run 017 is its second pass, the layout that run 018 rebuilds.
+
+=========== =========== ======= ======= ======== ======= ======= ========
+Stage       Parasitics  Lane    Lane    Lane     Top     Top     Top
+                        016     017     margin   016     017     margin
+=========== =========== ======= ======= ======== ======= ======= ========
+sign-off                +0.795  +0.759           +0.305  +0.369
+1_floorplan ideal       1.192   1.192   0.40     -4.973  -4.748  -5.10
+2_scan      ideal       0.941   0.941   0.15     -5.436  -5.210  -5.60
+3_grid      ideal       0.941   0.941   0.15     -5.436  -5.210  -5.60
+4_global    placement   0.164   0.164   -0.65    0.451   0.778   0.40
+5_stitch    placement   0.114   0.114   -0.70    0.445   0.772   0.40
+6_repair    placement   -0.052  -0.051  -0.85    0.445   0.772   0.40
+7_detail    placement   -0.013  -0.013  -0.80    0.453   0.780   0.40
+8_clock     placement   0.947   0.579   -0.05    0.380   0.468   0.10
+9_global    global      0.473   0.371   -0.30    0.208   0.242   -0.10
             route
-10_route    extracted   0.859      +0.064     0.05     0.311      +0.006     0
-11_eco      extracted   0.859      +0.064     0.05     0.311      +0.006     0
-final       extracted   0.859      +0.064     0.05     0.311      +0.006     0
-=========== =========== ========== ========== ======== ========== ========== ========
+10_route    extracted   0.859   0.827   0.05     0.311   0.400   0
+11_eco      extracted   0.859   0.827   0.05     0.311   0.400   0
+final       extracted   0.859   0.827   0.05     0.311   0.400   0
+=========== =========== ======= ======= ======== ======= ======= ========
 
 The lane's ideal stages are optimistic by the wire delay that they leave
 out, and the floorplan stage also times the flops before they become scan
@@ -554,10 +558,12 @@ ideal stages read several ns short because the core reset synchronizer's
 output drives 542 pins through its scan mux unbuffered (11.6 ns to the
 lanes' ``core_rst_n``) until the reset fan-out is built.
 
-The lane's tree stage is the exception. The reset tree, which run 016 did
-not have, took its slack to +0.705 ns on trial run 017, against sign-off's
-+0.764 ns, so its margin of -0.05 ns comes from run 017. The margins of the
-repairing stages change what those stages build, so the
+Two sets of margins come from run 017 instead. The lane's tree stage
+read +0.705 ns on run 017's first pass, against sign-off's +0.764 ns,
+because of the reset tree, which run 016 did not have, so its margin is
+-0.05 ns. The top's stages up to 7_detail, which steer no repair, moved
+with the lane's new views and were set again from run 017's second pass.
+The margins of the repairing stages change what those stages build, so the
 final layout differs from trial run 016 from the lane's tree stage on, and
 the stage slack check judges the margins on the final layout
 (doc/correlation.rst).

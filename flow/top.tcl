@@ -63,16 +63,17 @@ set route_top_layer TopMetal1
 set protect_block_pins 1
 
 # SETUP MARGINS
-# As in the lane, from trial run 016. Until the reset fan-out is built after global placement, the core
+# As in the lane, from trial run 016, and the stages that steer no repair again from trial run 017,
+# whose new lane views moved them. Until the reset fan-out is built after global placement, the core
 # reset's scan mux drives 542 pins alone (11.6 ns), so the first stages read far below sign-off.
 set setup_margins {
-  1_floorplan -5.30
-  2_scan      -5.75
-  3_grid      -5.75
-  4_global    0.15
-  5_stitch    0.15
-  6_repair    0.15
-  7_detail    0.15
+  1_floorplan -5.10
+  2_scan      -5.60
+  3_grid      -5.60
+  4_global    0.40
+  5_stitch    0.40
+  6_repair    0.40
+  7_detail    0.40
   8_clock     0.10
   9_global    -0.10
   10_route    0.0

@@ -168,35 +168,33 @@ Open:
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks at both levels and on the
-release 1.1 sources, the lane through global placement with the
-placed-design checker, an equivalence proof of that netlist against the
-RTL, and the early constraint checks of both levels. It took 13.5 minutes
-on a machine shared with other runs, on a clean clone of commit 621127b
-with an empty home folder.
+command's lock, design, bench and mutant checks at both levels, the lane
+through global placement with the placed-design checker, an equivalence
+proof of that netlist against the RTL, and the early constraint checks of
+both levels. CI_TIME
 
 The kit is found through `PDK_ROOT` (the folder that holds `ihp-sg13g2`)
 and the open flow's IHP platform through `FLOW_HOME`, as the machine sets
 them; `.ci/run` gives both a default.
 
 * `make` (or `make views`) builds both levels from the RTL to GDS with the
-  hand-off views, and the release 1.1 top from release 1.0's, in 17
-  minutes on 4 threads on a shared machine (run 014). Every view, with its target and
-  path, is listed in [doc/integration.rst](doc/integration.rst), Views.
-* `make signoff` runs `make views`, the sign-off command on the lane, on
-  release 1.0's top and on the release 1.1 top, and the own checks on both
-  tops. In run 014 it took 96 minutes: 17 for the views, 11 for the lane's
-  sign-off, 23 for each top's and 22 for the own checks. `make release`
-  then runs the release bars on the lane and the release 1.1 top.
-* `make eco-sources` writes the patched sources to `build/eco/src`, and
-  `make bench-eco` runs the bench on them.
-* `make checks` runs the own checks on the lane and release 1.0's top, and
-  `make checks-eco` those on the release 1.1 top. `make check-latency`
-  measures the write latency, and `make checks-fail-on-faults` shows each
-  own check failing on a bad input.
+  hand-off views. VIEWS_TIME Every view, with its target and path, is
+  listed in [doc/integration.rst](doc/integration.rst), Views.
+* `make signoff` runs `make views`, the sign-off command on the lane and on
+  the top, and the own checks. SIGNOFF_TIME `make release` then runs the
+  release bars on both levels.
+* `make checks` runs the own checks, `make check-latency` measures the
+  write latency, and `make checks-fail-on-faults` shows each own check
+  failing on a bad input. `make report-reset-trees` reports the reset
+  trees after a sign-off run.
 * `make check-drc-deep` runs the kit's whole DRC deck hierarchically on the
-  lane and on both tops, about an hour for the lane and an hour and a half
-  for each top on 4 threads.
+  lane and the top, about an hour for the lane and an hour and a half for
+  the top on 4 threads.
+* A functional ECO on the routed top takes its RTL, model and testbench
+  changes as patches in `eco/`, which release 1.2 does not have.
+  `make eco-sources` applies them to a copy in `build/eco/src`, and the
+  ECO's stage builds the patched top in `build/top_eco`
+  (doc/flow.rst, Functional ECO).
 
 Build results go to `build/`, which is never committed.
 
@@ -209,8 +207,7 @@ Python 3, GNU make and GNU patch.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file, as frozen for release 1.0 |
-| `eco/` | release 1.1 patches to the RTL, model and testbench, and a fault case |
+| `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | self-checking testbench of the top and the SRAM model that preloads the saturation run |
 | `model/` | Python reference model of the specification |
 | `tests/cases/` | generated test vectors, bad inputs for the own checks, and their generators |
