@@ -69,6 +69,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=saturation +sram_preload=tests/cases/saturation_sram.hex",
+      "+test=kernel +sram_preload=tests/cases/kernel_sram.hex",
       "+test=mask",
       "+test=sweep"
     ]

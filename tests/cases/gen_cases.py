@@ -606,8 +606,10 @@ def estimator():
     loads offsets counted under negative offsets, and sparse pins at bin 63 hit the word that
     the previous clear of their set wrote last."""
     phase = Phase(frames=1700, seed=0x0E5717A7)
-    skews = {(0, 0): 10, (0, 1): -7, (0, 2): 0, (0, 3): 28, (1, 0): 10, (1, 1): 29,
+    skews = {(0, 0): 10, (0, 1): -7, (0, 2): 0, (0, 3): 28, (1, 0): -10, (1, 1): 29,
              (1, 2): 6, (1, 3): 3}
+    # Lane 1 pin 0 runs under a negative offset from the second swap on, so bit 8 of the
+    # offset that each later swap counts is set.
     open_loop = {(3, 0): 31, (3, 2): -3, (3, 3): 5}
     bins_per_step = {0: 1, 1: 2}
 
@@ -957,13 +959,59 @@ def saturation():
     return [phase]
 
 
+def kernel():
+    """Every bank starts from a preload and no pin counts, so each frozen set is exactly the
+    image. Set 0 holds bins 31 and 32 four counts apart (8188 and 8192) between two bins of
+    2048, and a bin just above the busy-bin threshold. Set 1 holds the same pair near 2^33/5,
+    so that the kernel sums of centres 31 and 32 fall just below and just above 2^33. A fault
+    in a kernel bit near those values or in the crossing compare moves the crossing."""
+    phase = Phase(frames=2800, seed=0x6E7E4C01)
+    image = [0] * model.BANK_WORDS
+
+    def put(set_, edge, bin_, value):
+        image[set_ * model.SET_WORDS + edge * model.BINS + bin_] = value
+
+    # Bins 30 and 33 hold bit 11 and keep the margin of 4 for every kernel. The busy-bin
+    # threshold of set 0 is 8192 >> 3 = 1024, and bin 10 lies 16 above it.
+    put(0, 0, 30, 2048)
+    put(0, 0, 31, 8188)
+    put(0, 1, 32, 8192)
+    put(0, 1, 33, 2048)
+    put(0, 1, 10, 1040)
+    put(1, 1, 31, 0x66666665)
+    put(1, 0, 32, 0x66666668)
+
+    # Set 1 also holds 41 bins just above its busy-bin threshold of 0x0CCCCCCD, far enough
+    # from bins 31 and 32 to stay out of every kernel, so every pin fails on its width.
+    for bin_ in list(range(0, 21)) + list(range(44, 64)):
+        put(1, bin_ % 2, bin_, 0x0D000000)
+    phase.preload = image
+
+    def profiles(frame, block):
+        return phase.seed, 0, quiet_profiles()
+    phase.profiles = profiles
+    phase.hold = lambda f: 445 <= f < 1660 or f >= 1800
+
+    def results():
+        return [read(lane + 1, 0x010 + pin) for lane in range(model.LANES) for pin in range(model.PINS)]
+
+    # A histogram read of lane 3 in the second passes makes that lane send its results a
+    # frame after the others, when the verdicts turn from passing to failing.
+    phase.pass_delay = lambda k: (0, 1) if k == 1 else (0, 0)
+    phase.groups = [Group(705, 1655, results()),
+                    Group(1850, 1900, [read(4, model.hist_register(4, 1, 31))]),
+                    Group(2060, 2790, results())]
+    return [phase]
+
+
 def sweep():
     """Every pin and strobe takes transitions at every bin from 1 to 63, with glitches, and
     then equidistant pairs. Set 0 counts this in the first and third intervals, with a clear
     pass between, and is then held while the ring reads every event total and both bin-0
     words of every pin, which no transition can reach. A word that the clear missed shows
-    in the totals. Meanwhile each loop in turn locks last after a restart."""
-    phase = Phase(frames=2150, seed=0x5BEE9001)
+    in the totals, and lane 2's words by edge show a strobe edge taken wrongly. Meanwhile
+    each loop in turn locks last after a restart."""
+    phase = Phase(frames=2700, seed=0x5BEE9001)
 
     def spread_over(center):
         out = []
@@ -1012,7 +1060,10 @@ def sweep():
               for pin in range(model.PINS)]
     empty = [read(lane + 1, model.hist_register(pin, edge, 0)) for lane in range(model.LANES)
              for pin in range(model.PINS) for edge in (0, 1)]
-    phase.groups = [Group(1375, 2140, totals + empty)]
+    # Lane 2 words by edge, where a strobe event read with the wrong polarity moves counts
+    by_edge = [read(3, model.hist_register(pin, edge, bin_)) for pin in range(model.DATA_PINS)
+               for edge in (0, 1) for bin_ in (39, 60)]
+    phase.groups = [Group(1375, 2690, totals + empty + by_edge)]
     return [phase]
 
 
@@ -1132,6 +1183,7 @@ SCENARIOS = {
     "ring_reset": (ring_reset, "traffic and lane 3 reads around ring resets"),
     "saturation": (saturation, "counts, totals and kernel sums near 2^32 from a preload of every bank"),
     "mask": (mask, "pin mask over four result sets, written at and across the results, and both resets"),
+    "kernel": (kernel, "kernel sums and a busy-bin threshold near single bits from a preload of every bank"),
     "sweep": (sweep, "transitions at every bin and equidistant pairs on every pin, event totals and empty words"),
 }
 
