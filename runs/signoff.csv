@@ -28,18 +28,3 @@ sst_top,setup_slack_ns,0.368932
 sst_top,synth_cells,3144
 sst_top,timed_endpoints,7780
 sst_top,wire_length_um,842720
-sst_top_eco,bench_clock_pin_latency_cycles,7
-sst_top_eco,bench_pin_edge_rate_meps,122.55
-sst_top_eco,cell_area_um2,107543
-sst_top_eco,core_area_um2,7.91227e+06
-sst_top_eco,die_area_um2,7.96963e+06
-sst_top_eco,excepted_endpoints,1824
-sst_top_eco,exceptions,12
-sst_top_eco,hold_slack_ns,0.137045
-sst_top_eco,max_delays_ns,47.14
-sst_top_eco,period_ns,7.14
-sst_top_eco,power_mw,237.894
-sst_top_eco,setup_slack_ns,0.337339
-sst_top_eco,synth_cells,3163
-sst_top_eco,timed_endpoints,7780
-sst_top_eco,wire_length_um,895911
