@@ -12,10 +12,12 @@ installed kit. The flow is delivered with two measured results:
 
 Release 1.2 gives each level its own per-layer RC. The values were set from
 the routed layout of run 015 (release 1.0's flow on the 1.2 RTL, whose lane
-is run 013's byte for byte) and are judged on trial run 016, the same RTL
-laid out again with the new set-up. Run 016 is therefore not the layout the
-values were set from. The RC figures below are from both layouts. The stage
-margins section below still rests on run 013.
+is run 013's byte for byte). They are judged on run 018, the release layout,
+which is not the layout that they were set from. Trial run 016, the first
+layout made with them, is shown beside. Release 1.2 meets both results at
+the lane. At the top it meets the stage slack result and misses the RC
+result after three attempts, on its clock nets at the layer values and on
+the nets that lie on Metal3 or Metal5 alone (Run 018, below).
 
 Per-layer RC per level
 ----------------------
@@ -268,6 +270,73 @@ the layer values (+12.5% and +12.9%), the alone nets of signal Metal3 and
 Metal5, and on run 015 also its signal capacitance median (-10.7%). Its
 clock capacitance median now passes on both (+9.1% and +9.9%).
 
+Run 018, the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-rc`` in the own checks of run 018, the values set from run 015,
+nets over 100 um:
+
+===== ========================= ===== ======= ======= =========== =======
+Level Nets                      Count C error R error Delay error Verdict
+===== ========================= ===== ======= ======= =========== =======
+lane  signal                    2,689 -8.3%   +4.7%   -7.2%       pass
+lane  clock, layer values       292   +1.0%   +6.3%   +1.7%       pass
+lane  clock trunk, layer values 175   +1.4%   +5.7%   +2.3%       shown
+lane  clock leaf, layer values  117   +0.5%   +7.9%   -0.8%       shown
+lane  clock, clock C            292   -17.6%  +6.3%   -17.7%      shown
+top   signal                    876   -6.8%   +2.7%   -3.0%       pass
+top   clock, layer values       50    +10.6%  +1.4%   +15.0%      FAIL
+top   clock trunk, layer values 47    +11.2%  +1.4%   +15.2%      shown
+top   clock leaf, layer values  3     +1.0%   +18.7%  +2.3%       shown
+top   clock, clock C            50    -12.7%  +1.4%   -9.3%       shown
+===== ========================= ===== ======= ======= =========== =======
+
+Per layer, signal nets, C in fF/um:
+
+===== ========= ========== ========== ======== ======= ===== ======= =======
+Level Layer     Nets on it C set-up   C fitted C error Alone Alone C Verdict
+                                      OpenRCX                error
+===== ========= ========== ========== ======== ======= ===== ======= =======
+lane  Metal2    504        0.1293     0.1336   -3.2%   6     too few pass
+lane  Metal3    1,215      0.1398     0.1410   -0.9%   43    +3.7%   pass
+lane  Metal4    1,374      0.1359     0.1389   -2.2%   111   -6.2%   pass
+lane  Metal5    1,085      0.1237     0.1150   +7.5%   89    +7.0%   pass
+top   Metal2    100        0.0959     0.0970   -1.1%   36    -0.8%   pass
+top   Metal3    476        0.1342     0.1390   -3.5%   90    +18.6%  FAIL
+top   Metal4    164        0.0987     0.0961   +2.6%   52    +7.6%   pass
+top   Metal5    465        0.1466     0.1343   +9.1%   113   +11.7%  FAIL
+top   TopMetal1 0                                      0             not
+                                                                     measured
+===== ========= ========== ========== ======== ======= ===== ======= =======
+
+Resistance reads within 0.3% on every layer and the vias within 0.4%. The
+lane's Metal2 has 6 alone nets, too few for a median, so it is judged on its
+fit alone.
+
+Not measured on run 018, with the count of nets over 100 um that carry a
+quarter of their routed length on the layer and the layer's share of the
+group's long routed length:
+
+* top, signal TopMetal1: 0 nets, 0.0% (none from 20 um either);
+* top, clock Metal2: 2 nets, 2.3%; Metal4: 19 nets, 14.5%; TopMetal1: 3
+  nets, 9.6%;
+* lane, clock leaf Metal5: 5 nets, 2.9%, and at the top every clock leaf
+  layer (3 long leaf nets in all).
+
+The clock layers that are measured are shown, not judged, at both levels.
+At the top the clock's Metal3 reads +16.3% and Metal5 +61.2% at the layer
+values, against -9.7% and +14.4% at the clock wire's own values, which the
+estimate cannot take.
+
+Verdicts: the lane passes. The top fails on the delay and capacitance of
+its clock nets at the layer values and on the alone nets of Metal3 and
+Metal5. This is the third attempt at the top. The first (release 1.1) used
+one occupancy for both levels, the second the measured surroundings per
+level (run 016), and the third priced TopMetal1 at the clock wire's value.
+Their best figures at the top are those of run 016 (clock capacitance
++9.9%, delay +12.9%, alone Metal3 +14.4%, Metal5 +13.0%). The causes are
+below, and the miss stands in ``signoff/pending``.
+
 Length charged to each layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -415,8 +484,9 @@ Stage       Lane 015   Lane 016   Moved    Top 015    Top 016    Moved
 final       0.973      0.859      -0.114   0.635      0.311      -0.324
 =========== ========== ========== ======== ========== ========== ========
 
-Sign-off and the stage slack check were not run on run 016, so these
-figures are not set against sign-off here.
+Sign-off's slack check read +0.795 ns (lane) and +0.305 ns (top) on run
+016, and the stage margins of release 1.2 were set from these figures
+(doc/plan.rst, Stage setup margins).
 
 Stage setup margins
 -------------------
@@ -429,148 +499,54 @@ again, times it the same way, subtracts the stage's margin from
 result with the setup slack in the level's sign-off ``report.json``. A stage
 passes when it stands at most 0.2 ns above sign-off.
 
-Sign-off's worst setup slack on the final layout is +0.926 ns for the lane
-and +0.346 ns for the top, both from run 013, in which both levels gave
-SIGNOFF PASS. The stage figures are from the own checks of the same run
-(``make checks``).
+The tree, global-route and ECO stages repair setup to their margin, so
+the check also holds them within 0.2 ns on the pessimistic side. Release
+1.0's lane failed that (tree stage 0.386 ns and global-route stage
+0.508 ns pessimistic, run 015).
 
-.. list-table::
-   :header-rows: 1
+The margins were set again for release 1.2 (doc/plan.rst, Stage setup
+margins): most from trial run 016, the lane's tree stage from the first
+pass of trial run 017, and the top's first seven stages from the second
+pass of run 017. Run 018 rebuilt that second pass unchanged, so those seven
+margins were set on the layout that judges them. Every other margin was set
+on another layout.
 
-   * - Stage
-     - Parasitics
-     - Lane WNS (ns)
-     - Lane margin (ns)
-     - Lane less margin, over sign-off (ns)
-     - Top WNS (ns)
-     - Top margin (ns)
-     - Top less margin, over sign-off (ns)
-   * - 1_floorplan
-     - ideal
-     - 1.192
-     - 0.55
-     - -0.284
-     - -4.407
-     - 0
-     - -4.753
-   * - 2_scan
-     - ideal
-     - 0.941
-     - 0.30
-     - -0.285
-     - -4.854
-     - 0
-     - -5.200
-   * - 3_grid
-     - ideal
-     - 0.941
-     - 0.30
-     - -0.285
-     - -4.854
-     - 0
-     - -5.200
-   * - 4_global
-     - placement
-     - 0.124
-     - 0
-     - -0.802
-     - -0.051
-     - 0
-     - -0.397
-   * - 5_stitch
-     - placement
-     - 0.100
-     - 0
-     - -0.826
-     - -0.143
-     - 0
-     - -0.489
-   * - 6_repair
-     - placement
-     - 0.201
-     - 0
-     - -0.725
-     - -0.142
-     - 0.20
-     - -0.688
-   * - 7_detail
-     - placement
-     - 0.209
-     - 0
-     - -0.717
-     - -0.089
-     - 0.20
-     - -0.635
-   * - 8_clock
-     - placement
-     - 0.790
-     - 0.25
-     - -0.386
-     - 0.353
-     - 0.10
-     - -0.093
-   * - 9_global
-     - global route
-     - 0.518
-     - 0.10
-     - -0.508
-     - 0.228
-     - 0.10
-     - -0.218
-   * - 10_route
-     - extracted
-     - 0.973
-     - 0.05
-     - -0.003
-     - 0.355
-     - 0
-     - +0.009
-   * - 11_eco
-     - extracted
-     - 0.973
-     - 0.05
-     - -0.003
-     - 0.352
-     - 0
-     - +0.006
-   * - final
-     - extracted
-     - 0.973
-     - 0.05
-     - -0.003
-     - 0.352
-     - 0
-     - +0.006
+Run 018, ``make check-stage-slack`` in its own checks, against sign-off
+setup slacks of +0.759 ns (lane) and +0.369 ns (top):
 
-No stage is more than 0.2 ns optimistic. The closest is the top's
-detailed-route stage (+0.009 ns), with 0.19 ns to spare, then its ECO and
-final stages (+0.006 ns). Every lane stage reads pessimistic, the routed
-ones by 0.003 ns. Notes:
+=========== ============== ======= ======= ========= ======= ======= =========
+Stage       Parasitics     Lane    Lane    Lane over Top     Top     Top over
+                           WNS     margin  sign-off  WNS     margin  sign-off
+=========== ============== ======= ======= ========= ======= ======= =========
+1_floorplan ideal          1.192   0.40    +0.033    -4.748  -5.10   -0.017
+2_scan      ideal          0.941   0.15    +0.032    -5.210  -5.60   +0.021
+3_grid      ideal          0.941   0.15    +0.032    -5.210  -5.60   +0.021
+4_global    placement      0.164   -0.65   +0.055    0.778   0.40    +0.009
+5_stitch    placement      0.114   -0.70   +0.055    0.772   0.40    +0.003
+6_repair    placement      -0.051  -0.85   +0.040    0.772   0.40    +0.003
+7_detail    placement      -0.013  -0.80   +0.028    0.780   0.40    +0.011
+8_clock     placement      0.579   -0.05   -0.130    0.483   0.10    +0.014
+9_global    global route   0.371   -0.30   -0.088    0.242   -0.10   -0.027
+10_route    extracted      0.795   0.05    -0.014    0.400   0       +0.031
+11_eco      extracted      0.795   0.05    -0.014    0.400   0       +0.031
+final       extracted      0.795   0.05    -0.014    0.400   0       +0.031
+=========== ============== ======= ======= ========= ======= ======= =========
 
-* The check's own timing of each database equals the slack the stage
-  printed, except at the top's tree and global-route stages. These printed
-  0.333 ns and 0.226 ns, and the check read 0.353 ns and 0.228 ns and judged
-  those (-0.093 ns and -0.218 ns).
-* The top's ideal stages read 4.8 to 5.2 ns pessimistic, because the reset
-  synchronizer's output is not buffered until placement repair.
-* The margins were set from one measurement on the layout before run 008
-  (*Strobe tracker and eye-search histogram block*, Stage setup margins).
-  On run 013 the top's placement stages read 0.40 to 0.69 ns pessimistic,
-  where the layout that the margins were set on had 6_repair and 7_detail
-  0.18 to 0.19 ns optimistic. Their 0.20 ns margins now only add
-  pessimism. They steer no repair, since
-  only the tree, global-route and ECO stages repair to their margin.
-* The lane's ideal stages print the same slacks as on run 008, while
-  sign-off's rose from +0.626 to +0.926 ns with the cut rows. Their 0.55 and
-  0.30 ns margins, set in the same way, therefore leave them 0.28 ns
-  pessimistic, where on run 008 they stood 0.015 to 0.016 ns optimistic.
-  The margins of these stages steer no repair either.
-* The lane's global-route stage reads 0.508 ns pessimistic. On run 013 it
-  had 0.25 ns before repair, over its 0.10 ns margin, and its setup repair
-  still resized 1,811 cells and put in 299 buffers for 206 that it removed,
-  most of them on paths that met, as the repair reports. It printed
-  0.518 ns after. On run 008 it had 0.27 ns before repair and found nothing
-  to repair for setup.
+No stage reads more than 0.2 ns over sign-off, and no repairing stage more
+than 0.2 ns under it. The most optimistic is the lane's 4_global and
+5_stitch (+0.055 ns), and the most pessimistic the lane's tree stage
+(-0.130 ns). Notes:
+
+* The lane's final stage printed +0.827 ns when it saved, and the check's
+  own timing of the same database reads +0.795 ns. The check judges its
+  own figure.
+* The lane's tree and global-route repairs, aimed at -0.05 and -0.30 ns,
+  still resized 1,616 and 1,870 cells and added 392 and 288 buffers, most
+  on paths that meet, because the router sizes every cell for slack and
+  area before detailed routing. The margins no longer add to it.
+* The top's ideal stages read about 5 ns below sign-off until the reset
+  tree is built at 6_repair, since the core reset's scan mux drives 542
+  pins alone before that.
 * Each stage's worst slack is set against one figure, sign-off's worst slack
   on the final layout, whose path may differ from the stage's.
 
@@ -592,16 +568,19 @@ Alone nets, vias, clock rule per-net figures from the final DEFs,      runs 015
                              SPEFs and databases, by hand              and 016
 Stage slacks, RC section     stage logs of runs 015 and 016            runs 015
                                                                        and 016
-Stage slacks and margins     ``make check-stage-slack`` in the own     run 013,
-                             checks of run 013                         0d64055
-Sign-off setup slack         sign-off runs of run 013,                 run 013,
-                             ``build/signoff/*/report.json``           0d64055
+RC, release layout           ``make check-rc`` in the own checks of    run 018,
+                             run 018                                   d75031f
+Stage slacks and margins     ``make check-stage-slack`` in the own     run 018,
+                             checks of run 018                         d75031f
+Sign-off setup slack         sign-off runs of run 018,                 run 018,
+                             ``build/signoff/*/report.json``           d75031f
 ============================ ========================================= ===============
 
 Run 015 is release 1.0's flow on the 1.2 RTL, with the lane of run 013 byte
 for byte. Run 016 is the same sources with the per-level set-up, built with
-``make lane-outputs`` and then ``top-outputs`` on 4 threads. Neither was
-signed off here.
+``make lane-outputs`` and then ``top-outputs`` on 4 threads. Both were judged
+with sign-off's slack and electrical checks only. Run 018 is the clean
+``make signoff`` of release 1.2.
 
 Not measured:
 
@@ -610,7 +589,7 @@ Not measured:
 * the placement estimate (``estimate_parasitics -placement``) against
   extraction, since the RC check prices the final layout's global routes;
 * nets of 100 um or less;
-* sign-off and the stage slack check on run 016;
+* the stage slack check on runs 015 and 016 with their own margins;
 * the effect of the clock nets' error on the global-route stage's slack,
   apart from that stage's repair.
 

@@ -238,3 +238,63 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - 0 (sign-off drc, extra rules included)
      - 6.312 x 1.263 mm, 83.6%
+   * - 015
+     - lane
+     - 0b85b7f
+     - routed, release 1.0's flow on the 1.2 RTL
+     - +0.926 (sign-off)
+     - 0
+     - +0.137 (sign-off)
+     - none
+     - not run
+     - 1.478 x 1.100 mm, 55.2%
+   * - 015
+     - top
+     - 0b85b7f
+     - routed, release 1.0's flow on the 1.2 RTL
+     - +0.623 (sign-off)
+     - 0
+     - +0.148 (sign-off)
+     - none
+     - not run
+     - 6.312 x 1.263 mm
+   * - 016
+     - lane
+     - bfe9d45
+     - routed, per-level RC
+     - +0.795 (sign-off)
+     - 0
+     - +0.138 (sign-off)
+     - none
+     - not run
+     - 1.478 x 1.100 mm
+   * - 016
+     - top
+     - bfe9d45
+     - routed, per-level RC
+     - +0.305 (sign-off)
+     - 0
+     - +0.128 (sign-off)
+     - none
+     - not run
+     - 6.312 x 1.263 mm
+   * - 017
+     - lane
+     - 6785c92
+     - routed, margins, reset trees, spares; whole sign-off SIGNOFF PASS
+     - +0.759 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - none
+     - 0 (sign-off drc)
+     - 1.478 x 1.100 mm, 56.1%
+   * - 017
+     - top
+     - 6785c92
+     - routed, margins, reset trees, spares; sign-off without DRC and LVS
+     - +0.369 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - none
+     - not run
+     - 6.312 x 1.263 mm, 83.6%
