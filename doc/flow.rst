@@ -159,16 +159,17 @@ for the placed netlist with ``scan_en`` at 0 and ``scan_out`` left out.
 Sign-off's ``equiv`` check pairs the final netlist's 3,601 registers with
 the synthesized netlist's and proves every next state, clock and reset. Its
 ``rtl`` check, which compares the final netlist with the RTL directly,
-proves 3,598 of the next states. The other three,
-``u_estimator.delta_word[3]`` to ``[5]``, are bits of the product of the
-centre error and the bins-to-code scale. Its SAT step leaves them
-undecided, and they rest on 64 random runs of 20,000 cycles with no
-difference, 3 of its 12,432 compare points. They are proved only through
+proves all but a few of the next states. On run 018 it left two,
+``u_estimator.delta_word[3]`` and ``[4]`` (three on run 013, up to
+``[5]``), bits of the product of the centre error and the bins-to-code
+scale. Its SAT step leaves them undecided, and they rest on random runs of
+20,000 cycles with no difference, 2 of its 12,432 compare points. They are proved only through
 the chain: the final netlist equals the synthesized one register by
 register, and that equals the RTL at every output and SRAM pin. No
 difference in these bits can therefore reach a port or an SRAM, but no run
 proves them as register points against the RTL. On run 013's netlists both
-equivalence targets gave EQUIVALENT with no difference.
+equivalence targets gave EQUIVALENT with no difference, and CI proves the
+placed lane of every commit.
 
 Functional ECO
 --------------
