@@ -227,9 +227,9 @@ the block's insertion delay.
 
 Arrivals are in ns. The mean is sign-off's figure ``clock_arrival_*`` from
 ``build/signoff/sst_lane/report.json`` and
-``build/signoff/sst_top/report.json`` of run 013, the same in ``func`` and
+``build/signoff/sst_top/report.json`` of run 018, the same in ``func`` and
 ``shift``. The clock-tree paths are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the clock pins in the Liberty views of run 013,
+``max_clock_tree_path`` of the clock pins in the Liberty views of run 018,
 rise and fall:
 
 .. list-table::
@@ -242,49 +242,49 @@ rise and fall:
      - Max path (view)
    * - lane, ``core_clk``
      - slow
-     - 1.475
-     - 0.385, 0.394
-     - 1.397, 1.354
+     - 1.388
+     - 0.381, 0.391
+     - 1.321, 1.282
    * -
      - typical
-     - 0.925
-     - 0.280, 0.287
-     - 0.909, 0.886
+     - 0.873
+     - 0.278, 0.285
+     - 0.861, 0.836
    * -
      - fast
-     - 0.614
-     - 0.220, 0.223
-     - 0.631, 0.614
+     - 0.582
+     - 0.218, 0.221
+     - 0.596, 0.579
    * - top, ``core_clk``
      - slow
-     - 2.938
-     - 1.383, 1.421
-     - 2.868, 2.893
+     - 3.116
+     - 1.477, 1.495
+     - 3.048, 3.129
    * -
      - typical
-     - 1.845
-     - 0.892, 0.926
-     - 1.831, 1.854
+     - 1.957
+     - 0.948, 0.973
+     - 1.938, 1.979
    * -
      - fast
-     - 1.240
-     - 0.618, 0.637
-     - 1.273, 1.279
+     - 1.317
+     - 0.656, 0.666
+     - 1.325, 1.336
    * - top, ``ring_clk``
      - slow
-     - 1.183
-     - 1.000, 0.975
-     - 1.022, 0.997
+     - 1.353
+     - 1.194, 1.145
+     - 1.258, 1.181
    * -
      - typical
-     - 0.762
-     - 0.690, 0.677
-     - 0.704, 0.692
+     - 0.868
+     - 0.805, 0.774
+     - 0.851, 0.803
    * -
      - fast
-     - 0.523
-     - 0.511, 0.501
-     - 0.522, 0.513
+     - 0.582
+     - 0.573, 0.553
+     - 0.609, 0.578
 
 * In the lane's views the min path ends at the SRAM clock pins, which the
   lane's tree clocks ahead of its flops, and the max path at the latest
@@ -298,8 +298,9 @@ rise and fall:
   writes each view reads the source constraints with their 5% derates. The
   latencies that a session reports are therefore its view's paths times
   0.95 (min) and 1.05 (max). In run 013 this holds for every path of the
-  six views, to the 10 ps that the sessions print. For the top's
-  ``core_clk`` the max paths at rise are 2.868, 1.831 and 1.273 ns at slow,
+  six views, to the 10 ps that the sessions print, and run 018 was not
+  checked for it. For the top's ``core_clk`` the max paths at rise were, in
+  run 013, 2.868, 1.831 and 1.273 ns at slow,
   typical and fast, against 3.01, 1.92 and 1.34 ns at the latest top
   register in the sessions (``build/top/model_*.log``).
 * In run 011 the top's fast view gave a max path of 0.630 ns, barely above
