@@ -180,8 +180,17 @@ routing, most of them on paths that meet.
 Hierarchical DRC and release runs
 ---------------------------------
 
-The hierarchical DRC of both levels and the release runs had not ended when
-this record was first written.
+``make release`` ran from 17:45 to 18:26 and ended with exit status 0:
+
+::
+
+    SIGNOFF PASS sst_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sst_top: 32 passed; not applicable: frozen, rebuilt
+
+``make check-drc-deep-lane`` ran the kit's whole deck hierarchically on the
+lane's GDS in 66.7 minutes on 4 threads and found 0 markers in 272 rules.
+The same check on the top's merged GDS had not ended when this record was
+written.
 
 Not run or not judged
 ---------------------

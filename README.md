@@ -18,152 +18,146 @@ in [doc/flow.rst](doc/flow.rst) and its measured results in
 [doc/correlation.rst](doc/correlation.rst). The pictures in doc/images are
 made by `make views` (flow/route_picture.tcl).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds the pin mask `PIN_MASK` (station 0, address 0x009), which
-lets the pattern sequencer mask idle pins on `seq_pass` and `seq_fail`. It
-is made as a functional ECO on the routed top of release 1.0, with the RTL,
-model and testbench changes as patches in `eco/` that make applies to a
-copy of the frozen sources, and one scripted stage on release 1.0's routed
-database (doc/flow.rst, Release 1.1 ECO). The lane is that of release 1.0.
+Release 1.2 is a new base for the block. It lays both levels out again from
+the RTL, which now holds the pin mask `PIN_MASK` (station 0, address 0x009)
+of release 1.1 as ordinary source. The flow gives each level its own
+per-layer RC, sets every stage's setup margin again from a trial layout,
+builds the reset fan-out of both levels as a placed buffer tree, and places
+spare cells for a later metal-only change. The testbench gained the runs
+that the mutant draws asked for, and is held fixed for the next job. The
+outline, the die area, the locked limits and the targets of release 1.0
+stay as they were.
 
-Release 1.1 is the state of commit 2fa0503, built and judged in run 014
+Release 1.2 is the state of commit d75031f, built and judged in run 018
 (`make signoff` and `make release` on a clean clone). Sign-off gives
-SIGNOFF PASS for `sst_lane`, for release 1.0's `sst_top` and for the ECO'd
-top `sst_top_eco`, and both release runs (`sst_lane`, `sst_top_eco`) give
-SIGNOFF PASS. Every own check passed on both tops but one: the per-layer
-RC flow result, which this release judges layer by layer for the first
-time, misses on several layers at both levels, so `make signoff` itself
-ends with a failure and that flow result is open (Status, below). Release
-1.0 stays buildable: make still builds its top in `build/top`, and in run
-014 its DEF, LEF, Liberty, netlist and SDC files were byte for byte those
-of run 013. Later commits change only documents, records, CI and the
-hierarchical DRC check, none of which the build reads.
+SIGNOFF PASS for `sst_lane` and `sst_top`, and both release runs give
+SIGNOFF PASS. Every own check passed but one: the pre-route RC result at
+the top misses after three attempts, so `make signoff` ends with a failure,
+the miss stands in `signoff/pending`, and release 1.2 is not signed off by
+the project's own standard (Status, below). The lane meets that result.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is the state of commit 0d64055, built and judged in run 013.
-Both levels were signed off there, the top's DRC with the kit's extra rules
-included, and both release runs gave SIGNOFF PASS.
+| Release | Commit | Run | What it is |
+|---|---|---|---|
+| 1.0 | 0d64055 | 013 | both levels from the RTL, signed off and released |
+| 1.1 | 2fa0503 | 014 | release 1.0 with the pin mask made as an ECO on its routed top |
+
+Each is rebuilt and judged by `make signoff` and then `make release` on a
+clean clone of its commit. In release 1.1 `make views` builds release 1.0's
+top in `build/top` and the ECO'd top in `build/top_eco`.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst). Run 014
-is `make signoff` and `make release` on a clean clone of commit 2fa0503;
-its record is [runs/014-release-1.1.rst](runs/014-release-1.1.rst). The
-top's figures are those of the release 1.1 top.
+Figures come from run 018, `make signoff` and `make release` on a clean
+clone of commit d75031f ([runs/018-release-1.2.rst](runs/018-release-1.2.rst)),
+unless a row names another run. The trials that led to it are in
+[runs/015-release-1.2-trials.rst](runs/015-release-1.2-trials.rst).
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock, lane | 7.14 ns, OCV, every corner | setup +0.926 ns slow, hold +0.137 ns fast | 014 | met |
-| Core clock, top | 7.14 ns, OCV, every corner | setup +0.337 ns slow, hold +0.137 ns fast | 014 | met |
-| Ring clock, top | 50 ns | see the table below | 014 | met |
-| Scan shift | 40 ns | setup +22.2 ns lane, +4.60 ns top | 014 | met |
-| Flat timing across levels | no negative slack | setup +0.346 ns, hold +0.098 ns fast | 014 | met |
-| Written SDC against its source | same worst slack | 0.00 ps apart, both levels, modes and corners | 014 | met |
-| Pin edge rate | at least 122.5 M/s | 122.55 M/s | 014, bench workload | met |
-| Event window to SRAM write | at most 6 cycles | 6 cycles | 014, `make check-latency` | met |
-| Clock-pin window to all codes | at most 10 cycles | 7 cycles | 014, bench loops | met |
-| Static IR drop | 1.5% a level, 3% a rail in all | top 1.108% VDD, 0.887% VSS; lane 0.052%, 0.092% | 014 | met |
-| Die area | lane 1,626,300 um2, top 7,969,700 um2 | 1,626,210 and 7,969,632 um2 | 014 | met |
-| Lane utilization at start | 52% | 52.0%, 55.2% after routing | 014 | met |
-| Channels between lanes | at most 30 um | 24 um | 014 | met |
-| Outline | 5:1 | 6,312.48 x 1,262.52 um | 014 | met |
-| Pre-route RC against OpenRCX | median within 10% per layer, nets over 100 um | net totals within; lane Metal5 and top Metal2 to TopMetal1 miss | 014 | missed |
-| Stage slack against sign-off | at most 0.2 ns optimistic | lane -0.003 ns (pessimistic), top +0.015 ns (ECO stage and final) | 014 | met |
-| Strict antenna, top GDS | ratio within the kit's limit | 0 markers in 31 rules | 014 | met |
-| Mutants caught | sign-off's bar | lane 97%, top 100%, ECO top 100% | 014 | met |
-| Lines and branches | 90% | lane 100% and 100%, ECO top 99.6% and 99.3% | 014 | met |
-| DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers | 014 | met |
-| DRC, top | no marker, with the kit's extra rules | 0 markers | 014 | met |
-
-The ECO's own targets stand as goals in `signoff/sst_top_eco.toml`, each
-with its reason:
-
-| Target | Goal | Measured (run 014) | State |
+| Target | Limit | Measured | State |
 |---|---|---|---|
-| Cells added | at most 800 | 486 | met |
-| Cells moved | 0 | 0 | met |
-| Cells removed and resized | not bounded | 213 removed, 0 resized | measured |
-| Nets routed again | at most 1,550 | 1,097 | met |
-| Setup, hold, IR drop, DRC | as release 1.0 | +0.337 ns, +0.137 ns, 1.108%, 0 markers | met |
+| Core clock, lane | 7.14 ns, OCV, every corner | setup +0.759 ns slow, hold +0.139 ns fast | met |
+| Core clock, top | 7.14 ns, OCV, every corner | setup +0.369 ns slow, hold +0.129 ns fast | met |
+| Ring clock, top | 50 ns | see the table below | met |
+| Scan shift | 40 ns | setup +22.3 ns lane, +4.76 ns top | met |
+| Flat timing across levels | no negative slack | setup +0.526 ns, hold +0.084 ns fast | met |
+| Written SDC against its source | same worst slack | 0.00 ps apart, both levels, modes and corners | met |
+| Pin edge rate | at least 122.5 M/s | 122.55 M/s (bench workload) | met |
+| Event window to SRAM write | at most 6 cycles | 6 cycles (`make check-latency`) | met |
+| Clock-pin window to all codes | at most 10 cycles | 7 cycles (bench loops) | met |
+| Static IR drop | 1.5% a level, 3% a rail in all | top 1.123% VDD, 0.900% VSS; lane 0.055%, 0.049% | met |
+| Die area | lane 1,626,300 um2, top 7,969,700 um2 | 1,626,210 and 7,969,632 um2 | met |
+| Lane utilization at start | 52% | 52.0%, 56.1% after routing | met |
+| Channels between lanes | at most 30 um | 24 um | met |
+| Outline | 5:1 | 6,312.48 x 1,262.52 um | met |
+| Pre-route RC against OpenRCX | net medians and each measured signal layer within 10%, nets over 100 um | lane within; top clock nets +10.6% C and +15.0% delay, Metal3 and Metal5 alone nets +18.6% and +11.7% | lane met, top missed |
+| Stage slack against sign-off | at most 0.2 ns optimistic, repairing stages at most 0.2 ns pessimistic | lane -0.130 to +0.055 ns, top -0.027 to +0.031 ns | met |
+| Strict antenna, top GDS | ratio within the kit's limit | 0 markers in 31 rules | met |
+| Mutants caught | sign-off's bar | lane 29 of 30, top 30 of 30 | met |
+| Lines and branches | 90% | lane 100% and 100%, top 99.6% and 99.3% | met |
+| DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers | met |
+| DRC, top | no marker, with the kit's extra rules | 0 markers | met |
 
-The top's worst setup slack went from +0.346 ns to +0.337 ns with the ECO
-and hold from +0.131 ns to +0.137 ns (sign-off, slow and fast corners).
+Not measured on the routed design, for too few nets over 100 um with a
+quarter of their length on the layer (run 018): the top's signal TopMetal1
+(0 nets), its clock Metal2, Metal4 and TopMetal1 (2, 19 and 3 nets), and
+the clock leaf nets' Metal5 in the lane (5 nets).
 
-The top's `ring_clk` group and the crossings, from the release 1.1 top's
-sign-off timing tables of run 014 (`make clock-groups`), worst slack in ns:
+The top's `ring_clk` group and the crossings, from the top's sign-off
+timing tables of run 018 (`make clock-groups`), worst slack in ns:
 
 | Mode | Group | Setup, slow | Hold, fast |
 |---|---|---|---|
-| func | `ring_clk` to `ring_clk` | +4.797 | +0.137 |
-| shift | `ring_clk` to `ring_clk` | +14.055 | +0.137 |
-| func | `core_clk` to `ring_clk`, bound 7.14 ns | +4.596 | no hold check |
-| func | `ring_clk` to `core_clk`, bound 7.14 ns | +4.898 | no hold check |
+| func | `ring_clk` to `ring_clk` | +4.267 | +0.129 |
+| shift | `ring_clk` to `ring_clk` | +13.486 | +0.129 |
+| func | `core_clk` to `ring_clk`, bound 7.14 ns | +4.759 | no hold check |
+| func | `ring_clk` to `core_clk`, bound 7.14 ns | +5.625 | no hold check |
 
 The first estimate of the sizes was about 14,000 cells a lane and 10,000 in
 the top's own logic. Synthesis gives 16,913 a lane at 5 kernel taps and
-3,010 in the top (3,163 with the pin mask), and the specification plans
-with these counts (doc/plan.rst, Levels). Neither level was padded or cut.
+3,144 in the top, and the specification plans with these counts
+(doc/plan.rst, Levels). Neither level was padded or cut. The layout adds
+320 spare cells to each lane and 120 to the top.
 
 ## Status
 
 Closed:
 
-* the specification, interface and review table, with the release 1.1
-  cases settled (review rows R1.1-a to R1.1-h);
-* the RTL of both levels, frozen (doc/plan.rst, RTL freeze), with the
-  self-checking testbench and the reference model; release 1.1's changes
-  to them are patches in `eco/`, and its bench adds the `mask` run;
-* the layout of both levels to GDS, rebuilt byte for byte from a clean
-  checkout (runs 010, 013 and 014), with the hand-off views;
-* the release 1.1 ECO: the changed registers' cones copied into release
-  1.0's routed top, start cells not moved, new leaf buffers and scan links,
-  and sign-off of the result against the ECO's `[frozen]` table and goals.
-  The router moved 86 neighbouring nets, which were measured, not held;
-* the sign-off and release of the lane and of the release 1.1 top (SIGNOFF
-  PASS, run 014), and the sign-off of release 1.0's top again in the same
-  run;
-* the own checks on both tops in run 014: scan shift through all 36
-  chains, no unknown control output after reset, flat timing across both
-  levels, the written SDC against its source, the write latency, the strict
-  antenna check and the stage slack flow result;
-* the kit's extra DRC rules inside the lanes, which no sign-off run reads
-  there: the own hierarchical check of the kit's whole deck found 0 markers
-  in 272 rules on the lane (61 minutes), on release 1.0's top (96 minutes)
-  and on the release 1.1 top (101 minutes). On the top, KLayout 0.30.8
-  crashed in its deep store's teardown after saving the report, so the
-  check saves the report itself and ends KLayout before that step
-  (runs/014-release-1.1.rst, Hierarchical DRC of the top).
+* the specification, interface and review table, with the release 1.2
+  cases settled (review rows R1.2-a to R1.2-g);
+* the RTL of both levels with the pin mask, whose only change after freeze
+  is listed in doc/plan.rst, RTL freeze, with the self-checking testbench
+  and the reference model. The bench gained the `sweep` and `kernel` runs
+  and stronger estimator and mask runs for survivors of mutant draws with
+  seeds 2 to 5 (runs/018-mutant-draws.rst), and sign-off plants 23 fault
+  cases, the pin mask dropped and 22 faults in its lines, each caught;
+* the layout of both levels to GDS with the hand-off views, rebuilt from a
+  clean checkout in run 018 with the figures recorded from trial run 017;
+* the per-level RC set-up and the stage margins set from trial layouts,
+  the planned reset trees and the spare cells (runs 015 to 018);
+* sign-off of both levels (SIGNOFF PASS, run 018) and every own check but
+  one: scan shift through all chains with the spares off them, no unknown
+  control output after reset, flat timing across both levels, the written
+  SDC against its source, the write latency, the strict antenna check, the
+  stage slack result at both levels and the RC result at the lane.
 
 Open:
 
-* the per-layer RC flow result: `make check-rc` now fits each layer's unit
-  R and C and judges every signal layer and the clock rows. On the layout
-  of run 013, the same as run 014's, lane Metal5 reads +20.8% and the top's
-  Metal2 to Metal5 miss too, and TopMetal1 and the top's clock layers have
-  too few nets to judge, so the check fails and `make signoff` ends with a
-  failure. The cause is the technology set-up's single neighbour occupancy
-  for both levels (doc/correlation.rst). Its derivation is fixed in the
-  next release that lays the base out again, not in this ECO;
-* the bench bounds the pin mask that applies at a results load to one ring
-  transaction around it, not to the exact cycle, so a design that took the
-  mask a few cycles early would pass it. The RTL takes it in the load cycle,
-  and the final netlist is proved equal to that RTL;
-* no mutant that sign-off drew fell in the new lines of the RTL patch.
-  Twenty mutants placed by hand in them were all caught by the `mask` run
-  while the bench was written, but they are not kept as a repeatable check;
-  the fault case `eco/faults/unmasked_results.patch` is, in sign-off's
-  `faults`;
-* the lane's `rtl` check leaves 3 of 12,432 compare points
-  (`u_estimator.delta_word[3]` to `[5]`) on random cycles. They are proved
+* the pre-route RC result at the top. Three attempts (one occupancy for
+  both levels, a measured surroundings model per level, TopMetal1 at the
+  clock wire's value) leave the clock nets at the layer values +10.6% in
+  capacitance and +15.0% in delay, and the nets that lie on Metal3 or
+  Metal5 alone +18.6% and +11.7% (run 018; best on run 016 at +9.9%,
+  +12.9%, +14.4% and +13.0%). The router's estimate takes one value per
+  layer for every net and no via capacitance, and at the top the clock's
+  and the long single-layer nets' surroundings are emptier than the rest
+  (doc/correlation.rst). The miss stands in `signoff/pending`, `make
+  signoff` ends with a failure for it, and release 1.2 is therefore not
+  signed off by the project's own standard, although sign-off gives
+  SIGNOFF PASS at both levels;
+* the lane draw with seed 3 catches 23 of 30 mutants, below sign-off's bar
+  of 26. Its seven survivors are argued as unreachable by legal stimulus,
+  and two survivors of other draws (lane seed 2 #14, top seed 4 #103) have
+  no test yet (runs/018-mutant-draws.rst);
+* the bench bounds the pin mask that applies at a results load to the
+  ring transactions around it, not to the exact cycle. No port shows the
+  core cycle in which a ring write lands, so two faults that take the mask
+  one cycle early or late (`tests/cases/faults/mask_07.patch` and
+  `mask_08.patch`) are not caught and are not sign-off fault cases;
+* the top's core reset tree reaches 1.07 ns of slew on its long branch
+  wires in the north strip at the slow corner, within the library's limit
+  but no better than release 1.1's repair chains;
+* the lane's `rtl` check leaves 2 of 12,432 compare points
+  (`u_estimator.delta_word[3]` and `[4]`) on random cycles. They are proved
   only through the chain of the `equiv` check and the own equivalence runs
   (doc/flow.rst, Equivalence);
-* two lane mutants are argued equivalent, not killed (run 009);
-* the ECO's stage slack is judged on the worst path alone, which is the
-  unchanged `seq_run` input path. On the new cones sign-off read paths up
-  to 0.39 ns slower than the flow in a trial before the stage repaired the
-  new nets to a tighter slew.
+* two lane mutants of the default draw are argued equivalent, not killed
+  (run 009);
+* the router's setup repair before detailed routing still resizes about
+  1,600 to 1,900 cells a stage in the lane, most on paths that meet, with
+  the margins set where the stages read (doc/correlation.rst).
 
 ## Use
 
@@ -171,17 +165,20 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks at both levels, the lane
 through global placement with the placed-design checker, an equivalence
 proof of that netlist against the RTL, and the early constraint checks of
-both levels. CI_TIME
+both levels. It took 10 minutes on a clean clone of commit 741e34e with an
+empty home folder, beside run 018's release runs.
 
 The kit is found through `PDK_ROOT` (the folder that holds `ihp-sg13g2`)
 and the open flow's IHP platform through `FLOW_HOME`, as the machine sets
 them; `.ci/run` gives both a default.
 
 * `make` (or `make views`) builds both levels from the RTL to GDS with the
-  hand-off views. VIEWS_TIME Every view, with its target and path, is
+  hand-off views, in 11 minutes on 4 threads (run 018). Every view, with its target and path, is
   listed in [doc/integration.rst](doc/integration.rst), Views.
 * `make signoff` runs `make views`, the sign-off command on the lane and on
-  the top, and the own checks. SIGNOFF_TIME `make release` then runs the
+  the top, and the own checks. In run 018 it took 68 minutes: 11 for the
+  views, 17 for the lane's sign-off, 24 for the top's and 16 for the own
+  checks. `make release` then runs the
   release bars on both levels.
 * `make checks` runs the own checks, `make check-latency` measures the
   write latency, and `make checks-fail-on-faults` shows each own check
