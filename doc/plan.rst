@@ -21,10 +21,12 @@ Levels
 Level        Instances                  Cells          SRAMs
 ============ ========================== ============== =======
 ``sst_lane`` ``u_lane0`` .. ``u_lane3``  16,913 each    5 each
-``sst_top``  one                        3,010 own      none
+``sst_top``  one                        3,144 own      none
 ============ ========================== ============== =======
 
-The cell counts are those of synthesis at ``KERNEL_TAPS`` = 5 (run 013).
+The cell counts are those of synthesis at ``KERNEL_TAPS`` = 5 (run 018,
+release 1.2, the top with the pin mask; 3,010 in release 1.0). The layout
+adds 320 spare cells to each lane and 120 to the top.
 The first estimate was 14,000 cells a lane and 10,000 in the top. The lane
 came out larger because it holds far more registers than estimated: the
 estimator keeps a window of 33-bit bin sums per pin and tap, and the bank
@@ -598,8 +600,8 @@ the chip grid and a cell is counted at least once:
   from there through TopMetal1, Metal5 and the rails to every cell and SRAM
   pin.
 
-On the layout of run 013 (commit 0d64055) the top reads 1.107% on VDD and
-0.886% on VSS, and the lane 0.052% and 0.092%. The sums, 1.16% and 0.98%,
+On the layout of run 018 (release 1.2) the top reads 1.123% on VDD and
+0.900% on VSS, and the lane 0.055% and 0.049%. The sums, 1.18% and 0.95%,
 are under the 3% per rail, and the TopMetal1 stretch between the crossings
 is counted by both.
 
