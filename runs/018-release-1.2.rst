@@ -189,8 +189,9 @@ Hierarchical DRC and release runs
 
 ``make check-drc-deep-lane`` ran the kit's whole deck hierarchically on the
 lane's GDS in 66.7 minutes on 4 threads and found 0 markers in 272 rules.
-The same check on the top's merged GDS had not ended when this record was
-written.
+``make check-drc-deep-top`` did the same on the top's merged GDS in
+114.4 minutes and found 0 markers in 272 rules. Both ran beside the
+sign-off and release runs.
 
 Not run or not judged
 ---------------------

@@ -123,7 +123,11 @@ Closed:
   one: scan shift through all chains with the spares off them, no unknown
   control output after reset, flat timing across both levels, the written
   SDC against its source, the write latency, the strict antenna check, the
-  stage slack result at both levels and the RC result at the lane.
+  stage slack result at both levels and the RC result at the lane;
+* the release runs of both levels (SIGNOFF PASS, run 018), and the kit's
+  whole DRC deck run hierarchically, extra rules included, on the lane
+  (66.7 minutes) and on the top (114.4 minutes): 0 markers in 272 rules
+  each.
 
 Open:
 
@@ -187,8 +191,8 @@ them; `.ci/run` gives both a default.
   failing on a bad input. `make report-reset-trees` reports the reset
   trees after a sign-off run.
 * `make check-drc-deep` runs the kit's whole DRC deck hierarchically on the
-  lane and the top, about an hour for the lane and an hour and a half for
-  the top on 4 threads.
+  lane and the top, about an hour for the lane and two hours for the top
+  on 4 threads.
 * A functional ECO on the routed top takes its RTL, model and testbench
   changes as patches in `eco/`, which release 1.2 does not have.
   `make eco-sources` applies them to a copy in `build/eco/src`, and the
