@@ -298,3 +298,23 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - not run
      - 6.312 x 1.263 mm, 83.6%
+   * - 018
+     - lane
+     - d75031f
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +0.759 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - none
+     - 0 (sign-off drc; hierarchical, 272 rules)
+     - 1.478 x 1.100 mm, 56.1%
+   * - 018
+     - top
+     - d75031f
+     - clean make signoff, SIGNOFF PASS, release PASS; RC result missed
+     - +0.369 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included; hierarchical, 272 rules)
+     - 6.312 x 1.263 mm, 83.6%
