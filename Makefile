@@ -25,7 +25,7 @@ cases:
 # the copy's case files again. With no patch in eco/ the copy equals the sources.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
+ECO_INPUTS := $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/faults/*) $(filter-out %/faults,$(wildcard tests/cases/*)))
 
 $(eval $(call stamped,build/eco/sources,$(ECO_INPUTS),\
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \

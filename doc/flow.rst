@@ -225,6 +225,13 @@ new nets to a slew of 0.45 ns, well inside the library's limit. Its sizing
 settings in ``tools/`` weigh area far below slack, since a few hundred
 cells are at stake and the base layout cannot move.
 
+On run 018's build, with no patch in ``eco/``, ``make top-eco-outputs``
+ran the tools end to end: the patch script found no changed register, the
+stage changed no net, and the ECO's final DEF equals the base top's byte
+for byte. Two faults that a 1.2 base showed were fixed for it: make hashed
+the fault-case folder under ``tests/cases`` as a file, and the stage's
+report failed on an empty list of new registers.
+
 A metal-only change takes the spare cells instead (doc/integration.rst,
 Spare cells). No script of the project makes one yet.
 

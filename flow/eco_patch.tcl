@@ -519,6 +519,10 @@ foreach item $neighbours {
   puts [format "  moved %s (%s): %.2f um, was %.2f um" $name $type [expr {$now / double($dbu)}] [expr {$start / double($dbu)}]]
 }
 foreach corner {slow fast} {
+  if {[llength $new_registers] == 0} {
+    puts "no new registers"
+    break
+  }
   puts [format "new registers' clock arrival %s: %.4f ns, mean of core_clk registers %.4f ns" $corner \
     [mean_pin_arrival [lmap inst $new_registers {$inst findITerm CLK}] $corner] [mean_clock_arrival core_clk $corner]]
 }

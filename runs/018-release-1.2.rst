@@ -193,6 +193,18 @@ lane's GDS in 66.7 minutes on 4 threads and found 0 markers in 272 rules.
 114.4 minutes and found 0 markers in 272 rules. Both ran beside the
 sign-off and release runs.
 
+ECO tools on the 1.2 base
+-------------------------
+
+After the release runs, ``make top-eco-outputs`` ran on the same build with
+no patch in ``eco/``. It first stopped at the sources' checksum, because
+``tests/cases`` now holds the folder ``faults``, and then at the end of the
+``12_patch`` stage, whose report took the mean clock arrival of an empty
+list of new registers. With both fixed (commit after this run), the patch
+script found no changed register, the stage printed ``nets whose pins
+changed: 0``, and ``build/top_eco/final.def`` equals ``build/top/final.def``
+byte for byte.
+
 Not run or not judged
 ---------------------
 
