@@ -37,8 +37,9 @@ SIGNOFF PASS. Every own check passed but one: the pre-route RC result at
 the top misses after three attempts, so `make signoff` ends with a failure,
 the miss stands in `signoff/pending`, and release 1.2 is not signed off by
 the project's own standard (Status, below). The lane meets that result.
-Later commits change only documents, records, pictures and the pending
-list, which the build does not read.
+Later commits change only documents, records, pictures, the pending list
+and two fixes of the ECO tools (doc/flow.rst, Functional ECO), none of
+which `make views` or `make signoff` reads.
 
 ## Earlier releases
 
