@@ -39,7 +39,7 @@ the miss stands in `signoff/pending`, and release 1.2 is not signed off by
 the project's own standard (Status, below). The lane meets that result.
 Later commits change only documents, records, pictures, the pending list
 and two fixes of the ECO tools (doc/flow.rst, Functional ECO), none of
-which `make views` or `make signoff` reads.
+which changes what `make views` or `make signoff` builds.
 
 ## Earlier releases
 
