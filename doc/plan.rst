@@ -443,8 +443,12 @@ core_clk    north centre         7.14 ns   40 ns    lanes and top
 ring_clk    west                 50 ns     40 ns    ring side of the master
 =========== ==================== ========= ======== ===========================
 
-The clocks are asynchronous. Uncertainty is 0.21 ns for setup and 0.05 ns
-for hold, with 5% OCV derates. Setup is signed off at ``slow_1p08V_125C``,
+The clocks are asynchronous, with no ratio assumed between them.
+``core_clk`` may run slower than ``ring_clk`` or be held low for any time.
+The ring side then goes on passing words and answering busy, and a request
+for the block waits in the handshake until the core clock runs again.
+Uncertainty is 0.21 ns for setup and 0.05 ns for hold, with 5% OCV
+derates. Setup is signed off at ``slow_1p08V_125C``,
 hold at slow and ``fast_1p32V_m40C``. The SRAM's only fast view is
 ``fast_1p32V_m55C``.
 

@@ -347,7 +347,7 @@ def timing_spans(frames, ready_frame, run, hold, interval, pass_delay):
 class Lane:
 
     def __init__(self):
-        self.banks = [[0] * BANK_WORDS for _ in range(PINS)]
+        self.banks = [[0] * BANK_WORDS for _ in range(PINS)]  # as the init clear leaves them
         self.edge = EdgeTracker()
         self.loop = LoopFilter()
         self.scale = 16

@@ -816,7 +816,9 @@ def ring():
 
 def core_reset():
     """A core reset in mid-traffic, with counts in both sets before it. The traffic after the
-    reset hits the same words, so a word left uncleared would show."""
+    reset hits the same words, so a word left uncleared would show. A second reset is a
+    pulse while core_clk is held low, with lane 0 pin 2 counting up to the stop, after
+    which that pin's bin-0 words must read 0."""
     first = Phase(frames=900, seed=0xC0DE0001)
     busy = traffic(first.seed, density=28)
 
@@ -845,11 +847,19 @@ def core_reset():
     again = traffic(second.seed, density=20)
     noise = traffic(second.seed ^ 1, density=32)
 
+    # Lane 0 pin 2 has an event in every sampled window from the end of the reads on, so
+    # its event register holds a counted event when the bench stops the clock.
+    stopping = list(again)
+    stopping[pin_index(0, 2)] = Profile(kind=RANDOM, center=33, spread=1, density=32,
+                                        polarity=RANDOM_POLARITY)
+
     def second_profiles(frame, block):
         if frame < 20:
             return second.seed, 0, noise
         if frame < ARM_FRAME:
             return second.seed, 0, quiet_profiles()
+        if frame >= 846:
+            return second.seed, 0, stopping
         return second.seed, 0, again
     second.profiles = second_profiles
     second.hold = lambda f: f >= 445
@@ -857,7 +867,21 @@ def core_reset():
     after = [busiest(lane, pin, 0) for lane in range(model.LANES) for pin in (0, 4)]
     after += [read(0, 0x007)]
     second.groups = [Group(60, 430, cleared), Group(700, 845, after)]
-    return [first, second]
+
+    # After the pulse no transition reaches bin 0, and none of lane 0 pin 2 reaches bin 2.
+    third = Phase(frames=520, seed=0xC0DE0003)
+    settled = traffic(third.seed, density=24)
+
+    def third_profiles(frame, block):
+        if frame < ARM_FRAME:
+            return third.seed, 0, quiet_profiles()
+        return third.seed, 0, settled
+    third.profiles = third_profiles
+    third.hold = lambda f: f >= 445
+    empty = [read(1, model.hist_register(2, 0, 0)), read(1, model.hist_register(2, 0, 2)),
+             read(1, model.hist_register(2, 1, 0))]
+    third.groups = [Group(445, 510, empty)]
+    return [first, second, third]
 
 
 def ring_reset():
