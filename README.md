@@ -30,16 +30,16 @@ that the mutant draws asked for, and is held fixed for the next job. The
 outline, the die area, the locked limits and the targets of release 1.0
 stay as they were.
 
-Release 1.2 is the state of commit d75031f, built and judged in run 018
-(`make signoff` and `make release` on a clean clone). Sign-off gives
-SIGNOFF PASS for `sst_lane` and `sst_top`, and both release runs give
-SIGNOFF PASS. Every own check passed but one: the pre-route RC result at
-the top misses after three attempts, so `make signoff` ends with a failure,
-the miss stands in `signoff/pending`, and release 1.2 is not signed off by
-the project's own standard (Status, below). The lane meets that result.
-Later commits change only documents, records, pictures, the pending list
-and two fixes of the ECO tools (doc/flow.rst, Functional ECO), none of
-which changes what `make views` or `make signoff` builds.
+Release 1.2 was first built and judged at commit d75031f in run 018.
+Commit 40072eb adds the bench's last two tests, and run 019 (`make signoff`
+and `make release` on a clean clone of it) built the same layout byte for
+byte and gave the same sign-off figures. Sign-off gives SIGNOFF PASS for
+`sst_lane` and `sst_top`, and both release runs give SIGNOFF PASS. Every
+own check passed but one: the pre-route RC result at the top misses after
+three attempts, so `make signoff` ends with a failure, the miss stands in
+`signoff/pending`, and release 1.2 is not signed off by the project's own
+standard (Status, below). The lane meets that result. Commits after
+40072eb change only documents and records.
 
 ## Earlier releases
 
@@ -54,9 +54,12 @@ top in `build/top` and the ECO'd top in `build/top_eco`.
 
 ## Targets and results
 
-Figures come from run 018, `make signoff` and `make release` on a clean
-clone of commit d75031f ([runs/018-release-1.2.rst](runs/018-release-1.2.rst)),
-unless a row names another run. The trials that led to it are in
+Figures come from run 019, `make signoff` and `make release` on a clean
+clone of commit 40072eb ([runs/019-release-1.2-bench.rst](runs/019-release-1.2-bench.rst)),
+unless a row names another run. Its layout and sign-off figures equal those
+of run 018 (commit d75031f), whose record
+([runs/018-release-1.2.rst](runs/018-release-1.2.rst)) gives the tables
+behind them. The trials that led to it are in
 [runs/015-release-1.2-trials.rst](runs/015-release-1.2-trials.rst).
 
 | Target | Limit | Measured | State |
@@ -84,12 +87,12 @@ unless a row names another run. The trials that led to it are in
 | DRC, top | no marker, with the kit's extra rules | 0 markers | met |
 
 Not measured on the routed design, for too few nets over 100 um with a
-quarter of their length on the layer (run 018): the top's signal TopMetal1
+quarter of their length on the layer (runs 018 and 019): the top's signal TopMetal1
 (0 nets), its clock Metal2, Metal4 and TopMetal1 (2, 19 and 3 nets), and
 the clock leaf nets' Metal5 in the lane (5 nets).
 
 The top's `ring_clk` group and the crossings, from the top's sign-off
-timing tables of run 018 (`make clock-groups`), worst slack in ns:
+timing tables of run 019 (`make clock-groups`, the same as run 018's), worst slack in ns:
 
 | Mode | Group | Setup, slow | Hold, fast |
 |---|---|---|---|
@@ -112,23 +115,27 @@ Closed:
   cases settled (review rows R1.2-a to R1.2-g);
 * the RTL of both levels with the pin mask, whose only change after freeze
   is listed in doc/plan.rst, RTL freeze, with the self-checking testbench
-  and the reference model. The bench gained the `sweep` and `kernel` runs
-  and stronger estimator and mask runs for survivors of mutant draws with
-  seeds 2 to 5 (runs/018-mutant-draws.rst), and sign-off plants 23 fault
-  cases, the pin mask dropped and 22 faults in its lines, each caught;
+  and the reference model. The bench gained the `sweep` and `kernel` runs,
+  stronger estimator and mask runs, a core reset pulse with `core_clk`
+  held and a request that meets a held acknowledge, for survivors of
+  mutant draws with seeds 2 to 5 (runs/018-mutant-draws.rst). Every
+  survivor of those draws is caught or argued unreachable, and sign-off
+  plants 23 fault cases, the pin mask dropped and 22 faults in its lines,
+  each caught;
 * the layout of both levels to GDS with the hand-off views, rebuilt from a
-  clean checkout in run 018 with the figures recorded from trial run 017;
+  clean checkout in runs 018 and 019 with the figures recorded from trial
+  run 017;
 * the per-level RC set-up and the stage margins set from trial layouts,
   the planned reset trees and the spare cells (runs 015 to 018);
-* sign-off of both levels (SIGNOFF PASS, run 018) and every own check but
+* sign-off of both levels (SIGNOFF PASS, runs 018 and 019) and every own check but
   one: scan shift through all chains with the spares off them, no unknown
   control output after reset, flat timing across both levels, the written
   SDC against its source, the write latency, the strict antenna check, the
   stage slack result at both levels and the RC result at the lane;
-* the release runs of both levels (SIGNOFF PASS, run 018), and the kit's
-  whole DRC deck run hierarchically, extra rules included, on the lane
-  (66.7 minutes) and on the top (114.4 minutes): 0 markers in 272 rules
-  each.
+* the release runs of both levels (SIGNOFF PASS, runs 018 and 019), and
+  the kit's whole DRC deck run hierarchically, extra rules included, on
+  the lane and on the top: 0 markers in 272 rules each (run 019, 60.7 and
+  98.4 minutes; run 018 gave the same).
 
 Open:
 
@@ -145,9 +152,15 @@ Open:
   signed off by the project's own standard, although sign-off gives
   SIGNOFF PASS at both levels;
 * the lane draw with seed 3 catches 23 of 30 mutants, below sign-off's bar
-  of 26. Its seven survivors are argued as unreachable by legal stimulus,
-  and two survivors of other draws (lane seed 2 #14, top seed 4 #103) have
-  no test yet (runs/018-mutant-draws.rst);
+  of 26. Its seven survivors are argued as unreachable by legal stimulus
+  (runs/018-mutant-draws.rst);
+* the bench holds `core_clk` in two places only, and only low. It never
+  holds or slows `ring_clk`, runs no slow but running core clock, and
+  never reaches the core half's drain branch of the ring crossing, which
+  holds the acknowledge high after a ring reset until a cut lane access
+  returns. A request that reuses the dropped tag there would meet the
+  hazard of top seed 4 #103. Whether a ring reset at the nominal clocks can
+  end before that access returns was not settled;
 * the bench bounds the pin mask that applies at a results load to the
   ring transactions around it, not to the exact cycle. No port shows the
   core cycle in which a ring write lands, so two faults that take the mask
@@ -172,19 +185,19 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks at both levels, the lane
 through global placement with the placed-design checker, an equivalence
 proof of that netlist against the RTL, and the early constraint checks of
-both levels. It took 8 minutes on a clean clone of commit b61f676 with an
-empty home folder.
+both levels. It took 8 minutes on a clean clone of commit 40072eb with an
+empty home folder, beside other runs.
 
 The kit is found through `PDK_ROOT` (the folder that holds `ihp-sg13g2`)
 and the open flow's IHP platform through `FLOW_HOME`, as the machine sets
 them; `.ci/run` gives both a default.
 
 * `make` (or `make views`) builds both levels from the RTL to GDS with the
-  hand-off views, in 11 minutes on 4 threads (run 018). Every view, with its target and path, is
+  hand-off views, in 10 minutes on 4 threads (run 019). Every view, with its target and path, is
   listed in [doc/integration.rst](doc/integration.rst), Views.
 * `make signoff` runs `make views`, the sign-off command on the lane and on
-  the top, and the own checks. In run 018 it took 68 minutes: 11 for the
-  views, 17 for the lane's sign-off, 24 for the top's and 16 for the own
+  the top, and the own checks. In run 019 it took 64.5 minutes: 10 for the
+  views, 14 for the lane's sign-off, 25 for the top's and 16 for the own
   checks. `make release` then runs the
   release bars on both levels.
 * `make checks` runs the own checks, `make check-latency` measures the
