@@ -165,7 +165,10 @@ records in runs/.
      - After a ring reset a late answer can carry the tag of a new request.
      - The core half holds its acknowledge high until the outstanding
        internal answer has returned and been discarded.
-     - ``ring_reset``: histogram read in lane 3 dropped by a ring reset
+     - ``ring_reset``: histogram read of lane 0 cut by a ring reset of one
+       ring period while ``core_clk`` stands, and a next request with the
+       dropped tag (in the earlier lane 3 case the answer returns while
+       the core half is still in reset)
    * - R1.1-a
      - moderate
      - The ring run of release 1.0 reads station 0 address 0x009 and expects

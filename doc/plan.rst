@@ -331,7 +331,9 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through two-stage synchronizers in the top. Each lane re-times the
 released core reset with its own two stages, so all lanes leave reset in the
-same cycle. In ``test_mode`` the synchronizers are bypassed.
+same cycle. In ``test_mode`` the synchronizers are bypassed. Each reset is
+held asserted for at least one period of its own clock (7.14 ns for
+``core_rst_n``, 50 ns for ``ring_rst_n``), whether that clock runs or not.
 
 Core reset alone:
 

@@ -117,8 +117,9 @@ Closed:
   is listed in doc/plan.rst, RTL freeze, with the self-checking testbench
   and the reference model. The bench gained the `sweep` and `kernel` runs,
   stronger estimator and mask runs, a core reset pulse with `core_clk`
-  held and a request that meets a held acknowledge, for survivors of
-  mutant draws with seeds 2 to 5 (runs/018-mutant-draws.rst). Every
+  held, a request that meets a held acknowledge and one that meets the
+  drain after a ring reset, for survivors of mutant draws with seeds 2 to
+  5 (runs/018-mutant-draws.rst). Every
   survivor of those draws is caught or argued unreachable, and sign-off
   plants 23 fault cases, the pin mask dropped and 22 faults in its lines,
   each caught;
@@ -154,13 +155,11 @@ Open:
 * the lane draw with seed 3 catches 23 of 30 mutants, below sign-off's bar
   of 26. Its seven survivors are argued as unreachable by legal stimulus
   (runs/018-mutant-draws.rst);
-* the bench holds `core_clk` in two places only, and only low. It never
-  holds or slows `ring_clk`, runs no slow but running core clock, and
-  never reaches the core half's drain branch of the ring crossing, which
-  holds the acknowledge high after a ring reset until a cut lane access
-  returns. A request that reuses the dropped tag there would meet the
-  hazard of top seed 4 #103. Whether a ring reset at the nominal clocks can
-  end before that access returns was not settled;
+* the bench holds `core_clk` low in three places and never holds or slows
+  `ring_clk`. No run has a slow but running core clock, the only case in
+  which the core half's drain after a ring reset changes what the ports
+  show, so a core half without its drain passes the bench
+  (runs/018-mutant-draws.rst, Fourth round);
 * the bench bounds the pin mask that applies at a results load to the
   ring transactions around it, not to the exact cycle. No port shows the
   core cycle in which a ring write lands, so two faults that take the mask
