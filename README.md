@@ -38,8 +38,11 @@ byte and gave the same sign-off figures. Sign-off gives SIGNOFF PASS for
 own check passed but one: the pre-route RC result at the top misses after
 three attempts, so `make signoff` ends with a failure, the miss stands in
 `signoff/pending`, and release 1.2 is not signed off by the project's own
-standard (Status, below). The lane meets that result. Commits after
-40072eb change only documents and records.
+standard (Status, below). The lane meets that result. Commit 3399373
+adds a case to the bench's ring reset run, which sign-off's bench,
+coverage and mutant checks passed at both levels before it was committed
+(runs/018-mutant-draws.rst, Fourth round). Other commits after 40072eb
+change only documents and records.
 
 ## Earlier releases
 
