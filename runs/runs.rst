@@ -338,3 +338,23 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - 0 (sign-off drc, extra rules included; hierarchical, 272 rules)
      - 6.312 x 1.263 mm, 83.6%
+   * - 020
+     - lane
+     - 3399373
+     - clean make signoff with the drain case, SIGNOFF PASS, release PASS; layout equal to run 018's
+     - +0.759 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - none
+     - 0 (sign-off drc; hierarchical in run 019)
+     - 1.478 x 1.100 mm, 56.1%
+   * - 020
+     - top
+     - 3399373
+     - clean make signoff with the drain case, SIGNOFF PASS, release PASS; layout equal to run 018's; RC result missed
+     - +0.369 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included; hierarchical in run 019)
+     - 6.312 x 1.263 mm, 83.6%

@@ -31,18 +31,16 @@ outline, the die area, the locked limits and the targets of release 1.0
 stay as they were.
 
 Release 1.2 was first built and judged at commit d75031f in run 018.
-Commit 40072eb adds the bench's last two tests, and run 019 (`make signoff`
-and `make release` on a clean clone of it) built the same layout byte for
-byte and gave the same sign-off figures. Sign-off gives SIGNOFF PASS for
+Commits 40072eb and 3399373 add the bench's last three cases, and runs 019
+and 020 (`make signoff` and `make release` on a clean clone of each) built
+the same layout byte for byte and gave the same sign-off figures, apart
+from the bench's time and, in run 020, the top's coverage. Sign-off gives SIGNOFF PASS for
 `sst_lane` and `sst_top`, and both release runs give SIGNOFF PASS. Every
 own check passed but one: the pre-route RC result at the top misses after
 three attempts, so `make signoff` ends with a failure, the miss stands in
 `signoff/pending`, and release 1.2 is not signed off by the project's own
-standard (Status, below). The lane meets that result. Commit 3399373
-adds a case to the bench's ring reset run, which sign-off's bench,
-coverage and mutant checks passed at both levels before it was committed
-(runs/018-mutant-draws.rst, Fourth round). Other commits after 40072eb
-change only documents and records.
+standard (Status, below). The lane meets that result. Commits after
+3399373 change only documents and records.
 
 ## Earlier releases
 
@@ -57,12 +55,14 @@ top in `build/top` and the ECO'd top in `build/top_eco`.
 
 ## Targets and results
 
-Figures come from run 019, `make signoff` and `make release` on a clean
-clone of commit 40072eb ([runs/019-release-1.2-bench.rst](runs/019-release-1.2-bench.rst)),
+Figures come from run 020, `make signoff` and `make release` on a clean
+clone of commit 3399373 ([runs/020-release-1.2-drain.rst](runs/020-release-1.2-drain.rst)),
 unless a row names another run. Its layout and sign-off figures equal those
-of run 018 (commit d75031f), whose record
+of runs 018 and 019 but for the bench's time and coverage. Run 018's record
 ([runs/018-release-1.2.rst](runs/018-release-1.2.rst)) gives the tables
-behind them. The trials that led to it are in
+behind them, and run 019's
+([runs/019-release-1.2-bench.rst](runs/019-release-1.2-bench.rst)) the
+hierarchical DRC of this layout. The trials that led to it are in
 [runs/015-release-1.2-trials.rst](runs/015-release-1.2-trials.rst).
 
 | Target | Limit | Measured | State |
@@ -85,17 +85,17 @@ behind them. The trials that led to it are in
 | Stage slack against sign-off | at most 0.2 ns optimistic, repairing stages at most 0.2 ns pessimistic | lane -0.130 to +0.055 ns, top -0.027 to +0.031 ns | met |
 | Strict antenna, top GDS | ratio within the kit's limit | 0 markers in 31 rules | met |
 | Mutants caught | sign-off's bar | lane 29 of 30, top 30 of 30 | met |
-| Lines and branches | 90% | lane 100% and 100%, top 99.6% and 99.3% | met |
-| DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers | met |
-| DRC, top | no marker, with the kit's extra rules | 0 markers | met |
+| Lines and branches | 90% | lane 100% and 100%, top 99.8% and 99.5% | met |
+| DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers; hierarchical, all rules, 0 in 272 (run 019) | met |
+| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, 0 in 272 (run 019) | met |
 
 Not measured on the routed design, for too few nets over 100 um with a
-quarter of their length on the layer (runs 018 and 019): the top's signal TopMetal1
+quarter of their length on the layer (runs 018 to 020): the top's signal TopMetal1
 (0 nets), its clock Metal2, Metal4 and TopMetal1 (2, 19 and 3 nets), and
 the clock leaf nets' Metal5 in the lane (5 nets).
 
 The top's `ring_clk` group and the crossings, from the top's sign-off
-timing tables of run 019 (`make clock-groups`, the same as run 018's), worst slack in ns:
+timing tables of run 020 (`make clock-groups`, the same as runs 018 and 019), worst slack in ns:
 
 | Mode | Group | Setup, slow | Hold, fast |
 |---|---|---|---|
@@ -127,16 +127,16 @@ Closed:
   plants 23 fault cases, the pin mask dropped and 22 faults in its lines,
   each caught;
 * the layout of both levels to GDS with the hand-off views, rebuilt from a
-  clean checkout in runs 018 and 019 with the figures recorded from trial
+  clean checkout in runs 018 to 020 with the figures recorded from trial
   run 017;
 * the per-level RC set-up and the stage margins set from trial layouts,
   the planned reset trees and the spare cells (runs 015 to 018);
-* sign-off of both levels (SIGNOFF PASS, runs 018 and 019) and every own check but
+* sign-off of both levels (SIGNOFF PASS, runs 018 to 020) and every own check but
   one: scan shift through all chains with the spares off them, no unknown
   control output after reset, flat timing across both levels, the written
   SDC against its source, the write latency, the strict antenna check, the
   stage slack result at both levels and the RC result at the lane;
-* the release runs of both levels (SIGNOFF PASS, runs 018 and 019), and
+* the release runs of both levels (SIGNOFF PASS, runs 018 to 020), and
   the kit's whole DRC deck run hierarchically, extra rules included, on
   the lane and on the top: 0 markers in 272 rules each (run 019, 60.7 and
   98.4 minutes; run 018 gave the same).
@@ -187,7 +187,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks at both levels, the lane
 through global placement with the placed-design checker, an equivalence
 proof of that netlist against the RTL, and the early constraint checks of
-both levels. It took 8 minutes on a clean clone of commit 40072eb with an
+both levels. It took 7 minutes on a clean clone of commit b3eaf91 with an
 empty home folder, beside other runs.
 
 The kit is found through `PDK_ROOT` (the folder that holds `ihp-sg13g2`)
@@ -195,11 +195,11 @@ and the open flow's IHP platform through `FLOW_HOME`, as the machine sets
 them; `.ci/run` gives both a default.
 
 * `make` (or `make views`) builds both levels from the RTL to GDS with the
-  hand-off views, in 10 minutes on 4 threads (run 019). Every view, with its target and path, is
+  hand-off views, in 9 minutes on 4 threads (run 020). Every view, with its target and path, is
   listed in [doc/integration.rst](doc/integration.rst), Views.
 * `make signoff` runs `make views`, the sign-off command on the lane and on
-  the top, and the own checks. In run 019 it took 64.5 minutes: 10 for the
-  views, 14 for the lane's sign-off, 25 for the top's and 16 for the own
+  the top, and the own checks. In run 020 it took 48 minutes: 9 for the
+  views, 9 for the lane's sign-off, 17 for the top's and 13 for the own
   checks. `make release` then runs the
   release bars on both levels.
 * `make checks` runs the own checks, `make check-latency` measures the
