@@ -260,3 +260,10 @@ fails = "bench"
 name = "mask_strobe_unconnected"
 build = "patch -p1 -s < tests/cases/faults/mask_24.patch"
 fails = "bench"
+
+# The core half without its drain must fail the ring reset run, whose slow-clock
+# phase sends the next request while a cut lane read is still out.
+[[fault]]
+name = "ring_reset_no_drain"
+build = "patch -p1 -s < tests/cases/faults/drain_01.patch"
+fails = "bench"
