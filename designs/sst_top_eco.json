@@ -70,7 +70,9 @@
       "+test=core_reset +cases=build/eco/src/tests/cases",
       "+test=ring_reset +cases=build/eco/src/tests/cases",
       "+test=saturation +sram_preload=tests/cases/saturation_sram.hex +cases=build/eco/src/tests/cases",
-      "+test=mask +cases=build/eco/src/tests/cases"
+      "+test=kernel +sram_preload=tests/cases/kernel_sram.hex +cases=build/eco/src/tests/cases",
+      "+test=mask +cases=build/eco/src/tests/cases",
+      "+test=sweep +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,9 @@ entered when they held. Rows R1.1-a to R1.1-h come from a reading of the
 release 1.1 pin mask against the design of release 1.0. Rows R1.2-a to
 R1.2-g come from a reading of release 1.2, the new base that takes the pin
 mask into the RTL and lays both levels out again, against the design of
-release 1.1.
+release 1.1. Rows R1.3-a to R1.3-e come from a reading of release 1.3,
+masked pins read as passing made as a metal-only ECO with the spare cells,
+against the design of release 1.2.
 
 Bench runs are named by their ``+test=`` value, and numbered runs are the
 records in runs/.
@@ -297,3 +299,65 @@ records in runs/.
      - The RTL freeze section lists the pin mask as a change after freeze,
        with release 1.1's reason and review rows.
      - doc/plan.rst, RTL freeze
+   * - R1.3-a
+     - serious
+     - A spare that an ECO renames counts in the frozen figures as one cell
+       removed and one added, and the own scan and floorplan checks exempt
+       every cell named as a spare, so a taken spare would break the
+       figures or escape the checks.
+     - A taken spare keeps its name. The ECO stage writes the list of taken
+       spares, and both checks read it: they exempt exactly the free
+       spares, judge a taken one as a functional cell, and fail on a free
+       spare that is loaded or off its ties, on a taken spare left off the
+       list, and on a listed name that is no spare or is still free.
+     - ``make check-scan-metal``, ``check-floorplan-metal`` and
+       ``check-spare-faults``; sign-off's ``frozen`` on the ECO top
+   * - R1.3-b
+     - serious
+     - The base fault cases patch ``rtl/``, which the ECO's bench does not
+       compile, so none of them is caught there. Pointed at the patched
+       copy, the eight results-unit cases whose lines the release 1.3 patch
+       rewrites no longer apply, and a case that does not build is no
+       catch.
+     - The ECO's configuration carries its own cases in ``eco/faults/``,
+       planted in the patched copy: every base case, those eight rebased,
+       and ``masked_pass_zero`` with release 1.2's behaviour (a masked pin
+       reads 0 on ``seq_pass``). A masked pin that passes reads as it would
+       unmasked, so the race writes of the ``mask`` run move the mask of
+       failing pins only.
+     - Sign-off's ``faults`` on the ECO top: ``masked_pass_zero``,
+       ``unmasked_results`` and the 22 ``mask_*`` cases; ``mask`` on the
+       patched copy
+   * - R1.3-c
+     - serious
+     - With ``core_clk`` held, or slower than about 100 ns, a ring reset of
+       one ring period meets no ``core_clk`` edge. The core half then never
+       sees it and answers the next request that reuses the tag with the
+       cut read's data.
+     - The specification gives a least ring reset width in rising
+       ``core_clk`` edges with its reason, and the interface note says what
+       the ring side sees when it is broken. The RTL stays as it is. A core
+       half that sees a ring reset with ``core_clk`` held is an RTL change
+       for a later base.
+     - ``ring_reset``: slow-clock phase (core_clk at 60 ns, a 300 ns ring
+       reset), and the fault case ``ring_reset_no_drain``
+   * - R1.3-d
+     - moderate
+     - A metal-only change may still move wires of nets it does not touch,
+       the clock's among them, when the router clears a way for a new
+       wire, and a frozen layer list that names a layer the change uses
+       fails for no fault.
+     - The ECO stage routes on Metal2 to Metal5 only, so TopMetal1,
+       TopMetal2 and their vias are frozen. It removes the wires of the
+       changed nets alone and lists every other net whose wire changed,
+       with its cause.
+     - The metal stage's log and sign-off's ``frozen`` on the ECO top
+   * - R1.3-e
+     - minor
+     - The bench already has twelve runs, the most that sign-off runs, so
+       the slow-clock case cannot be a run of its own. A drain fault that
+       no legal stimulus catches would fail sign-off's ``faults`` for good.
+     - The slow-clock case is a phase of the ring reset run, and the bench
+       stays well under its 40 s. The drain fault is listed because that
+       phase catches it.
+     - ``ring_reset`` and sign-off's ``bench`` and ``faults``

@@ -39,8 +39,10 @@ Port                 Dir   Width  Function
 ``seq_readable``     out   1      the frozen set of every bank is stable
 ``seq_result_valid`` out   1      ``seq_pass`` and ``seq_fail`` hold the
                                   results of the current frozen set
-``seq_pass``         out   20     pin passed its eye check, bit 5k+p
-``seq_fail``         out   20     pin failed its eye check, bit 5k+p
+``seq_pass``         out   20     pin passed its eye check or is masked,
+                                  bit 5k+p
+``seq_fail``         out   20     pin failed its eye check and is not
+                                  masked, bit 5k+p
 ==================== ===== ====== ===========================================
 
 Ring (``ring_clk``, 20 ns each way):
@@ -158,6 +160,31 @@ answer. It is 0 in other answers, and ignored in read requests.
   transaction's answer leaves first.
 * Until ready, every request for the block is answered with an error.
 
+Ring reset
+----------
+
+After a ring reset of at least the specification's least width (Resets), a
+request for the block gets its own answer, also when it reuses the tag of
+the dropped request. If the dropped request was a lane access still out on
+the internal ring, the next request waits in the handshake until that
+access has returned, so its answer comes later by the rest of that access.
+
+When a ring reset spans fewer rising ``core_clk`` edges than that width, as
+it can with ``core_clk`` slow or held, the core half may miss the reset or
+clear its handshake only after the ring side has raised the next request.
+The ring side can then see:
+
+* with the reset missed, the core half completes the dropped access and
+  raises its acknowledge with that answer. A next request with the dropped
+  request's tag takes it as its own, so it is answered with the dropped
+  access's status and data, whatever register it names;
+* with the handshake cleared late, the acknowledge held for the drain
+  carries the dropped request's tag and data 0, so a next request with that
+  tag is answered done with data 0.
+
+A next request with another tag sees the tag differ, lowers its request and
+is answered correctly once the acknowledge has fallen.
+
 Internal ring
 -------------
 
@@ -202,19 +229,26 @@ Address  Name          Type  Content (reset value)
 0x007    SWAPS         RO    swaps since core reset, 32 bits, wrapping
 0x008    CLOCK_CODE    RO    9..0 clock pin code
 0x009    PIN_MASK      RW    19..0 mask of pin 5k+p on ``seq_pass`` and
-                             ``seq_fail`` (0), release 1.1
+                             ``seq_fail`` (0), from release 1.1
 ======== ============= ===== ==================================================
 
-``PIN_MASK`` is added by release 1.1. In release 1.0 address 0x009 is
-unlisted and answers with an error. A set bit masks pin p of lane k, bit
-5k+p, with the strobe as p = 4. When the 20 results of a frozen set load,
-a masked pin reads 0 on both ``seq_pass`` and ``seq_fail``, and so in PASS
-and FAIL. The mask that applies is the register's value in the cycle in
-which the results load, so a write changes the outputs only with the next
-results. A masked pin's result still arrives and counts toward the set
-being complete, and ``seq_result_valid`` keeps its timing. Bits 31..20 are
-ignored on a write and read 0. A core reset clears the mask, and a ring
-reset alone keeps it.
+A set bit of ``PIN_MASK`` masks pin p of lane k, bit 5k+p, with the strobe
+as p = 4. When the 20 results of a frozen set load, a masked pin reads 1 on
+``seq_pass`` and 0 on ``seq_fail``, and so in PASS and FAIL, whatever its
+eye check gave. The sequencer can therefore take a pattern's pass as the
+AND of ``seq_pass`` over the bus. The mask that applies is the register's
+value in the cycle in which the results load, so a write changes the
+outputs only with the next results, and a pin unmasked between two loads
+reads its own result at the second. A masked pin's result still arrives
+and counts toward the set being complete, and ``seq_result_valid`` keeps
+its timing. Both words are 0 after a core reset until the first results
+load, masked pins included. Bits 31..20 are ignored on a write and read 0.
+A core reset clears the mask, and a ring reset alone keeps it.
+
+This is the behaviour of release 1.3. ``PIN_MASK`` was added by release
+1.1, and in releases 1.1 and 1.2 a masked pin reads 0 on both ``seq_pass``
+and ``seq_fail``. In release 1.0 address 0x009 is unlisted and answers
+with an error.
 
 Lane registers (station k+1)
 ----------------------------

@@ -291,16 +291,24 @@ results both are zero. The tolerance and the width limit are inclusive.
 
 Release 1.1 adds the pin mask ``PIN_MASK`` (station 0, address 0x009),
 because a pin that a test leaves idle has no transitions and fails its eye
-check, so the sequencer could not tell it from a failing pin. When the 20
-results load, the bits of masked pins are 0 on both ``seq_pass`` and
-``seq_fail``. The mask in force is the register's value in the cycle in
+check, so the sequencer could not tell it from a failing pin. From release
+1.3, when the 20 results load, a masked pin reads 1 on ``seq_pass`` and 0
+on ``seq_fail``. The mask in force is the register's value in the cycle in
 which the results load, so a write takes effect with the next results, and
 both words still change only together with the rise of
-``seq_result_valid``. The lanes, the result words, the completion of a set
-and the timing of ``seq_result_valid`` are as in release 1.0. The mask
-resets with the core, not with the ring. Release 1.1 made it as an ECO on
-the routed top of release 1.0, and from release 1.2 it is part of the RTL
-(RTL freeze, below).
+``seq_result_valid``.
+The lanes, the result words, the completion of a set and the timing of
+``seq_result_valid`` are as in release 1.0. The mask resets with the core,
+not with the ring, and ``seq_pass`` still resets to 0.
+
+The pattern sequencer decides a pattern's pass as the AND of ``seq_pass``
+over the bus. In releases 1.1 and 1.2 a masked pin read 0 on both words, so
+the sequencer had to keep its own copy of ``PIN_MASK`` to know which zeros
+to ignore. Release 1.3 sets the masked pins' bits of ``seq_pass`` instead,
+and nothing else changes. Release 1.1 made the mask as an ECO on the routed
+top of release 1.0, release 1.2 took it into the RTL, and release 1.3 makes
+its change as a metal-only ECO on the routed top of release 1.2 (RTL
+freeze, below).
 
 Ring
 ----
@@ -357,6 +365,29 @@ Ring reset alone:
 * the ring side raises no request until the acknowledge is low, and discards
   an answer whose tag does not match;
 * tracking, counting and the interval sequence go on.
+
+A ring reset must also stay low over at least four rising edges of
+``core_clk``. The core half of the handshake has no asynchronous path from
+the ring reset. It samples the released ring reset at ``core_clk`` edges
+through a two-stage synchronizer, so it needs:
+
+* one edge for each synchronizer stage and a third at which the handshake
+  clears (state to idle, drain set if a lane access is out);
+* one more edge, because an edge that meets the fall of ``ring_rst_n`` may
+  resolve to the old level.
+
+With four edges the handshake has cleared before ``ring_rst_n`` rises, and
+so before the ring side leaves its own reset and can raise a request, at
+any ratio of the clocks and also in ``test_mode``. At 7.14 ns one ring
+period already spans seven edges, so the rule lengthens the ring reset only
+when ``core_clk`` is slower than 12.5 ns. With ``core_clk`` held, the ring
+reset must last until the clock has run for four rising edges. The ring
+side's release synchronizer adds one to two ring periods to the reset that
+the core half sees outside ``test_mode``, but the rule does not count on
+it. What the ring side can see when the rule is broken is given in the
+interface note (Ring reset). A core half that sees a ring reset while
+``core_clk`` is held needs an asynchronous clear of its handshake, which is
+an RTL change left for a later base.
 
 Restart
 -------
@@ -448,7 +479,8 @@ ring_clk    west                 50 ns     40 ns    ring side of the master
 The clocks are asynchronous, with no ratio assumed between them.
 ``core_clk`` may run slower than ``ring_clk`` or be held low for any time.
 The ring side then goes on passing words and answering busy, and a request
-for the block waits in the handshake until the core clock runs again.
+for the block waits in the handshake until the core clock runs again. A
+ring reset is then counted in ``core_clk`` edges as well (Resets).
 Uncertainty is 0.21 ns for setup and 0.05 ns for hold, with 5% OCV
 derates. Setup is signed off at ``slow_1p08V_125C``,
 hold at slow and ``fast_1p32V_m40C``. The SRAM's only fast view is
@@ -634,4 +666,14 @@ Release   Change            Reason
                             levels out again, so the patch moves into
                             ``rtl/``, the model, the testbench and the cases.
                             No other function changes.
+1.3       masked pins read  The pattern sequencer takes a pattern's pass as
+          as passing        the AND of ``seq_pass``, and with masked pins at 0
+                            it needs its own copy of ``PIN_MASK``. A masked
+                            pin now reads 1 on ``seq_pass``, so the sequencer
+                            no longer keeps the mask. ``rtl/`` stays at
+                            release 1.2, so that make rebuilds that top. The
+                            RTL, model, testbench and case generator changes
+                            are patches in ``eco/``, and the top is changed
+                            in metal with its spare cells. Review rows R1.3-a
+                            to R1.3-e.
 ========= ================= ==================================================
