@@ -635,13 +635,31 @@ The spare flops' clock pins are tied low, so the tree does not carry them.
 A clocked spare would be one more sink on a leaf of at most 8, shift the
 tree's balance and burn clock power. An ECO that takes a spare flop must
 therefore bring it a clock from a leaf of its domain. Spare flops are on
-no chain. The stitch stage passes over them by name, and the floorplan and
-scan shift checks exempt exactly the free spares. An ECO that takes a
-spare clears its dont_touch, moves the inputs it uses off the tie net and
-renames it (``eco_<purpose>_<n>``), so that the checks judge it as a
-functional cell. A taken flop also joins its domain's reset, ``scan_en``
-and a chain of its domain. The spare counts of every stage are in each
-stage's log and in the run record.
+no chain. The stitch stage passes over them by name.
+
+An ECO that takes a spare clears its dont_touch and moves the inputs it
+uses off the tie net. The spare keeps its name, because a renamed cell
+counts as one cell removed and one added in the frozen figures. Its unused
+inputs stay on its own ties, and a tie that a free spare still uses is
+never lent to another cell. A taken flop also joins its domain's reset,
+``scan_en`` and a chain of its domain.
+
+The ECO stage writes the taken spares to a list beside the ECO top
+(``build/top_metal/spares_taken.txt``), one instance name a line, with
+``#`` starting a comment. The floorplan and scan shift checks read it
+(``--taken``). They exempt the spares off the list and judge a taken spare
+as a functional cell, so a taken flop must be on a chain. Each check fails
+on:
+
+* a spare off the list that drives a load, or has an input off its own
+  tie or a tie shared with another cell;
+* a name on the list that is no spare of the netlist;
+* a spare on the list that is still free, with no load and every input on
+  its own tie.
+
+``make checks-fail-on-faults`` shows each of these failures on copies of
+the routed top. The spare counts of every stage are in each stage's log
+and in the run record.
 
 Views
 -----

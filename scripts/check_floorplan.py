@@ -7,7 +7,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
-from scan_chains import SPARE_FLOP
+from scan_chains import SPARE, SPARE_FLOP, read_taken
 
 UTILIZATION = (0.50, 0.54)
 BANK_CHANNEL = (80.0, 100.0)
@@ -169,8 +169,9 @@ def parse_statement(design, section, text):
         }
     elif section == "NETS":
         match = re.match(r"- (\S+)", text)
+        # Connections come before the first option, and a routed net's points would read as pins.
         pins = [(inst.replace("\\", ""), pin.replace("\\", ""))
-                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
+                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])]
         design["nets"][match[1].replace("\\", "")] = pins
     elif section == "SPECIALNETS":
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", text))
@@ -381,10 +382,11 @@ def trace_clock(net, design, drivers, macros, depth=0):
     return None
 
 
-def check_scan(design, macros, level, settings):
+def check_scan(design, macros, level, settings, taken=None):
     scan_flops = settings["tech_scan_flops"].split()
     flops = {name for name, item in design["components"].items() if item["master"] in scan_flops}
-    spares = {name for name in flops if SPARE_FLOP.fullmatch(name)}
+    free = {name for name in design["components"] if SPARE.fullmatch(name)} - set(taken or [])
+    spares = {name for name in flops & free if SPARE_FLOP.fullmatch(name)}
     flops -= spares
     pin_net = {}
     drivers = {}
@@ -398,7 +400,7 @@ def check_scan(design, macros, level, settings):
     readers = defaultdict(list)
     for (inst, pin), net in pin_net.items():
         readers[net].append((inst, pin))
-    buffers = {name for name in macros if re.match(r"sg13g2_(buf|inv)_", name)}
+    buffers = {name for name in macros if re.match(r"sg13g2_(buf|inv|dlygate4sd[123])_", name)}
 
     # Repair may put buffers on a chain, so a link is followed through them.
     def reach(net, depth=0):
@@ -429,13 +431,8 @@ def check_scan(design, macros, level, settings):
         check(bool(chain) and ends, f"chain {number} runs from scan_in to scan_out through {len(chain)} flops")
         chains[number] = chain
     check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops on a chain")
-    ties = {name for name in macros if re.match(r"sg13g2_tie(hi|lo)$", name)}
-    untied = sorted(name for name in spares for pin in ("D", "SCD", "SCE", "CLK", "RESET_B")
-                    if design["components"].get(drivers.get(pin_net.get((name, pin)), ("",))[0], {}).get("master")
-                    not in ties)
-    check(not (spares & seen) and not untied, f"{len(spares - seen)} of {len(spares)} spare flops off the chains, "
-          "every input tied" +
-          (f" ({untied[0]} is not)" if untied else ""))
+    check(not (spares & seen), f"{len(spares - seen)} of {len(spares)} free spare flops off the chains")
+    check_spares(design, macros, free, taken, pin_net, drivers, readers)
     domains = defaultdict(list)
     for number, chain in chains.items():
         clocks = {trace_clock(pin_net.get((inst, "CLK")), design, drivers, macros) for inst in chain}
@@ -454,6 +451,47 @@ def check_scan(design, macros, level, settings):
     check(sources == {"scan_en"}, f"every scan enable comes from scan_en ({' '.join(sorted(map(str, sources)))})")
 
 
+# SPARES
+def spare_faults(name, design, macros, pin_net, drivers, readers):
+    """What keeps a spare from being free: an input not on a tie of its own, or an output with a load."""
+    ties = {master for master in macros if re.match(r"sg13g2_tie(hi|lo)$", master)}
+    faults = []
+    for pin, item in sorted(macros[design["components"][name]["master"]]["pins"].items()):
+        if item["use"] in ("POWER", "GROUND"):
+            continue
+        net = pin_net.get((name, pin))
+        if item["direction"] == "INPUT":
+            driver = drivers.get(net, ("", ""))[0]
+            if design["components"].get(driver, {}).get("master") not in ties:
+                faults.append(f"{pin} is not on a tie cell")
+            elif {inst for inst, _ in readers[net]} != {name, driver}:
+                faults.append(f"{pin} shares its tie with other cells")
+        elif item["direction"] == "OUTPUT" and net is not None:
+            if any(inst != name for inst, _ in readers[net]):
+                faults.append(f"{pin} drives a load")
+    return faults
+
+
+def check_spares(design, macros, free, taken, pin_net, drivers, readers):
+    def faults_of(name):
+        return spare_faults(name, design, macros, pin_net, drivers, readers)
+
+    def check_each(found, message):
+        check(not found, message + "".join(f"\n      {line}" for line in found))
+
+    unlisted = " (not on the taken list)" if taken is not None else ""
+    check_each([f"spare {name}: {fault}{unlisted}" for name in sorted(free) for fault in faults_of(name)],
+               f"{len(free)} free spares, each without a load and with every input on its own tie")
+    if taken is None:
+        return
+    spares = {name for name in design["components"] if SPARE.fullmatch(name)}
+    check_each([f"taken spare {name} is not a spare of the design" for name in taken if name not in spares],
+               f"every taken spare ({len(taken)}) is a spare of the design")
+    check_each([f"taken spare {name} is still free, with no load and every input on its own tie"
+                for name in taken if name in spares and not faults_of(name)],
+               "every taken spare is in use")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks a level's floorplan, placement and scan chains.")
     parser.add_argument("level", choices=("lane", "top"))
@@ -461,8 +499,13 @@ def main():
     parser.add_argument("--placed", help="DEF of a placed stage; with stitched chains they are traced")
     parser.add_argument("--tech-dir", default=os.environ.get("TECH_DIR", "build/tech"))
     parser.add_argument("--no-scan", action="store_true", help="the chains are not stitched yet")
+    parser.add_argument("--taken", metavar="FILE",
+                        help="spares that an ECO took, one instance name a line, judged as functional cells")
     args = parser.parse_args()
 
+    if args.taken and (not args.placed or args.no_scan):
+        parser.error("--taken needs a placed design with stitched chains")
+    taken = read_taken(args.taken) if args.taken else None
     settings = read_settings(args.level, args.tech_dir)
     macros = {}
     lefs = [settings["kit_cell_lef"]] + settings["macro_lefs"].split()
@@ -489,8 +532,11 @@ def main():
     check_layers(design, args.level, settings)
     check_supplies(design, macros)
     if args.placed and not args.no_scan:
-        check_scan(design, macros, args.level, settings)
+        check_scan(design, macros, args.level, settings, taken)
 
+    # Failures again at the end
+    for message in failures:
+        print(f"FAIL  {message}")
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0
 

@@ -1,9 +1,20 @@
 import re
 from collections import defaultdict
 
-# Spare cells for metal-only changes, made by the layout. An ECO that takes one renames it.
+# Spare cells for metal-only changes, made by the layout. An ECO that takes one keeps its name
+# and lists it in its taken file, so only that file tells a taken spare from a free one.
 SPARE = re.compile(r"spare_([a-z0-9]+)_\d+")
 SPARE_FLOP = re.compile(r"spare_flop_\d+")
+
+
+def read_taken(path):
+    """Instance names of a taken-spares file, one a line, with '#' comments."""
+    names = []
+    for line in open(path):
+        name = line.split("#", 1)[0].strip()
+        if name:
+            names.append(name)
+    return names
 
 
 # LIBERTY
@@ -342,10 +353,12 @@ class Design:
         return total
 
 
-def trace(module, cells, count, clocks, blocks):
+def trace(module, cells, count, clocks, blocks, taken=None):
     """Chain table of a netlist: each scan_out bit traced back to its scan input."""
     design = Design(module, cells, blocks)
     problems = list(design.problems)
+    spares = sorted(name for _, name, _ in module.instances if SPARE.fullmatch(name))
+    free = set(spares) - set(taken or [])
 
     # CHAINS
     table = []
@@ -374,14 +387,21 @@ def trace(module, cells, count, clocks, blocks):
                       "first": names[0] if names else None, "last": names[-1] if names else None})
 
     # SPARES
-    # Spare flops are left off the chains, and only a free spare is taken as one.
-    spares = sorted(name for _, name, _ in module.instances if SPARE.fullmatch(name))
-    for name in spares:
+    # Only the spares off the taken list are exempt, and a taken one is judged as a functional
+    # cell. A used spare missing from the list fails as a free one, and a listed spare that is
+    # still free fails too, so the list cannot drift from the netlist.
+    unlisted = " (not on the taken list)" if taken is not None else ""
+    for name in sorted(free):
         if name in on_chain:
-            problems.append(f"spare {name} is on chain {on_chain[name]}")
+            problems.append(f"spare {name} is on chain {on_chain[name]}{unlisted}")
         for fault in design.spare_faults(name):
-            problems.append(f"spare {name}: {fault}")
-    spare_flops = {name for name in spares if SPARE_FLOP.fullmatch(name) and name in design.flops}
+            problems.append(f"spare {name}: {fault}{unlisted}")
+    for name in taken or []:
+        if name not in spares:
+            problems.append(f"taken spare {name} is not a spare of {module.name}")
+        elif not design.spare_faults(name):
+            problems.append(f"taken spare {name} is still free, with no load and every input on its own tie")
+    spare_flops = {name for name in free if SPARE_FLOP.fullmatch(name) and name in design.flops}
 
     # FLOPS OFF THE CHAINS
     for flop in sorted(set(design.flops) - set(on_chain) - spare_flops):
@@ -400,7 +420,8 @@ def trace(module, cells, count, clocks, blocks):
 
     block_flops = sum(blocks[master]["flops"] for master, _, _ in module.instances if master in blocks)
     return {"top": module.name, "chains": table, "flops": len(design.flops) - len(spare_flops) + block_flops,
-            "spares": len(spares), "spare_flops": len(spare_flops), "problems": problems}
+            "spares": len(spares), "taken": None if taken is None else len(set(spares) - free), "spare_flops": len(spare_flops),
+            "problems": problems}
 
 
 def block_entry(result):

@@ -8,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-from scan_chains import block_entry, read_liberty, read_netlist, trace
+from scan_chains import block_entry, read_liberty, read_netlist, read_taken, trace
 
 CLOCKS = ("core_clk", "ring_clk")
 RESETS = ("core_rst_n", "ring_rst_n")
@@ -120,8 +120,9 @@ endmodule
 
 def report(table):
     lengths = [chain["length"] for chain in table["chains"]]
+    taken = "" if table.get("taken") is None else f" ({table['taken']} taken)"
     print(f"{table['top']}: {len(lengths)} chains, {table['flops']} flops, lengths {min(lengths)} to {max(lengths)}, "
-          f"{table['spares']} spares, {table['spare_flops']} of them flops off the chains")
+          f"{table['spares']} spares{taken}, {table['spare_flops']} of them flops off the chains")
     for chain in table["chains"]:
         source = "none" if chain["source"] is None else f"scan_in[{chain['source']}]"
         print(f"  {source:>12} -> scan_out[{chain['index']}]  {chain['length']:5d} flops  {chain['clock']}"
@@ -141,6 +142,8 @@ def main():
                         help="the clock of some chains, as ring_clk=35")
     parser.add_argument("--block", action="append", default=[], metavar="NETLIST",
                         help="netlist of a hardened block that the top instantiates")
+    parser.add_argument("--taken", metavar="FILE",
+                        help="spares that an ECO took, one instance name a line, judged as functional cells")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--model", action="append", default=[], help="cell and macro models for the simulator")
     parser.add_argument("--simulate", required=True, help="simulator command, to which the file list is appended")
@@ -182,7 +185,8 @@ def main():
     for item in options.clock:
         port, _, indices = item.partition("=")
         clocks.update({index: port for index in index_list(indices)})
-    table = trace(module, cells, options.chains, clocks, blocks)
+    taken = read_taken(options.taken) if options.taken else None
+    table = trace(module, cells, options.chains, clocks, blocks, taken)
     report(table)
     failed |= bool(table["problems"])
     with open(os.path.join(options.work, "chains.json"), "w") as out:
