@@ -47,6 +47,24 @@ $(eval $(call stamped,build/top_eco/patch.tcl,scripts/eco_patch.py build/synth/s
 	  --routed build/top/final.def --liberty $(KIT_SLOW_LIB) --block-lef build/lane/sst_lane.lef \
 	  --tcl $$@ --summary build/top_eco/patch.json --frozen build/top_eco/frozen.toml))
 
+# THE METAL-ONLY PATCH
+# The same changed registers, each rectified at one point of its routed cone by spare gates
+# (scripts/eco_metal.py). The script writes the edits, the list of taken spares and the [frozen]
+# table of the change's sign-off configuration, which is committed and must match.
+KIT_CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+$(eval $(call stamped,build/top_metal/patch.tcl,scripts/eco_metal.py scripts/eco_patch.py build/synth/sst_top/sst_top.v \
+	  build/synth/sst_top_eco/sst_top.v build/top/final.def build/lane/sst_lane.lef $(KIT_SLOW_LIB) $(KIT_CELL_LEF) $(TOP_SDC),\
+	$(PYTHON) scripts/eco_metal.py --old build/synth/sst_top/sst_top.v --new build/synth/sst_top_eco/sst_top.v \
+	  --routed build/top/final.def --liberty $(KIT_SLOW_LIB) --cell-lef $(KIT_CELL_LEF) --block-lef build/lane/sst_lane.lef \
+	  --tcl $$@ --summary build/top_metal/patch.json --taken build/top_metal/spares_taken.txt \
+	  --sdc $(TOP_SDC) --frozen build/top_metal/frozen.toml >build/top_metal/patch.log && \
+	cmp -s build/top_metal/frozen.toml signoff/sst_top_metal.frozen.toml || { \
+	  echo "signoff/sst_top_metal.frozen.toml differs from build/top_metal/frozen.toml (written by the patch)"; rm -f $$@; exit 1; }))
+
+.PHONY: top-metal-edits
+top-metal-edits: build/top_metal/patch.tcl
+
 # FUNCTION
 .PHONY: bench bench-lane mutants
 bench:
@@ -92,26 +110,30 @@ LANE_VIEWS_FOR_TOP := LANE_LIB=build/lane/sst_lane_slow.lib LANE_LEF=build/lane/
 views:
 	$(MAKE) lane-outputs
 	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-outputs
+	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-metal-outputs
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on
-# each, the lane first because the top needs its pass, then the own checks. A failing
-# step does not stop the later ones; the target fails at the end.
+# Every level from a clean checkout to GDS, release 1.2's top and the metal-only ECO top of
+# release 1.3, then the sign-off command on each, the lane first because the tops need its pass,
+# then the own checks on both tops. A failing step does not stop the later ones; the target fails
+# at the end.
 .PHONY: signoff
 signoff: views
 	status=0; \
 	$(MAKE) lane-power-sources || status=1; \
 	$(SIGNOFF) run signoff/sst_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml || status=1; \
-	$(MAKE) -k -j 3 checks check-latency || status=1; \
+	$(SIGNOFF) run signoff/sst_top_metal.toml || status=1; \
+	$(MAKE) -k -j 3 checks check-latency checks-metal || status=1; \
 	exit $$status
 
-# The release bars, on the lane and on the top.
+# The release bars, on the lane and on both tops.
 .PHONY: release
 release:
 	status=0; \
 	$(SIGNOFF) run signoff/sst_lane.toml --release --out $(SO_DIR)/release-lane || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml --release --out $(SO_DIR)/release-top || status=1; \
+	$(SIGNOFF) run signoff/sst_top_metal.toml --release --out $(SO_DIR)/release-top-metal || status=1; \
 	exit $$status
 
 # Worst slack per launch and capture clock of the top, from its last sign-off run.
@@ -142,13 +164,19 @@ check-antenna-eco:
 	$(PYTHON) scripts/strict_antenna.py --gds build/top_eco/final.gds --top sst_top --out $(ANTENNA_DIR)/top_eco
 checks-eco: check-antenna-eco check-sdc-top_eco
 
+.PHONY: check-antenna-metal
+check-antenna-metal:
+	$(PYTHON) scripts/strict_antenna.py --gds build/top_metal/final.gds --top sst_top --out $(ANTENNA_DIR)/top_metal
+checks-metal: check-antenna-metal check-sdc-top_metal
+
 # HIERARCHICAL DRC
 # The kit's full deck, extra rules included, run hierarchically. No sign-off run reads the extra
 # rules inside a lane: the lane's own run leaves them out over 10,000 cells, and the top's counts
 # no marker inside a lane.
 DRC_DEEP_DIR := $(CHECKS_DIR)/drc_deep
 
-.PHONY: check-drc-deep check-drc-deep-lane check-drc-deep-top check-drc-deep-top-eco check-drc-deep-fault
+.PHONY: check-drc-deep check-drc-deep-lane check-drc-deep-top check-drc-deep-top-eco check-drc-deep-top-metal \
+	check-drc-deep-fault
 check-drc-deep: check-drc-deep-lane check-drc-deep-top
 check-drc-deep-lane:
 	$(PYTHON) scripts/drc_deep.py --gds build/lane/final.gds --top sst_lane --out $(DRC_DEEP_DIR)/lane --threads 4
@@ -156,6 +184,8 @@ check-drc-deep-top:
 	$(PYTHON) scripts/drc_deep.py --gds build/top/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top --threads 4
 check-drc-deep-top-eco:
 	$(PYTHON) scripts/drc_deep.py --gds build/top_eco/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top_eco --threads 4
+check-drc-deep-top-metal:
+	$(PYTHON) scripts/drc_deep.py --gds build/top_metal/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top_metal --threads 4
 check-drc-deep-fault:
 	@mkdir -p $(DRC_DEEP_DIR) $(BROKEN_DIR)
 	$(PYTHON) scripts/drc_bad_gds.py $(DRC_DEEP_DIR)/bad.gds

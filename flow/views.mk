@@ -11,14 +11,16 @@ LANE_LEFS = $(KIT_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 LANE_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
-# Each build folder's level settings and design name. The release 1.1 top is laid out from
-# release 1.0's by an ECO in a folder of its own.
+# Each build folder's level settings and design name. An ECO top is laid out from the base top
+# in a folder of its own: build/top_eco for a functional ECO, build/top_metal for a metal-only one.
 LEVEL_lane = lane
 LEVEL_top = top
 LEVEL_top_eco = top
+LEVEL_top_metal = top
 NAME_lane = sst_lane
 NAME_top = sst_top
 NAME_top_eco = sst_top
+NAME_top_metal = sst_top
 
 # $(1) the build folder, $(2) the LEF files, $(3) the cells' GDS files
 define level_outputs
@@ -39,6 +41,7 @@ endef
 $(eval $(call level_outputs,lane,$(LANE_LEFS),$(LANE_CELLS)))
 $(eval $(call level_outputs,top,$(KIT_LEFS) build/lane/sst_lane.lef,$(LANE_CELLS) build/lane/final.gds))
 $(eval $(call level_outputs,top_eco,$(KIT_LEFS) build/lane/sst_lane.lef,$(LANE_CELLS) build/lane/final.gds))
+$(eval $(call level_outputs,top_metal,$(KIT_LEFS) build/lane/sst_lane.lef,$(LANE_CELLS) build/lane/final.gds))
 
 define lane_model
 $(call stamped,build/lane/sst_lane_$(1).lib,build/lane/final.def build/lane/final.spef flow/lane_model.tcl flow/kit.tcl flow/lane.tcl $(LANE_SDC),\
@@ -57,9 +60,9 @@ $(call stamped,build/$(3)/sst_top_$(1).lib,build/$(3)/final.def build/$(3)/final
 	  $(OPENROAD_RUN) flow/top_model.tcl >build/$(3)/model_$(1).log 2>&1)
 endef
 
-$(foreach folder,top top_eco,$(eval $(call top_model,slow,slow_1p08V_125C,$(folder))))
-$(foreach folder,top top_eco,$(eval $(call top_model,typ,typ_1p20V_25C,$(folder))))
-$(foreach folder,top top_eco,$(eval $(call top_model,fast,fast_1p32V_m40C,$(folder))))
+$(foreach folder,top top_eco top_metal,$(eval $(call top_model,slow,slow_1p08V_125C,$(folder))))
+$(foreach folder,top top_eco top_metal,$(eval $(call top_model,typ,typ_1p20V_25C,$(folder))))
+$(foreach folder,top top_eco top_metal,$(eval $(call top_model,fast,fast_1p32V_m40C,$(folder))))
 
 # RC CORNERS
 # One SPEF for each extraction corner, beside final.spef, which the Liberty views and the own checks read.
@@ -75,6 +78,7 @@ endef
 $(foreach rc,nom min max,$(eval $(call rc_corner,lane,$(LANE_LEFS),$(rc))))
 $(foreach rc,nom min max,$(eval $(call rc_corner,top,$(KIT_LEFS) build/lane/sst_lane.lef,$(rc))))
 $(foreach rc,nom min max,$(eval $(call rc_corner,top_eco,$(KIT_LEFS) build/lane/sst_lane.lef,$(rc))))
+$(foreach rc,nom min max,$(eval $(call rc_corner,top_metal,$(KIT_LEFS) build/lane/sst_lane.lef,$(rc))))
 
 # WRITTEN SDC
 # One file for each mode and corner, because each port delay carries that corner's clock arrival. Each
@@ -88,6 +92,7 @@ RC_CORNER_fast = min
 SOURCE_SDC_lane = $(LANE_SDC)
 SOURCE_SDC_top = $(TOP_SDC)
 SOURCE_SDC_top_eco = $(TOP_SDC)
+SOURCE_SDC_top_metal = $(TOP_SDC)
 SDC_MODES = func shift
 SDC_CORNERS = slow typ fast
 
@@ -104,21 +109,26 @@ $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),\
 	$(eval $(call written_sdc,top,$(mode),$(corner),build/lane/sst_lane_$(corner).lib))))
 $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),\
 	$(eval $(call written_sdc,top_eco,$(mode),$(corner),build/lane/sst_lane_$(corner).lib))))
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),\
+	$(eval $(call written_sdc,top_metal,$(mode),$(corner),build/lane/sst_lane_$(corner).lib))))
 
 # NETLIST
-build/lane/final.v build/top/final.v build/top_eco/final.v: build/%/final.v: build/%/final.odb ;
+build/lane/final.v build/top/final.v build/top_eco/final.v build/top_metal/final.v: build/%/final.v: build/%/final.odb ;
 
 # HAND-OFF
 handoff_views = build/$(1)/final.v $(foreach rc,nom min max,build/$(1)/$(NAME_$(1))_rc_$(rc).spef) \
 	$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),build/$(1)/$(NAME_$(1))_$(mode)_$(corner).sdc))
 
-.PHONY: lane-views lane-outputs top-outputs top-eco-outputs views-lane views-top
+.PHONY: lane-views lane-outputs top-outputs top-eco-outputs top-metal-outputs views-lane views-top
 lane-views: build/lane/sst_lane.lef build/lane/final.gds $(foreach corner,slow typ fast,build/lane/sst_lane_$(corner).lib)
 lane-outputs: lane-views build/lane/final.spef build/lane/sst_lane.png $(call handoff_views,lane)
 top-outputs: build/top/final.gds build/top/final.spef build/top/sst_top.png build/top/sst_top.lef \
 	$(foreach corner,slow typ fast,build/top/sst_top_$(corner).lib) $(call handoff_views,top)
 top-eco-outputs: build/top_eco/final.gds build/top_eco/final.spef build/top_eco/sst_top.png build/top_eco/sst_top.lef \
 	$(foreach corner,slow typ fast,build/top_eco/sst_top_$(corner).lib) $(call handoff_views,top_eco)
+top-metal-outputs: build/top_metal/final.gds build/top_metal/final.spef build/top_metal/sst_top.png build/top_metal/sst_top.lef \
+	$(foreach corner,slow typ fast,build/top_metal/sst_top_$(corner).lib) $(call handoff_views,top_metal) \
+	build/top_metal/abstract_changes.txt build/top_metal/layer_changes.rst
 
 # As in views, the top is made by a second make, so that on a fresh build its synthesis finds the lane's
 # finished views.
@@ -134,9 +144,9 @@ sdc_check = LEVEL=$(LEVEL_$(1)) MODE=$(2) CORNER=$(LIB_CORNER_$(3)) DEF=build/$(
 	SPEF=build/$(1)/$(NAME_$(1))_rc_$(RC_CORNER_$(3)).spef SDC=$(SOURCE_SDC_$(1)) WRITTEN_SDC=$(4) \
 	$(OPENROAD_RUN) scripts/sdc_slack.tcl >$(SDC_CHECK_DIR)/$(5).log 2>&1
 
-.PHONY: check-sdc check-sdc-lane check-sdc-top check-sdc-top_eco check-sdc-fault
+.PHONY: check-sdc check-sdc-lane check-sdc-top check-sdc-top_eco check-sdc-top_metal check-sdc-fault
 check-sdc: check-sdc-lane check-sdc-top
-check-sdc-lane check-sdc-top check-sdc-top_eco: check-sdc-%:
+check-sdc-lane check-sdc-top check-sdc-top_eco check-sdc-top_metal: check-sdc-%:
 	@mkdir -p $(SDC_CHECK_DIR)
 	@status=0; $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),\
 	  $(call sdc_check,$*,$(mode),$(corner),build/$*/$(NAME_$*)_$(mode)_$(corner).sdc,$*_$(mode)_$(corner)) || status=1; \
@@ -163,3 +173,13 @@ build/top/sst_top_placed.png: build/top/7_detail.odb flow/picture.tcl
 
 .PHONY: pictures
 pictures: build/lane/sst_lane_placed.png build/top/sst_top_placed.png
+
+# METAL-ONLY CHANGES
+# The abstract of the ECO top against the base top's, and the shapes that differ on each layer of
+# the two GDS files: the masks that the change reorders. A hand-off figure, not a check.
+build/top_metal/abstract_changes.txt: build/top_metal/sst_top.lef build/top/sst_top.lef
+	diff build/top/sst_top.lef build/top_metal/sst_top.lef >$@; test $$? -le 1
+
+build/top_metal/layer_changes.rst: build/top_metal/final.gds build/top/final.gds scripts/gds_layer_changes.py
+	$(PYTHON) scripts/gds_layer_changes.py build/top/final.gds build/top_metal/final.gds --top sst_top \
+	  --labels 1.2 1.3 --changed --out $@

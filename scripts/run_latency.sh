@@ -3,14 +3,14 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-work=build/latency
+work=${LATENCY_WORK:-build/latency}
 mkdir -p $work
 {
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   echo $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
   echo $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
   echo $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  ls rtl/*.sv
+  ls ${RTL_DIR:-rtl}/*.sv
   echo tb/latency_tb.sv
 } > $work/files.f
 
