@@ -143,6 +143,52 @@ checks-fail-on-faults:
 		--sdc $(LANE_SDC) --tech $(TECH_DIR) --report tests/cases/signoff_low.json --router "$(ROUTER_RUN)" \
 		--work $(BROKEN_DIR)/stage_lane)
 
+# TAKEN SPARES
+# Copies of the routed top in which spare_nand2_0 drives a load, as a taken spare would, and is
+# listed as taken. That copy passes both checks. Each further run must fail on exactly one fault: a
+# used spare left off the list, a free spare moved off its tie, a listed name that is no spare, or
+# a listed spare that is still free.
+SPARE_TAKE = $(PYTHON) tests/cases/spare_take.py --top sst_top $(addprefix --liberty ,$(CHECK_LIBERTY))
+SPARE_NETLIST ?= build/top/final.v
+SPARE_DEF ?= build/top/final.def
+FLOORPLAN_TOP = $(PYTHON) scripts/check_floorplan.py top --start build/top/2_scan.def
+
+.PHONY: check-spare-faults
+checks-fail-on-faults: check-spare-faults
+check-spare-faults:
+	@mkdir -p $(BROKEN_DIR)
+	$(SPARE_TAKE) $(SPARE_NETLIST) $(BROKEN_DIR)/top_taken.v --load spare_nand2_0
+	$(SPARE_TAKE) $(SPARE_NETLIST) $(BROKEN_DIR)/top_unlisted.v --load spare_nand2_0 --load spare_nor2_0
+	$(SPARE_TAKE) $(SPARE_NETLIST) $(BROKEN_DIR)/top_untied.v --load spare_nand2_0 --untie spare_inv_0
+	$(SPARE_TAKE) $(SPARE_DEF) $(BROKEN_DIR)/top_taken.def --netlist $(SPARE_NETLIST) --load spare_nand2_0
+	$(SPARE_TAKE) $(SPARE_DEF) $(BROKEN_DIR)/top_unlisted.def --netlist $(SPARE_NETLIST) --load spare_nand2_0 \
+		--load spare_nor2_0
+	$(SPARE_TAKE) $(SPARE_DEF) $(BROKEN_DIR)/top_untied.def --netlist $(SPARE_NETLIST) --load spare_nand2_0 \
+		--untie spare_inv_0
+	printf 'spare_nand2_0\n' >$(BROKEN_DIR)/taken.txt
+	printf 'spare_nand2_0\nspare_nand2_30\n' >$(BROKEN_DIR)/taken_unknown.txt
+	printf 'spare_nand2_0\nspare_buf_0\n' >$(BROKEN_DIR)/taken_free.txt
+	$(SCAN_TOP) $(BROKEN_DIR)/top_taken.v --block $(SCAN_LANE_NETLIST) --taken $(BROKEN_DIR)/taken.txt \
+		--work $(BROKEN_DIR)/scan_taken >$(BROKEN_DIR)/scan_taken.log
+	$(FLOORPLAN_TOP) --placed $(BROKEN_DIR)/top_taken.def --taken $(BROKEN_DIR)/taken.txt >$(BROKEN_DIR)/floorplan_taken.log
+	$(call expect_fault,spare spare_nor2_0: Y drives a load \(not on the taken list\),$(SCAN_TOP) \
+		$(BROKEN_DIR)/top_unlisted.v --block $(SCAN_LANE_NETLIST) --taken $(BROKEN_DIR)/taken.txt \
+		--work $(BROKEN_DIR)/scan_unlisted)
+	$(call expect_fault,spare spare_inv_0: A is not on a tie cell,$(SCAN_TOP) $(BROKEN_DIR)/top_untied.v \
+		--block $(SCAN_LANE_NETLIST) --taken $(BROKEN_DIR)/taken.txt --work $(BROKEN_DIR)/scan_untied)
+	$(call expect_fault,taken spare spare_nand2_30 is not a spare,$(SCAN_TOP) $(BROKEN_DIR)/top_taken.v \
+		--block $(SCAN_LANE_NETLIST) --taken $(BROKEN_DIR)/taken_unknown.txt --work $(BROKEN_DIR)/scan_unknown)
+	$(call expect_fault,taken spare spare_buf_0 is still free,$(SCAN_TOP) $(BROKEN_DIR)/top_taken.v \
+		--block $(SCAN_LANE_NETLIST) --taken $(BROKEN_DIR)/taken_free.txt --work $(BROKEN_DIR)/scan_free)
+	$(call expect_fault,spare spare_nor2_0: Y drives a load \(not on the taken list\),$(FLOORPLAN_TOP) \
+		--placed $(BROKEN_DIR)/top_unlisted.def --taken $(BROKEN_DIR)/taken.txt)
+	$(call expect_fault,spare spare_inv_0: A is not on a tie cell,$(FLOORPLAN_TOP) \
+		--placed $(BROKEN_DIR)/top_untied.def --taken $(BROKEN_DIR)/taken.txt)
+	$(call expect_fault,taken spare spare_nand2_30 is not a spare,$(FLOORPLAN_TOP) \
+		--placed $(BROKEN_DIR)/top_taken.def --taken $(BROKEN_DIR)/taken_unknown.txt)
+	$(call expect_fault,taken spare spare_buf_0 is still free,$(FLOORPLAN_TOP) \
+		--placed $(BROKEN_DIR)/top_taken.def --taken $(BROKEN_DIR)/taken_free.txt)
+
 # RELEASE 1.1 TOP
 # The own checks again on the ECO'd top: scan shift through its final netlist, whose chains now
 # hold the new registers, the four-state runs on the patched RTL and netlists, flat timing with its
@@ -166,6 +212,40 @@ check-stage-slack-eco:
 	$(PYTHON) scripts/stage_slack.py --level top --build-dir build/top_eco --stages 12_patch,final \
 		--margin 12_patch=0.0 --netlist $(ECO_TOP_NETLIST) --sdc $(TOP_SDC) --tech $(TECH_DIR) \
 		--report $(SIGNOFF_OUT_ECO)/report.json --router "$(ROUTER_RUN)" --work $(CHECKS_DIR)/stage_top_eco
+
+# RELEASE 1.3 TOP
+# The own checks again on the metal-only ECO top: scan shift through its final netlist with the
+# taken spares judged as functional cells, the floorplan check on its routed DEF against the base
+# top's start, the four-state runs on the patched RTL and netlists, flat timing with its sign-off
+# parasitics, the metal stage's slack against its sign-off run, and the write latency on the
+# patched RTL.
+SIGNOFF_OUT_METAL ?= build/signoff/sst_top_metal
+METAL_TAKEN := build/top_metal/spares_taken.txt
+
+.PHONY: checks-metal check-scan-metal check-floorplan-metal check-control-x-metal check-flat-timing-metal \
+	check-stage-slack-metal check-latency-metal
+checks-metal: check-scan-metal check-floorplan-metal check-control-x-metal check-flat-timing-metal \
+	check-stage-slack-metal check-latency-metal
+check-scan-metal:
+	$(SCAN_TOP) build/top_metal/final.v --block $(SCAN_LANE_NETLIST) --taken $(METAL_TAKEN) \
+		--work $(CHECKS_DIR)/scan_top_metal
+check-floorplan-metal:
+	$(PYTHON) scripts/check_floorplan.py top --start build/top/2_scan.def --placed build/top_metal/final.def \
+		--taken $(METAL_TAKEN)
+check-control-x-metal:
+	$(CONTROL_X) --design designs/sst_top_eco.json --work $(CHECKS_DIR)/control_x_rtl_metal
+	$(CONTROL_X) --netlist $(ECO_TOP_NETLIST) --netlist $(SYNTH_DIR)/sst_lane/sst_lane.v \
+		--work $(CHECKS_DIR)/control_x_synth_metal
+	$(CONTROL_X) --netlist build/top_metal/final.v --netlist build/lane/final.v --work $(CHECKS_DIR)/control_x_final_metal
+check-flat-timing-metal:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=top_metal SIGNOFF_OUT_TOP=$(SIGNOFF_OUT_METAL) \
+		FLAT_DIR=$(CHECKS_DIR)/flat_timing_metal
+check-stage-slack-metal:
+	$(PYTHON) scripts/stage_slack.py --level top --build-dir build/top_metal --stages 12_metal,final \
+		--margin 12_metal=0.0 --netlist $(ECO_TOP_NETLIST) --sdc $(TOP_SDC) --tech $(TECH_DIR) \
+		--report $(SIGNOFF_OUT_METAL)/report.json --router "$(ROUTER_RUN)" --work $(CHECKS_DIR)/stage_top_metal
+check-latency-metal:
+	RTL_DIR=build/eco/src/rtl LATENCY_WORK=build/latency_metal scripts/run_latency.sh
 
 # RESET TREES
 # Depth, cells, fanout, slew and recovery and removal slack of each reset tree, with sign-off's

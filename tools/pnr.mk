@@ -123,3 +123,27 @@ $(eval $(call stamped,build/top_eco/sst_top.lef,build/top_eco/final.odb flow/abs
 .PHONY: top-eco-patch top-eco-final
 top-eco-patch: build/top_eco/12_patch.odb
 top-eco-final: build/top_eco/final.odb
+
+# RELEASE 1.3 METAL-ONLY ECO
+# One stage on release 1.2's routed top joins spare cells into the changed cones, in a folder of
+# its own. The hand-off stage reads its input as 11_eco, so that name points at it there.
+METAL_PATCH := build/top_metal/patch.tcl
+
+$(eval $(call stamped,build/top_metal/12_metal.odb,build/top/final.odb $(METAL_PATCH) flow/eco_metal.tcl flow/clocking.tcl \
+	  flow/ports.tcl /opt/signoff/sdc.tcl $(PNR_COMMON) flow/top.tcl $(TECH_DIR)/layers_top.tcl $(LANE_VIEWS) $(TOP_SDC),\
+	LEVEL=top BUILD_DIR=build/top_metal TECH_DIR=$(TECH_DIR) SDC=$(TOP_SDC) ECO_PATCH=$(METAL_PATCH) SIGNOFF_MODE=func \
+	  $(PNR) -log build/top_metal/12_metal.log flow/eco_metal.tcl))
+
+$(eval $(call stamped,build/top_metal/final.odb,build/top_metal/12_metal.odb $(ROUTE_COMMON) flow/final.tcl $(PNR_COMMON) \
+	  flow/top.tcl $(TECH_DIR)/layers_top.tcl $(LANE_VIEWS) $(TOP_SDC),\
+	ln -sf 12_metal.odb build/top_metal/11_eco.odb && \
+	LEVEL=top BUILD_DIR=build/top_metal TECH_DIR=$(TECH_DIR) SDC=$(TOP_SDC) SIGNOFF_MODE=func \
+	  $(PNR) -log build/top_metal/final.log flow/final.tcl))
+
+$(eval $(call stamped,build/top_metal/sst_top.lef,build/top_metal/final.odb flow/abstract.tcl $(PNR_COMMON) flow/top.tcl,\
+	LEVEL=top BUILD_DIR=build/top_metal TECH_DIR=$(TECH_DIR) SDC=$(TOP_SDC) \
+	  $(PNR) -log build/top_metal/abstract.log flow/abstract.tcl))
+
+.PHONY: top-metal-patch top-metal-final
+top-metal-patch: build/top_metal/12_metal.odb
+top-metal-final: build/top_metal/final.odb
