@@ -66,11 +66,13 @@ $(eval $(call stamped,build/top_metal/patch.tcl,scripts/eco_metal.py scripts/eco
 top-metal-edits: build/top_metal/patch.tcl
 
 # FUNCTION
-.PHONY: bench bench-lane mutants
+.PHONY: bench bench-lane bench-metal mutants
 bench:
 	$(SIGNOFF) run signoff/sst_top.toml --only lock,design,bench,coverage --out $(SO_DIR)/top-bench
 bench-lane:
 	$(SIGNOFF) run signoff/sst_lane.toml --only lock,design,bench,coverage --out $(SO_DIR)/lane-bench
+bench-metal: build/eco/sources
+	$(SIGNOFF) run signoff/sst_top_metal.toml --only lock,design,bench,coverage --out $(SO_DIR)/metal-bench
 mutants:
 	$(SIGNOFF) run signoff/sst_top.toml --only mutants --out $(SO_DIR)/top-mutants
 	$(SIGNOFF) run signoff/sst_lane.toml --only mutants --out $(SO_DIR)/lane-mutants
@@ -87,12 +89,12 @@ early: build/lane/5_stitch.odb build/synth/sst_top/sst_top.v
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both
-# levels, the lane through global placement
+# levels, the bench of release 1.3's patched sources, the lane through global placement
 # with its checks, equivalence of that netlist, and the early constraint
 # checks of both levels.
 .PHONY: ci
 ci:
-	$(MAKE) bench bench-lane
+	$(MAKE) bench bench-lane bench-metal
 	$(MAKE) lane-place check-lane-floorplan
 	$(MAKE) equiv-placed-lane
 	$(MAKE) early

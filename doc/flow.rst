@@ -182,8 +182,8 @@ beside the top in ``build/top_eco``.
 * Sources: the RTL, model and testbench changes are patches in ``eco/``.
   ``make eco-sources`` copies ``rtl/``, ``tb/``, ``model/`` and
   ``tests/cases/`` to ``build/eco/src``, applies the patches there, and
-  writes the copy's case files again with the patched generator. Release
-  1.2 holds no patch, so the copy equals the sources.
+  writes the copy's case files again with the patched generator. The
+  patches of release 1.3 are there now.
 * Synthesis: the patched top is synthesized from the copy against the
   lane's views with the same script, so that every register keeps its
   name (``build/synth/sst_top_eco``).
@@ -232,8 +232,50 @@ for byte. Two faults that a 1.2 base showed were fixed for it: make hashed
 the fault-case folder under ``tests/cases`` as a file, and the stage's
 report failed on an empty list of new registers.
 
-A metal-only change takes the spare cells instead (doc/integration.rst,
-Spare cells). No script of the project makes one yet.
+Metal-only ECO
+--------------
+
+Release 1.3 changes the top in metal only, from the spare cells of release
+1.2's routed top (doc/integration.rst, Spare cells). It is built beside the
+top in ``build/top_metal`` from the same patched sources and synthesis as
+the functional ECO, and no cell is added, removed, moved or resized.
+
+* Edits: ``scripts/eco_metal.py`` finds the changed registers as the
+  functional ECO does. For each one it looks for a point in the register's
+  routed cone that feeds that register alone, and for a function of routed
+  nets that gives the patched next state when it drives the point's loads.
+  Holding the point at 0 and at 1 shows where it matters. The function is
+  one spare gate (inverter, NAND2, NOR2 or MUX2), or two where one gate is
+  not enough, the second an inverter on one input. The search runs on
+  random vectors, a third of them biased towards 1 and a third towards 0 so
+  that the set's completion takes both values. Every choice is then proved
+  by the SMT solver, and a counterexample joins the vectors for the next
+  search.
+* Spares: each gate takes the free spare of a kind that can make it that
+  adds the least wire, over its input nets and the point's loads. A second
+  gate counts as 150 um of wire, about its delay at the slow corner. The
+  register that would lose most by waiting is served first, and no input
+  net may pass the constraints' fanout limit of 8. An inverter can be an
+  ``inv``, or a ``nand2`` or ``nor2`` whose other input stays on its own
+  tie.
+* Stage ``12_metal`` (``flow/eco_metal.tcl``): the point's old driver lets
+  go of it, the spares take their inputs and the point, and only the nets
+  whose connections changed lose their wires. The router then routes them
+  incrementally, within the top's own layers, since a narrower layer range
+  makes it take up every wire above that range. Every cell stays locked.
+  The stage fails on a cell that was added, removed, moved or resized,
+  lists each other net whose wire changed, and reports the worst slack
+  through the taken spares at both corners. There is no repair, no fill
+  and no diode.
+* The final stage, the views and the picture are made as for the base,
+  with ``11_eco`` a link to ``12_metal``. ``make views`` also writes the
+  changed shapes on each layer against release 1.2's GDS
+  (``scripts/gds_layer_changes.py``), the wire and vias added on each layer
+  (``scripts/route_changes.py``), the abstract's differences and the spare
+  tables of the integration notes (``scripts/spare_report.py``).
+
+The cell that drove a point is left with no load. It keeps its place and
+its inputs stay on their nets, so those nets keep their wires.
 
 Threads and run time
 --------------------

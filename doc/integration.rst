@@ -4,11 +4,109 @@ Integration notes
 The block is delivered as one hard macro, ``sst_top``, 6,312.48 x 1,262.52
 um, with its four lanes inside. It sits between the SiGe front end on its
 south edge and the pattern sequencer on its north edge, and joins the
-chip's ring on its west and east edges. These notes describe release 1.2,
-the layout of run 018, a clean ``make signoff`` of the commit that the
-README names. A table that still rests on an earlier run names it. The
+chip's ring on its west and east edges. These notes describe release 1.3,
+release 1.2's layout of run 018 with a metal-only change, as a clean ``make
+signoff`` of the commit that the README names builds it. A table that still
+rests on an earlier run names it. The
 outline, the pins, their shapes and order, the clock entry points and the
 power grid are those of release 1.0 (run 013).
+
+Release 1.3
+-----------
+
+Release 1.3 changes one function of release 1.2 in metal only. A masked pin
+now reads 1 on ``seq_pass`` and in PASS, and still 0 on ``seq_fail`` and in
+FAIL (doc/interface.rst, Top registers). The sequencer can take a pattern's
+pass as the AND of ``seq_pass`` and needs no copy of ``PIN_MASK``.
+
+* The lane is release 1.2's, unchanged.
+* The top is release 1.2's routed top with 25 of its spare cells joined
+  into the next-state logic of the 20 ``seq_pass`` registers. No cell is
+  added, removed, moved or resized, fill included, and every layer below
+  Metal1 is as it was. Only Metal1 to Metal5 and their vias change, and
+  TopMetal1, TopMetal2 and their vias keep every shape.
+* Views: ``make views`` builds release 1.2's top in ``build/top`` and the
+  release 1.3 top in ``build/top_metal``, with the same file names (Views,
+  below). The abstract of the release 1.3 top equals release 1.2's, so
+  the chip's floorplan and routing need not change. The Liberty views,
+  netlist, SPEF and written SDC are new.
+* The 20 cells that drove the rectified points are left with no load.
+  They keep their places, and their inputs stay on their nets, so those
+  nets keep their wires.
+
+The taken spares keep their names. Each drives the net named in the table,
+in place of the cell that drove it before, and a taken spare's unused
+inputs stay on its own ties. The tables below are made by
+``scripts/spare_report.py`` (``make views`` writes them to
+``build/top_metal/spares.rst``). The origin is the cell's lower left
+corner, and an input written as INV is the output of the spare above it.
+
+============== ================ ================================================ ============= ======================
+Spare          Origin (um)      Function                                         Drives        Register              
+============== ================ ================================================ ============= ======================
+spare_inv_12   3115.68, 1152.90 INV of _01359_                                   net _01167_   u_results.seq_pass[0] 
+spare_nor2_28  3120.48, 1239.84 NOR2 of _01228_, net1892                         net _01204_   u_results.seq_pass[10]
+spare_nor2_27  3163.20, 1236.06 NOR2 of _01380_, net2936                         net _01208_   u_results.seq_pass[11]
+spare_inv_17   3192.00, 1243.62 INV of _01382_                                   net _01210_   u_results.seq_pass[12]
+spare_inv_16   3205.44, 1232.28 INV of _01384_                                   net _01213_   u_results.seq_pass[13]
+spare_nor2_29  3150.24, 1254.96 NOR2 of _01386_, net2936                         net _01217_   u_results.seq_pass[14]
+spare_nand2_23 3234.72, 1186.92 INV of _01388_                                   the next gate u_results.seq_pass[15]
+spare_nand2_25 3216.48, 1205.82 NAND2 of net1891, INV _01388_                    net _01220_   u_results.seq_pass[15]
+spare_nand2_27 3270.72, 1232.28 INV of _01390_                                   the next gate u_results.seq_pass[16]
+spare_nand2_29 3255.36, 1254.96 NAND2 of _00195_, INV _01390_                    net _01223_   u_results.seq_pass[16]
+spare_nor2_19  3219.84, 1149.12 INV of net1720                                   the next gate u_results.seq_pass[17]
+spare_mux2_3   3238.08, 1156.68 MUX2 of _01392_, INV net1720, net1893            net _01226_   u_results.seq_pass[17]
+spare_mux2_8   3250.56, 1156.68 MUX2 of _00194_, u_results.received[10], _01394_ net _01230_   u_results.seq_pass[18]
+spare_inv_10   3327.36, 1247.40 INV of _01396_                                   the next gate u_results.seq_pass[19]
+spare_nand2_28 3228.96, 1232.28 NAND2 of _00195_, INV _01396_                    net _00196_   u_results.seq_pass[19]
+spare_nor2_25  3108.96, 1202.04 INV of _01361_                                   net _01173_   u_results.seq_pass[1] 
+spare_mux2_10  3066.24, 1213.38 MUX2 of _01177_, _01363_, net1891                net _01178_   u_results.seq_pass[2] 
+spare_inv_13   3098.88, 1175.58 INV of _01365_                                   net _01180_   u_results.seq_pass[3] 
+spare_nand2_21 3138.72, 1156.68 INV of _01367_                                   the next gate u_results.seq_pass[4] 
+spare_nand2_26 3131.04, 1220.94 NAND2 of net1891, INV _01367_                    net _01184_   u_results.seq_pass[4] 
+spare_mux2_11  3046.56, 1243.62 MUX2 of _01186_, _01369_, net1891                net _01187_   u_results.seq_pass[5] 
+spare_nor2_23  3124.80, 1186.92 NOR2 of _01371_, net1897                         net _01190_   u_results.seq_pass[6] 
+spare_nor2_20  3185.28, 1156.68 NOR2 of _01373_, net1897                         net _01195_   u_results.seq_pass[7] 
+spare_nand2_22 3167.52, 1179.36 INV of _01375_                                   net _01197_   u_results.seq_pass[8] 
+spare_nand2_24 3152.16, 1198.26 INV of _01377_                                   net _01200_   u_results.seq_pass[9] 
+============== ================ ================================================ ============= ======================
+
+The spares left free, in all and in the box round the results unit and
+control (2,988.2 to 3,277.2 um in x, 1,130.5 to 1,258.7 um in y) where the
+layout set part of them:
+
+====== ====== =============================================
+Kind   In all Near the results unit and control
+====== ====== =============================================
+nand2      21      2
+nor2       23      6
+inv        13      3
+buf        18      7
+mux2        8      2
+flop       12      5
+====== ====== =============================================
+
+A metal-only change reorders the masks of the layers whose shapes differ.
+Shapes that differ between the release 1.2 and 1.3 top GDS, each counted
+once for every placement of its cell, from ``scripts/gds_layer_changes.py``
+(``make views`` writes ``build/top_metal/layer_changes.rst``):
+
+============== ==== ============= ============= ==============
+Layer          GDS  Shapes in 1.2 Shapes in 1.3 Shapes changed
+============== ==== ============= ============= ==============
+Metal1.drawing 8/0     15,432,466    15,432,453            101
+Metal2.drawing 10/0     9,076,944     9,076,993            769
+Via1.drawing   19/0     6,517,710     6,517,697            101
+Via2.drawing   29/0     3,616,353     3,616,420            259
+Metal3.drawing 30/0     3,395,139     3,395,347            672
+Via3.drawing   49/0     2,016,533     2,016,593            118
+Metal4.drawing 50/0       396,279       396,420            237
+Via4.drawing   66/0       838,963       838,976             13
+Metal5.drawing 67/0       134,677       134,697             20
+============== ==== ============= ============= ==============
+
+Every other layer of the kit, TopMetal1, TopMetal2 and their vias among
+them, is the same shape for shape.
 
 Release 1.2
 -----------
@@ -668,7 +766,9 @@ Views
 layout. ``make views-lane`` builds the lane's alone, and ``make
 views-top`` builds the lane's and then the top's, because the top is
 synthesized and laid out against the lane's abstract and slow view. A view is rebuilt only when the content of
-its inputs changes.
+its inputs changes. The release 1.3 top has the same views, with the same
+names, in ``build/top_metal`` (``make top-metal-outputs``, which ``make
+views`` runs after the top's), and the top column below stands for both.
 
 .. list-table::
    :header-rows: 1

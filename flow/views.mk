@@ -128,7 +128,8 @@ top-eco-outputs: build/top_eco/final.gds build/top_eco/final.spef build/top_eco/
 	$(foreach corner,slow typ fast,build/top_eco/sst_top_$(corner).lib) $(call handoff_views,top_eco)
 top-metal-outputs: build/top_metal/final.gds build/top_metal/final.spef build/top_metal/sst_top.png build/top_metal/sst_top.lef \
 	$(foreach corner,slow typ fast,build/top_metal/sst_top_$(corner).lib) $(call handoff_views,top_metal) \
-	build/top_metal/abstract_changes.txt build/top_metal/layer_changes.rst
+	build/top_metal/abstract_changes.txt build/top_metal/layer_changes.rst build/top_metal/spares.rst \
+	build/top_metal/route_changes.txt
 
 # As in views, the top is made by a second make, so that on a fresh build its synthesis finds the lane's
 # finished views.
@@ -183,3 +184,11 @@ build/top_metal/abstract_changes.txt: build/top_metal/sst_top.lef build/top/sst_
 build/top_metal/layer_changes.rst: build/top_metal/final.gds build/top/final.gds scripts/gds_layer_changes.py
 	$(PYTHON) scripts/gds_layer_changes.py build/top/final.gds build/top_metal/final.gds --top sst_top \
 	  --labels 1.2 1.3 --changed --out $@
+
+build/top_metal/spares.rst: build/top_metal/final.def build/top_metal/patch.tcl build/top/5_stitch.odb scripts/spare_report.py
+	$(PYTHON) scripts/spare_report.py --summary build/top_metal/patch.json --def build/top_metal/final.def \
+	  --stitch-log build/top/5_stitch.log >$@
+
+build/top_metal/route_changes.txt: build/top_metal/final.def build/top/final.def scripts/route_changes.py
+	$(PYTHON) scripts/route_changes.py build/top/final.def build/top_metal/final.def \
+	  --nets build/top_metal/route_changes.nets >$@

@@ -21,6 +21,7 @@ STAGES = [
     ("10_route", "detailed route", "extracted"),
     ("11_eco", "ECO", "extracted"),
     ("12_patch", "functional ECO", "extracted"),
+    ("12_metal", "metal-only ECO", "extracted"),
     ("final", "final", "extracted"),
 ]
 LIMIT_NS = 0.2
@@ -45,7 +46,7 @@ def main():
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
     build_dir = options.build_dir or f"build/{options.level}"
-    chosen = options.stages.split(",") if options.stages else [stage for stage, _, _ in STAGES if stage != "12_patch"]
+    chosen = options.stages.split(",") if options.stages else [stage for stage, _, _ in STAGES if stage not in ("12_patch", "12_metal")]
     unknown = [stage for stage in chosen if stage not in [name for name, _, _ in STAGES]]
     if unknown:
         print(f"FAIL  unknown stages {unknown}")
