@@ -262,3 +262,14 @@ report-reset-trees:
 	  done; \
 	done
 	grep -h "^reset tree" $(CHECKS_DIR)/reset_trees/*.log
+
+# PATHS THROUGH THE TAKEN SPARES
+# Worst setup and hold slack through the spares that the metal-only change took, on the flat design
+# with sign-off's parasitics. A report for the run record, not a check.
+.PHONY: report-spare-slack
+report-spare-slack:
+	@mkdir -p $(CHECKS_DIR)/spare_slack
+	$(MAKE) --no-print-directory FLAT_TOP=top_metal SIGNOFF_OUT_TOP=$(SIGNOFF_OUT_METAL) spare-slack-run
+spare-slack-run:
+	$(FLAT_ENV) SIGNOFF_MODE=func TAKEN=$(METAL_TAKEN) $(ROUTER_RUN) -log $(CHECKS_DIR)/spare_slack/func.log \
+		scripts/spare_slack.tcl
