@@ -28,3 +28,18 @@ sst_top,setup_slack_ns,0.368932
 sst_top,synth_cells,3144
 sst_top,timed_endpoints,7780
 sst_top,wire_length_um,842720
+sst_top_metal,bench_clock_pin_latency_cycles,7
+sst_top_metal,bench_pin_edge_rate_meps,122.55
+sst_top_metal,cell_area_um2,111188
+sst_top_metal,core_area_um2,7.91227e+06
+sst_top_metal,die_area_um2,7.96963e+06
+sst_top_metal,excepted_endpoints,1824
+sst_top_metal,exceptions,12
+sst_top_metal,hold_slack_ns,0.128736
+sst_top_metal,max_delays_ns,47.14
+sst_top_metal,period_ns,7.14
+sst_top_metal,power_mw,240.144
+sst_top_metal,setup_slack_ns,0.368637
+sst_top_metal,synth_cells,3161
+sst_top_metal,timed_endpoints,7780
+sst_top_metal,wire_length_um,845086
