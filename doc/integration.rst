@@ -1084,7 +1084,11 @@ was not run in run 013.
 Sign-off state
 --------------
 
-These notes hand over the state of commit 0d64055, built from a clean
+Release 1.3's sign-off state, with the lane and both tops, is in the
+README and in runs/021-release-1.3.rst. The rest of this section is
+release 1.0's hand-over, kept for its history.
+
+Release 1.0 handed over the state of commit 0d64055, built from a clean
 checkout and judged in run 013. ``make signoff`` ended with exit status 0.
 
 * The lane gave SIGNOFF PASS with 30 checks passed and none failed

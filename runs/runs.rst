@@ -358,3 +358,33 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - 0 (sign-off drc, extra rules included; hierarchical in run 019)
      - 6.312 x 1.263 mm, 83.6%
+   * - 021
+     - lane
+     - 34056ea
+     - clean make signoff of release 1.3, SIGNOFF PASS, release PASS; layout equal to run 018's
+     - +0.759 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - none
+     - 0 (sign-off drc; hierarchical in run 019)
+     - 1.478 x 1.100 mm, 56.1%
+   * - 021
+     - top, release 1.2
+     - 34056ea
+     - clean make signoff of release 1.3, SIGNOFF PASS, release PASS; layout equal to run 018's; RC result missed
+     - +0.369 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included; hierarchical in run 019)
+     - 6.312 x 1.263 mm, 83.6%
+   * - 021
+     - top, release 1.3
+     - 34056ea
+     - metal-only ECO from 25 spares, SIGNOFF PASS, release PASS; 0 cells added, removed, moved or resized, 82 nets routed again
+     - +0.369 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included; hierarchical, see the record)
+     - 6.312 x 1.263 mm, 83.6%
