@@ -211,7 +211,9 @@ included, hierarchically over the release 1.3 top's merged GDS.
   with signal 11 after 47 minutes, in KLayout's multi-threaded local
   processing, while the sign-off runs shared the machine. A crash is a
   failed run. It was started again on the same file:
-  the rerun was not finished when this record was written.
+  the rerun had run for 2 hours 45 minutes, on one core for most of
+  that time, and had not finished when this record was written. It is
+  not counted as a pass.
 
 Not run or not judged
 ---------------------

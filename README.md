@@ -47,8 +47,10 @@ passes but one: the pre-route RC result at the top misses as in release
 1.2, so `make signoff` ends with a failure, the miss stands in
 `signoff/pending`, and release 1.3 is not signed off by the project's own
 standard (Status, below). The hierarchical DRC of the release 1.3 top
-gave 0 markers in 272 rules on a build with the same shapes, and crashed
-once on run 021's own GDS, whose rerun was not finished when this was written. Commits after 34056ea change only documents and records.
+gave 0 markers in 272 rules on a build with the same shapes. On run 021's
+own GDS it crashed once, and its rerun had not finished when this was
+written (Status, below). Commits after 34056ea change only documents and
+records.
 
 ## Earlier releases
 
@@ -96,7 +98,7 @@ the record shows. The lane and release 1.2's layout equal those of runs
 | Mutants caught | sign-off's bar | lane 29 of 30, top 30 of 30 (both tops) | met |
 | Lines and branches | 90% | lane 100% and 100%, top 99.8% and 99.5% | met |
 | DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers; hierarchical, all rules, 0 in 272 (run 019) | met |
-| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, 0 in 272 (run 021, see the record) | met |
+| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, 0 in 272 on the same shapes; run 021's own file not finished | met in sign-off, hierarchical open |
 
 Not measured on the routed design, for too few nets over 100 um with a
 quarter of their length on the layer (runs 018 to 021): the top's signal TopMetal1
@@ -173,12 +175,17 @@ Closed:
   result at the lane;
 * the release runs of all three (SIGNOFF PASS, run 021), and the kit's
   whole DRC deck run hierarchically, extra rules included: the lane and
-  release 1.2's top 0 markers in 272 rules each (run 019), the release 1.3
-  top 0 markers in 272 rules (run 021, with the crash and rerun in its
-  record).
+  release 1.2's top 0 markers in 272 rules each (run 019), and the release
+  1.3 top 0 markers in 272 rules on the working build's GDS, which holds
+  the same shapes on every layer as run 021's.
 
 Open:
 
+* the hierarchical DRC on run 021's own GDS of the release 1.3 top. It
+  crashed with signal 11 inside KLayout after 47 minutes, and its rerun
+  on the same file had not finished after 2 hours 45 minutes. The same
+  shapes gave 0 markers in 272 rules on the working build
+  (runs/021-release-1.3.rst, Hierarchical DRC);
 * the pre-route RC result at the top, as release 1.2 left it. Three
   attempts (one occupancy for both levels, a measured surroundings model
   per level, TopMetal1 at the clock wire's value) leave the clock nets at
