@@ -175,24 +175,28 @@ checks-metal: check-antenna-metal check-sdc-top_metal
 # The kit's full deck, extra rules included, run hierarchically. No sign-off run reads the extra
 # rules inside a lane: the lane's own run leaves them out over 10,000 cells, and the top's counts
 # no marker inside a lane.
+# One thread: on 4 threads the deck crashed once inside KLayout's threaded local processing and
+# used about one core for most of its time; on one thread the release 1.3 top took 83.3 minutes
+# against 78.7 on 4 (run 021's record, Hierarchical DRC).
 DRC_DEEP_DIR := $(CHECKS_DIR)/drc_deep
+DRC_DEEP_THREADS := 1
 
 .PHONY: check-drc-deep check-drc-deep-lane check-drc-deep-top check-drc-deep-top-eco check-drc-deep-top-metal \
 	check-drc-deep-fault
 check-drc-deep: check-drc-deep-lane check-drc-deep-top
 check-drc-deep-lane:
-	$(PYTHON) scripts/drc_deep.py --gds build/lane/final.gds --top sst_lane --out $(DRC_DEEP_DIR)/lane --threads 4
+	$(PYTHON) scripts/drc_deep.py --gds build/lane/final.gds --top sst_lane --out $(DRC_DEEP_DIR)/lane --threads $(DRC_DEEP_THREADS)
 check-drc-deep-top:
-	$(PYTHON) scripts/drc_deep.py --gds build/top/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top --threads 4
+	$(PYTHON) scripts/drc_deep.py --gds build/top/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top --threads $(DRC_DEEP_THREADS)
 check-drc-deep-top-eco:
-	$(PYTHON) scripts/drc_deep.py --gds build/top_eco/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top_eco --threads 4
+	$(PYTHON) scripts/drc_deep.py --gds build/top_eco/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top_eco --threads $(DRC_DEEP_THREADS)
 check-drc-deep-top-metal:
-	$(PYTHON) scripts/drc_deep.py --gds build/top_metal/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top_metal --threads 4
+	$(PYTHON) scripts/drc_deep.py --gds build/top_metal/final.gds --top sst_top --out $(DRC_DEEP_DIR)/top_metal --threads $(DRC_DEEP_THREADS)
 check-drc-deep-fault:
 	@mkdir -p $(DRC_DEEP_DIR) $(BROKEN_DIR)
 	$(PYTHON) scripts/drc_bad_gds.py $(DRC_DEEP_DIR)/bad.gds
 	$(call expect_fault,DEEP DRC FAIL,$(PYTHON) scripts/drc_deep.py --gds $(DRC_DEEP_DIR)/bad.gds \
-		--top DRC_BAD --out $(DRC_DEEP_DIR)/bad --threads 2)
+		--top DRC_BAD --out $(DRC_DEEP_DIR)/bad --threads $(DRC_DEEP_THREADS))
 checks-fail-on-faults: check-drc-deep-fault
 
 # LANE FEED POINTS
