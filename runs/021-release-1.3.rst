@@ -210,16 +210,73 @@ included, hierarchically over the release 1.3 top's merged GDS.
 * On run 021's own GDS, started when the views were done, the deck crashed
   with signal 11 after 47 minutes, in KLayout's multi-threaded local
   processing, while the sign-off runs shared the machine. A crash is a
-  failed run. It was started again on the same file:
-  the rerun had run for 2 hours 45 minutes, on one core for most of
-  that time, and had not finished when this record was written. It is
-  not counted as a pass.
+  failed run. It was started again on the same file during the release
+  runs, and had run for 2 hours 45 minutes, on one core for most of that
+  time, without an end when the run 021 session stopped it.
+* A third run on run 021's own GDS (``build/top_metal/final.gds``,
+  written at 01:58 in run 021), with ``make check-drc-deep-top-metal`` in
+  the same clone of 34056ea, on 4 threads, started at 06:04 on the next
+  day with the machine otherwise given only to the seeded mutant draws
+  below and a one-thread run of the same deck. It ended with exit status
+  0 after 78.7 minutes::
+
+      gds build/top_metal/final.gds top sst_top, 49 kit cells emptied as black boxes
+      kit's full deck, hierarchical, 4 threads, 78.7 minutes
+      rules 272 markers 0
+      DEEP DRC PASS
+
+  This closes the release 1.3 top's hierarchical DRC: 0 markers in 272
+  rules on the file that run 021 built. The two failed attempts stay
+  recorded above. The crash's backtrace ends in an insert into an ordered
+  set in a worker thread of KLayout's local processing. We take that to
+  be a race between the deck's threads, which was not proved; it means
+  that a run on 4 threads can fail with no fault in the layout. A failed
+  run is rerun, never counted.
+* A run of the same deck on the same file on one thread
+  (``scripts/drc_deep.py`` with ``--threads 1`` and a 400-minute limit,
+  out folder ``build/checks/drc_deep/top_metal_t1``), started a minute
+  later, also ended with exit status 0: 0 markers in 272 rules, in 83.3
+  minutes. Most of the deck runs on one thread either way (``ps`` showed
+  the 4-thread run at about one core for most of its time), so the
+  ``check-drc-deep`` targets now run on one thread, for about 6% more
+  time. One run on one thread is too few to show that it never crashes.
+
+Seeded mutant draws on release 1.3's sources
+--------------------------------------------
+
+After run 021, the seeded draws ran on its build of the release 1.3 top,
+in the same clone of 34056ea, two at a time beside the DRC runs above:
+``signoff run signoff/sst_top_metal.toml --only mutants --seed N``, for
+seeds 2 to 5. Each took 331 to 398 s, and each passed sign-off's bars
+(26 of 30 over all modules, 14 of 20 in control logic):
+
+===== ============== ============== ================================
+Seed  All modules    Control logic  Survivors
+===== ============== ============== ================================
+2     28 of 30       15 of 20       0, 23; 91, 92, 96, 109, 111
+3     29 of 30       18 of 20       7; 94, 105
+4     28 of 30       17 of 20       24, 29; 96, 102, 106
+5     26 of 30       17 of 20       11, 13, 26, 31; 103, 107, 108
+===== ============== ============== ================================
+
+Each survivor names the same change as in the draw of the same seed on
+release 1.2's top (runs/018-mutant-draws.rst, Draws on the release
+commit), and each is argued there. Seed 4 no longer keeps #103, the
+request raised while the acknowledge is high, which the held-core test
+of the third round catches. The lane is unchanged in release 1.3 and was
+not drawn again.
+
+Release 1.3 changes one RTL line, the load of ``seq_pass`` in
+``results_unit.sv``. No drawn mutant falls on it: the draws' results-unit
+mutants sit on the pin match, the ``passed`` load and the register
+block's line, and all were caught. The changed line is judged by the
+fault case ``masked_pass_zero`` (release 1.2's behaviour) and the other
+cases of ``eco/faults/``, which sign-off's faults check runs, not by a
+drawn mutant.
 
 Not run or not judged
 ---------------------
 
-* The seeded mutant draws on release 1.3's sources. The default draws ran
-  in sign-off for all three configurations.
 * The hierarchical DRC of the lane and of release 1.2's top, whose layout
   equals run 019's.
 * ``make checks-fail-on-faults`` as a whole. Its new part,

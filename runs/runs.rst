@@ -386,5 +386,5 @@ says sign-off. Commit is the commit the run was made from.
      - 0
      - +0.129 (sign-off)
      - none
-     - 0 (sign-off drc, extra rules included; hierarchical, see the record)
+     - 0 (sign-off drc, extra rules included; hierarchical, 272 rules, on run 021's GDS after the run)
      - 6.312 x 1.263 mm, 83.6%

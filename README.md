@@ -46,11 +46,13 @@ Release 1.3 is built and judged at commit 34056ea in run 021, a clean
 passes but one: the pre-route RC result at the top misses as in release
 1.2, so `make signoff` ends with a failure, the miss stands in
 `signoff/pending`, and release 1.3 is not signed off by the project's own
-standard (Status, below). The hierarchical DRC of the release 1.3 top
-gave 0 markers in 272 rules on a build with the same shapes. On run 021's
-own GDS it crashed once, and its rerun had not finished when this was
-written (Status, below). Commits after 34056ea change only documents and
-records.
+standard (Status, below). The hierarchical DRC of the release 1.3 top,
+the kit's whole deck with its extra rules, gave 0 markers in 272 rules
+on run 021's own GDS, at the third attempt: the first crashed inside
+KLayout and the second did not end (runs/021-release-1.3.rst,
+Hierarchical DRC). The seeded mutant draws on release 1.3's sources pass
+sign-off's bars at seeds 2 to 5. Commits after 34056ea change only
+documents, records and the thread count of the hierarchical DRC.
 
 ## Earlier releases
 
@@ -98,7 +100,7 @@ the record shows. The lane and release 1.2's layout equal those of runs
 | Mutants caught | sign-off's bar | lane 29 of 30, top 30 of 30 (both tops) | met |
 | Lines and branches | 90% | lane 100% and 100%, top 99.8% and 99.5% | met |
 | DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers; hierarchical, all rules, 0 in 272 (run 019) | met |
-| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, 0 in 272 on the same shapes; run 021's own file not finished | met in sign-off, hierarchical open |
+| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, 0 in 272 on run 021's GDS (third attempt) | met |
 
 Not measured on the routed design, for too few nets over 100 um with a
 quarter of their length on the layer (runs 018 to 021): the top's signal TopMetal1
@@ -176,16 +178,18 @@ Closed:
 * the release runs of all three (SIGNOFF PASS, run 021), and the kit's
   whole DRC deck run hierarchically, extra rules included: the lane and
   release 1.2's top 0 markers in 272 rules each (run 019), and the release
-  1.3 top 0 markers in 272 rules on the working build's GDS, which holds
-  the same shapes on every layer as run 021's.
+  1.3 top 0 markers in 272 rules on run 021's own GDS, on 4 threads and
+  again on one (runs/021-release-1.3.rst, Hierarchical DRC). Two earlier
+  attempts on that file failed, one by a crash inside KLayout and one
+  that did not end, and are recorded there;
+* the seeded mutant draws at seeds 2 to 5 on release 1.3's sources, each
+  above sign-off's bars, with the same survivors as on release 1.2's top
+  but for one that a later test catches (runs/021-release-1.3.rst). No
+  drawn mutant falls on the one changed RTL line, which the fault case
+  with release 1.2's behaviour judges.
 
 Open:
 
-* the hierarchical DRC on run 021's own GDS of the release 1.3 top. It
-  crashed with signal 11 inside KLayout after 47 minutes, and its rerun
-  on the same file had not finished after 2 hours 45 minutes. The same
-  shapes gave 0 markers in 272 rules on the working build
-  (runs/021-release-1.3.rst, Hierarchical DRC);
 * the pre-route RC result at the top, as release 1.2 left it. Three
   attempts (one occupancy for both levels, a measured surroundings model
   per level, TopMetal1 at the clock wire's value) leave the clock nets at
@@ -213,8 +217,7 @@ Open:
   1.3). Each is proved by the solver and by sign-off's equivalence checks;
 * the lane draw with seed 3 catches 23 of 30 mutants, below sign-off's bar
   of 26. Its seven survivors are argued as unreachable by legal stimulus
-  (runs/018-mutant-draws.rst). No seeded draw ran on the release 1.3
-  sources;
+  (runs/018-mutant-draws.rst). The lane is unchanged in release 1.3;
 * the bench bounds the pin mask that applies at a results load to the
   ring transactions around it, not to the exact cycle. No port shows the
   core cycle in which a ring write lands, so two faults that take the mask
@@ -266,8 +269,10 @@ them; `.ci/run` gives both a default.
   report-spare-slack` the paths through the taken spares after a sign-off
   run.
 * `make check-drc-deep` runs the kit's whole DRC deck hierarchically on the
-  lane and the top, about an hour for the lane and two hours for the top
-  on 4 threads, and `make check-drc-deep-top-metal` on the release 1.3 top.
+  lane and the top, and `make check-drc-deep-top-metal` on the release 1.3
+  top, on one thread, since on 4 the deck crashed once inside KLayout and
+  used about one core for most of its time. The release 1.3 top took 83
+  minutes on one thread (run 021's record).
 * An ECO on the routed top takes its RTL, model and testbench changes as
   patches in `eco/`. `make eco-sources` applies them to a copy in
   `build/eco/src`. The metal-only stage builds the release 1.3 top in
