@@ -278,8 +278,9 @@ Not run or not judged
 ---------------------
 
 * The hierarchical DRC of the lane and of release 1.2's top, whose layout
-  equals run 019's.
+  equals run 019's; both ran on run 022's rebuild with 0 markers.
 * ``make checks-fail-on-faults`` as a whole. Its new part,
   ``check-spare-faults``, ran on the working build and failed as expected
-  on each of its four bad inputs, with the correct list passing.
+  on each of its four bad inputs, with the correct list passing; the whole
+  target passed in run 022.
 * The findings listed in runs 018 to 020 under the same heading stand.

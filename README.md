@@ -52,7 +52,9 @@ on run 021's own GDS, at the third attempt: the first crashed inside
 KLayout and the second did not end (runs/021-release-1.3.rst,
 Hierarchical DRC). The seeded mutant draws on release 1.3's sources pass
 sign-off's bars at seeds 2 to 5. Commits after 34056ea change only
-documents, records and the thread count of the hierarchical DRC.
+documents, records and the thread count of the hierarchical DRC. Run 022
+rebuilt release 1.3 on a replaced machine from commit 0224db4 with the
+same verdicts and the same recorded figures (runs/022-rebuild.rst).
 
 ## Earlier releases
 
