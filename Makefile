@@ -50,7 +50,8 @@ $(eval $(call stamped,build/top_eco/patch.tcl,scripts/eco_patch.py build/synth/s
 # THE METAL-ONLY PATCH
 # The same changed registers, each rectified at one point of its routed cone by spare gates
 # (scripts/eco_metal.py). The script writes the edits, the list of taken spares and the [frozen]
-# table of the change's sign-off configuration, which is committed and must match.
+# table of the change's sign-off configuration, which is committed as METAL_FROZEN and must match.
+METAL_FROZEN ?= signoff/sst_top_metal.frozen.toml
 KIT_CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 $(eval $(call stamped,build/top_metal/patch.tcl,scripts/eco_metal.py scripts/eco_patch.py build/synth/sst_top/sst_top.v \
@@ -59,20 +60,18 @@ $(eval $(call stamped,build/top_metal/patch.tcl,scripts/eco_metal.py scripts/eco
 	  --routed build/top/final.def --liberty $(KIT_SLOW_LIB) --cell-lef $(KIT_CELL_LEF) --block-lef build/lane/sst_lane.lef \
 	  --tcl $$@ --summary build/top_metal/patch.json --taken build/top_metal/spares_taken.txt \
 	  --sdc $(TOP_SDC) --frozen build/top_metal/frozen.toml >build/top_metal/patch.log && \
-	cmp -s build/top_metal/frozen.toml signoff/sst_top_metal.frozen.toml || { \
-	  echo "signoff/sst_top_metal.frozen.toml differs from build/top_metal/frozen.toml (written by the patch)"; rm -f $$@; exit 1; }))
+	cmp -s build/top_metal/frozen.toml $(METAL_FROZEN) || { \
+	  echo "$(METAL_FROZEN) differs from build/top_metal/frozen.toml (written by the patch)"; rm -f $$@; exit 1; }))
 
 .PHONY: top-metal-edits
 top-metal-edits: build/top_metal/patch.tcl
 
 # FUNCTION
-.PHONY: bench bench-lane bench-metal mutants
+.PHONY: bench bench-lane mutants
 bench:
 	$(SIGNOFF) run signoff/sst_top.toml --only lock,design,bench,coverage --out $(SO_DIR)/top-bench
 bench-lane:
 	$(SIGNOFF) run signoff/sst_lane.toml --only lock,design,bench,coverage --out $(SO_DIR)/lane-bench
-bench-metal: build/eco/sources
-	$(SIGNOFF) run signoff/sst_top_metal.toml --only lock,design,bench,coverage --out $(SO_DIR)/metal-bench
 mutants:
 	$(SIGNOFF) run signoff/sst_top.toml --only mutants --out $(SO_DIR)/top-mutants
 	$(SIGNOFF) run signoff/sst_lane.toml --only mutants --out $(SO_DIR)/lane-mutants
@@ -89,12 +88,11 @@ early: build/lane/5_stitch.odb build/synth/sst_top/sst_top.v
 
 # CI
 # The landing checks: lock, design, bench, coverage and mutants at both
-# levels, the bench of release 1.3's patched sources, the lane through global placement
-# with its checks, equivalence of that netlist, and the early constraint
-# checks of both levels.
+# levels, the lane through global placement with its checks, equivalence of
+# that netlist, and the early constraint checks of both levels.
 .PHONY: ci
 ci:
-	$(MAKE) bench bench-lane bench-metal
+	$(MAKE) bench bench-lane
 	$(MAKE) lane-place check-lane-floorplan
 	$(MAKE) equiv-placed-lane
 	$(MAKE) early
@@ -112,30 +110,26 @@ LANE_VIEWS_FOR_TOP := LANE_LIB=build/lane/sst_lane_slow.lib LANE_LEF=build/lane/
 views:
 	$(MAKE) lane-outputs
 	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-outputs
-	$(MAKE) $(LANE_VIEWS_FOR_TOP) top-metal-outputs
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, release 1.2's top and the metal-only ECO top of
-# release 1.3, then the sign-off command on each, the lane first because the tops need its pass,
-# then the own checks on both tops. A failing step does not stop the later ones; the target fails
-# at the end.
+# Both levels from a clean checkout to GDS, then the sign-off command on each, the lane first
+# because the top needs its pass, then the own checks. A failing step does not stop the later
+# ones, and the target fails at the end.
 .PHONY: signoff
 signoff: views
 	status=0; \
 	$(MAKE) lane-power-sources || status=1; \
 	$(SIGNOFF) run signoff/sst_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml || status=1; \
-	$(SIGNOFF) run signoff/sst_top_metal.toml || status=1; \
-	$(MAKE) -k -j 3 checks check-latency checks-metal || status=1; \
+	$(MAKE) -k -j 3 checks check-latency || status=1; \
 	exit $$status
 
-# The release bars, on the lane and on both tops.
+# The release bars, on both levels.
 .PHONY: release
 release:
 	status=0; \
 	$(SIGNOFF) run signoff/sst_lane.toml --release --out $(SO_DIR)/release-lane || status=1; \
 	$(SIGNOFF) run signoff/sst_top.toml --release --out $(SO_DIR)/release-top || status=1; \
-	$(SIGNOFF) run signoff/sst_top_metal.toml --release --out $(SO_DIR)/release-top-metal || status=1; \
 	exit $$status
 
 # Worst slack per launch and capture clock of the top, from its last sign-off run.

@@ -335,7 +335,7 @@ one occupancy for both levels, the second the measured surroundings per
 level (run 016), and the third priced TopMetal1 at the clock wire's value.
 Their best figures at the top are those of run 016 (clock capacitance
 +9.9%, delay +12.9%, alone Metal3 +14.4%, Metal5 +13.0%). The causes are
-below, and the miss stands in ``signoff/pending``.
+below, and the miss stands in ``tb/pending``.
 
 Length charged to each layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -142,10 +142,16 @@ from = ["u_ring.u_ring_side.txn_word", "u_ring.u_ring_side.request_tag", "u_ring
 reason = "the request word is held while the request is high, and the core half takes it only after the synchronized request"
 
 # FAULTS
-# The results unit without the pin mask must fail the bench, in the mask run.
+# The results unit must fail the bench in the mask run with a masked pin read as 0 in the pass
+# word (release 1.2's rule) and with the pin mask dropped.
+[[fault]]
+name = "masked_pass_zero"
+build = "patch -p1 -s < tests/cases/faults/masked_pass_zero.patch"
+fails = "bench"
+
 [[fault]]
 name = "unmasked_results"
-build = "patch -p1 -s < tests/cases/unmasked_results.patch"
+build = "patch -p1 -s < tests/cases/faults/unmasked_results.patch"
 fails = "bench"
 
 # Faults placed by hand in the pin mask's lines. Two more patches there, a mask

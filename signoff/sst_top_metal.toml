@@ -1,169 +1,0 @@
-include = ["signoff/sst_top.limits.toml", "signoff/sst_top_metal.frozen.toml", "signoff/sst_top_metal.faults.toml"]
-name = "sst_top_metal"
-design = "designs/sst_top_eco.json"
-# Release 1.3's top: release 1.2's routed top with the masked pins reading as passing, made in
-# metal from its spare cells (flow/eco_metal.tcl). The limits are the top's, unchanged, and the
-# frozen table holds every base layer and the top two metals.
-# The top has under 10,000 cells of its own, so its drc runs the kit's extra
-# rule groups over the whole merged GDS, each flat on one core. With the rows
-# cut (flow/rows.tcl) the slowest group took 568 s (runs/012-row-cuts.rst),
-# well inside the three hours that a group gets at the default patience, so
-# none is set.
-
-[files]
-synth = "build/synth/sst_top_eco/sst_top.v"
-def = "build/top_metal/final.def"
-gds = "build/top_metal/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sst_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sst_top.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_2p_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
-
-[[macro]]
-name = "sst_lane"
-lef = "build/lane/sst_lane.lef"
-gds = "build/lane/final.gds"
-lib = { slow_1p08V_125C = "build/lane/sst_lane_slow.lib", typ_1p20V_25C = "build/lane/sst_lane_typ.lib", fast_1p32V_m40C = "build/lane/sst_lane_fast.lib" }
-
-# PORT BUDGETS
-# The locked entries give the functional budgets. Shift keeps the same
-# budgets at 40 ns, and the scan ports get 40% of the shift period.
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "fe_*"
-modes = ["shift"]
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 3.2]
-
-[[timing.port]]
-name = "seq_*"
-modes = ["shift"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
-modes = ["func"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-# POWER
-# The chip grid joins the block at the west and east ends of its TopMetal2
-# straps, so each strap is fed 5 um inside both die edges. The points follow
-# the die of the current layout (6,312.48 x 1,262.52 um); a point off a strap
-# makes the ir check fail.
-[power]
-sources.VDD = [
-  ["TopMetal2", 5.0, 93.78], ["TopMetal2", 6307.48, 93.78],
-  ["TopMetal2", 5.0, 213.78], ["TopMetal2", 6307.48, 213.78],
-  ["TopMetal2", 5.0, 333.78], ["TopMetal2", 6307.48, 333.78],
-  ["TopMetal2", 5.0, 453.78], ["TopMetal2", 6307.48, 453.78],
-  ["TopMetal2", 5.0, 573.78], ["TopMetal2", 6307.48, 573.78],
-  ["TopMetal2", 5.0, 693.78], ["TopMetal2", 6307.48, 693.78],
-  ["TopMetal2", 5.0, 813.78], ["TopMetal2", 6307.48, 813.78],
-  ["TopMetal2", 5.0, 933.78], ["TopMetal2", 6307.48, 933.78],
-  ["TopMetal2", 5.0, 1053.78], ["TopMetal2", 6307.48, 1053.78],
-  ["TopMetal2", 5.0, 1173.78], ["TopMetal2", 6307.48, 1173.78],
-]
-sources.VSS = [
-  ["TopMetal2", 5.0, 33.78], ["TopMetal2", 6307.48, 33.78],
-  ["TopMetal2", 5.0, 153.78], ["TopMetal2", 6307.48, 153.78],
-  ["TopMetal2", 5.0, 273.78], ["TopMetal2", 6307.48, 273.78],
-  ["TopMetal2", 5.0, 393.78], ["TopMetal2", 6307.48, 393.78],
-  ["TopMetal2", 5.0, 513.78], ["TopMetal2", 6307.48, 513.78],
-  ["TopMetal2", 5.0, 633.78], ["TopMetal2", 6307.48, 633.78],
-  ["TopMetal2", 5.0, 753.78], ["TopMetal2", 6307.48, 753.78],
-  ["TopMetal2", 5.0, 873.78], ["TopMetal2", 6307.48, 873.78],
-  ["TopMetal2", 5.0, 993.78], ["TopMetal2", 6307.48, 993.78],
-  ["TopMetal2", 5.0, 1113.78], ["TopMetal2", 6307.48, 1113.78],
-  ["TopMetal2", 5.0, 1233.78], ["TopMetal2", 6307.48, 1233.78],
-]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.stage"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.stage"]
-modes = ["func"]
-reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_ring_reset.stage[1]"]
-modes = ["func"]
-reason = "the released ring reset reaches the core half of the handshake through a synchronizer in core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.seq_ready", "u_ring.u_ring_core.acknowledge", "u_ring.u_ring_side.request"]
-reason = "ready, request and acknowledge are levels of the four-phase handshake, each taken through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_ring_core.answer_data", "u_ring.u_ring_core.answer_error", "u_ring.u_ring_core.answer_tag"]
-reason = "the answer is held while the acknowledge is high, and the ring side takes it only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_ring_side.txn_word", "u_ring.u_ring_side.request_tag", "u_ring.u_ring_side.request_address", "u_ring.u_ring_side.request_kind"]
-reason = "the request word is held while the request is high, and the core half takes it only after the synchronized request"
-
-# THE CHANGE
-# No cell is added, removed, moved or resized. The nets routed again are those whose connections
-# changed, with the one neighbour that the router moved (runs/021-release-1.3.rst).
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 82

@@ -45,7 +45,7 @@ Release 1.3 is built and judged at commit 34056ea in run 021, a clean
 1.3's), and the three release runs give SIGNOFF PASS. Every own check
 passes but one: the pre-route RC result at the top misses as in release
 1.2, so `make signoff` ends with a failure, the miss stands in
-`signoff/pending`, and release 1.3 is not signed off by the project's own
+`tb/pending`, and release 1.3 is not signed off by the project's own
 standard (Status, below). The hierarchical DRC of the release 1.3 top,
 the kit's whole deck with its extra rules, gave 0 markers in 272 rules
 on run 021's own GDS, at the third attempt: the first crashed inside
@@ -200,7 +200,7 @@ Open:
   run 016 at +9.9%, +12.9%, +14.4% and +13.0%). The router's estimate takes
   one value per layer for every net and no via capacitance, and at the top
   the clock's and the long single-layer nets' surroundings are emptier than
-  the rest (doc/correlation.rst). The miss stands in `signoff/pending`,
+  the rest (doc/correlation.rst). The miss stands in `tb/pending`,
   `make signoff` ends with a failure for it, and release 1.3 is therefore
   not signed off by the project's own standard, although sign-off gives
   SIGNOFF PASS at every level;
