@@ -298,6 +298,8 @@ Where requests meet
   cleared or not. ``sts_readable`` and ``seq_readable`` tell whether the set
   is stable.
 * Back-to-back events on one bin are all counted, by forwarding.
+* An event on the same bin, edge and set as one of the three events ahead of
+  it does not read port A, because its count comes from the forwarded write.
 * A swap that falls due while ``seq_hold`` is high happens if the clear has
   started; otherwise it waits until the hold ends and the clear is done.
 * A ring write of ``SCALE``, ``MIN_EVENTS`` or ``WIDTH_SHIFT`` during the

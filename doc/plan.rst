@@ -120,6 +120,12 @@ events ahead of it with the same address (those whose writes are sampled on
 the read's edge or later), else from the SRAM. Compare, select and increment
 close in one cycle. Back-to-back events on one bin all count.
 
+Port A is not read for an event whose count the add stage takes from a
+forwarded write, and the SRAM's read enable is low in that cycle. The bank
+decides this at the read's edge by comparing the event's address with the
+three events ahead of it, the same compares that the add stage registers one
+edge later. A free read is always made.
+
 The slot window's empty event leaves a hole in this pipeline, so port A has
 one free read (at t+3 of the slot window) and port B one free write (at t+6)
 in every frame. The free read serves the ring first, then the estimator. The

@@ -28,6 +28,7 @@ module hist_bank (
   logic        event_count;
   logic [7:0]  event_addr;
 
+  logic        forward_hit;       // the add stage will take a forwarded count
   logic        sram_read_enable;
   logic [7:0]  sram_read_addr;
   logic [31:0] sram_read_data;
@@ -87,8 +88,14 @@ module hist_bank (
   end
 
   // PORT A
+  // An event whose address matches one of the three events ahead gets its count
+  // forwarded in the add stage, so its read is dropped to save the macro's read
+  // energy. These compares are the match registers' inputs one cycle early.
   // The free read only comes in the slot's hole, where the event register is empty.
-  assign sram_read_enable = event_count | free_read;
+  assign forward_hit = (access_count && access_addr == event_addr)
+                    || (data_count && data_addr == event_addr)
+                    || (write_forward && write_addr == event_addr);
+  assign sram_read_enable = (event_count & ~forward_hit) | free_read;
   assign sram_read_addr = event_count ? event_addr : free_read_addr;
 
   sram_2p_256x32 u_sram (
