@@ -56,6 +56,14 @@ module eye_estimator #(
   logic [5:0]              width [0:4];
   logic [12:0]             result [0:4];
 
+  // GATED CLOCKS
+  logic                    sum_clk;
+  logic                    busy_clk;
+  logic                    crossing_clk;
+  logic                    offset_clk;
+  logic                    result_clk;
+  logic                    send_clk;
+
   // KERNEL STATE
   logic                    fall_clk;
   logic [4:0]              window_clk;
@@ -162,28 +170,56 @@ module eye_estimator #(
     end
   end
 
-  // PASS ONE TOTALS AND PEAK, PASS TWO BUSY BINS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // PASS ONE TOTALS AND PEAK
+  // Every gate here also opens in reset, because a simulator that starts with
+  // the reset already low sees no reset edge. Start, swap, read_valid and the
+  // offset strobes come straight from lane control's registers.
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (start | (read_valid & odd_word & pass_one) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 5; p++) begin
         total[p] <= 32'd0;
         peak[p] <= 33'd0;
-        busy[p] <= 7'd0;
       end
     end else if (start) begin
       for (int p = 0; p < 5; p++) begin
         total[p] <= 32'd0;
         peak[p] <= 33'd0;
-        busy[p] <= 7'd0;
       end
-    end else if (read_valid && odd_word && pass_one) begin
+    end else begin
       for (int p = 0; p < 5; p++) begin
         total[p] <= (total_sum[p] > 34'hFFFF_FFFF) ? 32'hFFFF_FFFF : total_sum[p][31:0];
         if (above[p]) begin
           peak[p] <= histogram[p];
         end
       end
-    end else if (read_valid && odd_word && pass_two) begin
+    end
+  end
+
+  // PASS TWO BUSY BINS
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (start | (read_valid & odd_word & pass_two & ~pass_one) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  always_ff @(posedge busy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 5; p++) begin
+        busy[p] <= 7'd0;
+      end
+    end else if (start) begin
+      for (int p = 0; p < 5; p++) begin
+        busy[p] <= 7'd0;
+      end
+    end else begin
       for (int p = 0; p < 5; p++) begin
         if (above[p]) begin
           busy[p] <= busy[p] + 7'd1;
@@ -321,7 +357,14 @@ module eye_estimator #(
   // CROSSING
   // Centres arrive in rising order and only a larger value moves the crossing,
   // so the lower bin wins a tie.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (start | stage_valid[3] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 5; p++) begin
         best[p] <= '0;
@@ -332,7 +375,7 @@ module eye_estimator #(
         best[p] <= '0;
         crossing[p] <= 6'd0;
       end
-    end else if (stage_valid[3]) begin
+    end else begin
       for (int p = 0; p < 5; p++) begin
         if (stage_pin[3] == 3'(p) && smoothed > best[p]) begin
           best[p] <= smoothed;
@@ -382,7 +425,14 @@ module eye_estimator #(
 
   // OFFSETS
   // A restart in the frame of a swap replaces the swapped values by zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (offset_restart | offset_swap | delta_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         in_force[p] <= 10'd0;
@@ -400,7 +450,7 @@ module eye_estimator #(
         counted[p] <= in_force[p];
         in_force[p] <= pending[p];
       end
-    end else if (delta_valid) begin
+    end else begin
       for (int p = 0; p < 4; p++) begin
         if (delta_pin == 2'(p)) begin
           pending[p] <= no_transitions[p] ? in_force[p] : counted[p] + delta_word;
@@ -416,12 +466,19 @@ module eye_estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (pass_two_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 5; p++) begin
         result[p] <= 13'd0;
       end
-    end else if (pass_two_end) begin
+    end else begin
       for (int p = 0; p < 5; p++) begin
         result[p] <= {no_transitions[p], width[p], crossing[p]};
       end
@@ -437,12 +494,11 @@ module eye_estimator #(
     end
   end
 
+  // SEND SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
-      send_pin <= 3'd0;
       res_valid <= 1'b0;
-      res_data <= 16'd0;
       passes_done <= 1'b0;
     end else begin
       res_valid <= 1'b0;
@@ -451,16 +507,32 @@ module eye_estimator #(
         passes_done <= 1'b0;
       end else if (pass_two_end) begin
         sending <= 1'b1;
-        send_pin <= 3'd0;
       end else if (sending) begin
         res_valid <= 1'b1;
-        res_data <= {send_pin, send_result};
-        send_pin <= send_pin + 3'd1;
         if (send_pin == 3'd4) begin
           sending <= 1'b0;
           passes_done <= 1'b1;
         end
       end
+    end
+  end
+
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      ((~swap & ~start & (pass_two_end | sending)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_pin <= 3'd0;
+      res_data <= 16'd0;
+    end else if (pass_two_end) begin
+      send_pin <= 3'd0;
+    end else begin
+      res_data <= {send_pin, send_result};
+      send_pin <= send_pin + 3'd1;
     end
   end
 

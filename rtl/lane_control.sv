@@ -2,6 +2,7 @@
 module lane_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       ctl_slot,
   input  logic       ctl_run,
@@ -72,6 +73,10 @@ module lane_control (
   logic       clear_done;
   logic       swap_now;
   logic       clear_now;
+
+  logic       init_clk;
+  logic       clear_clk;
+  logic       read_addr_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,11 +153,20 @@ module lane_control (
   assign estimator_start = slot & frame_swap;
 
   // INIT CLEAR
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate here also opens in reset, because a simulator that starts with
+  // the reset already low sees no reset edge and init_active resets to one.
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_active | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_active <= 1'b1;
       init_addr <= 8'd0;
-    end else if (init_active) begin
+    end else begin
       init_addr <= init_addr + 8'd1;
       if (init_addr == 8'd255) begin
         init_active <= 1'b0;
@@ -163,22 +177,32 @@ module lane_control (
   // CLEAR PASS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_write <= 1'b0;
+    end else begin
+      clear_write <= hole_access & clear_active & ~clear_now;
+    end
+  end
+
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_now | (hole_access & clear_active) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
       clear_active <= 1'b0;
       clear_index <= 7'd0;
-      clear_write <= 1'b0;
       clear_addr <= 8'd0;
+    end else if (clear_now) begin
+      clear_active <= 1'b1;
+      clear_index <= 7'd0;
     end else begin
-      clear_write <= 1'b0;
-      if (clear_now) begin
-        clear_active <= 1'b1;
-        clear_index <= 7'd0;
-      end else if (hole_access && clear_active) begin
-        clear_write <= 1'b1;
-        clear_addr <= {frozen_set, clear_index};
-        clear_index <= clear_index + 7'd1;
-        if (clear_index == 7'd127) begin
-          clear_active <= 1'b0;
-        end
+      clear_addr <= {frozen_set, clear_index};
+      clear_index <= clear_index + 7'd1;
+      if (clear_index == 7'd127) begin
+        clear_active <= 1'b0;
       end
     end
   end
@@ -191,7 +215,6 @@ module lane_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_read <= 5'd0;
-      free_read_addr <= 8'd0;
       ring_granted <= 1'b0;
       estimator_granted <= 1'b0;
     end else begin
@@ -200,13 +223,29 @@ module lane_control (
       estimator_granted <= 1'b0;
       if (frame_start && ring_read_request) begin
         free_read <= 5'(1 << ring_read_pin);
-        free_read_addr <= {frozen_set, ring_read_word};
         ring_granted <= 1'b1;
       end else if (frame_start && estimator_request) begin
         free_read <= 5'b11111;
-        free_read_addr <= {frozen_set, estimator_index[0], estimator_index[6:1]};
         estimator_granted <= 1'b1;
       end
+    end
+  end
+
+  // Both requests come from registers of the ring node and the estimator.
+  clock_gate u_read_addr_gate (
+    .clk         (clk),
+    .enable      ((frame_start & (ring_read_request | estimator_request)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_addr_clk)
+  );
+
+  always_ff @(posedge read_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_read_addr <= 8'd0;
+    end else if (ring_read_request) begin
+      free_read_addr <= {frozen_set, ring_read_word};
+    end else begin
+      free_read_addr <= {frozen_set, estimator_index[0], estimator_index[6:1]};
     end
   end
 

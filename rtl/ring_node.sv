@@ -63,6 +63,12 @@ module ring_node #(
   logic [31:0] hist_word_data;
   logic        config_write;
   logic        config_clk;
+  logic        request_clk;
+  logic        hist_clk;
+  logic        answer_clk;
+  logic        answer_load;
+  logic        output_clk;
+  logic        output_load;
 
   // ANSWER
   logic        answer_pending;
@@ -108,12 +114,22 @@ module ring_node #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // REQUEST REGISTERS
+  // Every gate here also opens in reset, so that a simulator that starts with
+  // the reset already low still loads the reset values.
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (consume | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_kind <= 2'd0;
       request_addr <= 12'd0;
       write_high <= 16'd0;
-    end else if (consume) begin
+    end else begin
       if (flit_index == 2'd0) begin
         request_kind <= in_data[15:14];
       end
@@ -212,7 +228,15 @@ module ring_node #(
 
   // HISTOGRAM READ
   // The read waits for the next free read of the bank, a few frames at most.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Its valid comes from lane control's read pipeline registers.
+  clock_gate u_hist_gate (
+    .clk         (clk),
+    .enable      ((request_done & request_kind == KIND_READ & hist_access) | hist_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_request <= 1'b0;
       hist_pin <= 3'd0;
@@ -221,13 +245,24 @@ module ring_node #(
       hist_request <= 1'b1;
       hist_pin <= request_addr[9:7];
       hist_word <= request_addr[6:0];
-    end else if (hist_valid) begin
+    end else begin
       hist_request <= 1'b0;
     end
   end
 
   // ANSWER
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign answer_load = (request_done & ~(request_kind == KIND_READ & hist_access))
+                     | (hist_request & hist_valid)
+                     | (answer_pending & ~in_valid);
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_pending <= 1'b0;
       answer_error <= 1'b0;
@@ -243,7 +278,7 @@ module ring_node #(
       answer_error <= 1'b0;
       answer_data <= hist_word_data;
       answer_flit <= 2'd0;
-    end else if (answer_pending && !in_valid) begin
+    end else begin
       answer_flit <= answer_flit + 2'd1;
       if (answer_flit == 2'd3) begin
         answer_pending <= 1'b0;
@@ -262,21 +297,33 @@ module ring_node #(
 
   // OUTPUT REGISTERS
   // A passing request loses one hop. Answers pass unchanged.
+  assign output_load = (in_valid & ~consume) | (answer_pending & ~in_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rn_out_valid <= 1'b0;
+    end else begin
+      rn_out_valid <= output_load;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rn_out_data <= 16'd0;
-    end else if (in_valid && !consume) begin
-      rn_out_valid <= 1'b1;
+    end else if (in_valid) begin
       rn_out_data <= in_data;
       if (head_flit && head_request) begin
         rn_out_data <= {in_data[15:14], head_hops - 3'd1, in_data[10:0]};
       end
-    end else if (answer_pending && !in_valid) begin
-      rn_out_valid <= 1'b1;
-      rn_out_data <= answer_word;
     end else begin
-      rn_out_valid <= 1'b0;
+      rn_out_data <= answer_word;
     end
   end
 

@@ -94,6 +94,7 @@ module sst_lane #(
   lane_control u_control (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .ctl_slot             (ctl_slot),
     .ctl_run              (ctl_run),
     .ctl_swap             (ctl_swap),
