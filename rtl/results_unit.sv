@@ -2,6 +2,7 @@
 module results_unit (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       res_valid,
   input  logic [3:0][15:0] res_data,
   input  logic             swap,
@@ -22,6 +23,10 @@ module results_unit (
   logic [19:0] received;
   logic [19:0] passed;
   logic        complete;
+
+  logic        collect_clk;
+  logic        report_clk;
+  logic        limit_clk;
 
   // EYE CHECK
   always_comb begin
@@ -46,9 +51,19 @@ module results_unit (
   end
 
   // COLLECTION
+  // Every gate here also opens in reset, because a simulator that starts with
+  // the reset already low sees no reset edge. The result valids come straight
+  // from the lanes' output registers, and swap from top control's registers.
   assign complete = &received;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (swap | complete | (|res_valid) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk or negedge rst_n) begin
     if (!rst_n) begin
       received <= 20'd0;
       passed <= 20'd0;
@@ -68,28 +83,44 @@ module results_unit (
   end
 
   // REPORT
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (complete | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  // A masked pin reads as passing.
+  always_ff @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_pass <= 20'd0;
       seq_fail <= 20'd0;
-      seq_result_valid <= 1'b0;
     end else begin
-      // A masked pin reads as passing.
-      if (complete) begin
-        seq_pass <= passed | pin_mask;
-        seq_fail <= ~passed & ~pin_mask;
-      end
-
-      if (swap) begin
-        seq_result_valid <= 1'b0;
-      end else if (complete) begin
-        seq_result_valid <= 1'b1;
-      end
+      seq_pass <= passed | pin_mask;
+      seq_fail <= ~passed & ~pin_mask;
     end
   end
 
-  // LIMIT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_result_valid <= 1'b0;
+    end else if (swap) begin
+      seq_result_valid <= 1'b0;
+    end else if (complete) begin
+      seq_result_valid <= 1'b1;
+    end
+  end
+
+  // LIMIT REGISTERS AND PIN MASK
+  // The write strobes are decoded from the ring core's registers.
+  clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (center_tol_write | min_width_write | pin_mask_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
     if (!rst_n) begin
       center_tol <= 6'd4;
       min_width <= 6'd8;
@@ -103,8 +134,7 @@ module results_unit (
     end
   end
 
-  // PIN MASK
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge limit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_mask <= 20'd0;
     end else if (pin_mask_write) begin

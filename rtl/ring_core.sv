@@ -3,6 +3,7 @@ module ring_core (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_rst_n,      // ring side reset, from ring_clk
+  input  logic        scan_en,
   input  logic        ready,
 
   input  logic        request,
@@ -72,6 +73,10 @@ module ring_core (
   logic [15:0] returned_high;
   logic        returned;
 
+  logic        capture;
+  logic        capture_clk;
+  logic        receive_clk;
+
   // SYNCHRONIZERS
   sync_bit u_request_sync (
     .clk   (clk),
@@ -125,15 +130,38 @@ module ring_core (
   assign min_width_write = decode_done & ~refused & (station == 4'd0) & (kind == KIND_WRITE) & (register == 12'h004);
   assign pin_mask_write = decode_done & ~refused & (station == 4'd0) & (kind == KIND_WRITE) & (register == 12'h009);
 
-  // HANDSHAKE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // REQUEST CAPTURE
+  // Every gate here also opens in reset, because a simulator that starts with
+  // the reset already low sees no reset edge.
+  assign capture = ~ring_clear & (state == STATE_IDLE) & request_seen & ~drain;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
       kind <= 2'd0;
       tag <= 5'd0;
       station <= 4'd0;
       register <= 12'd0;
       write_data <= 32'd0;
+    end else begin
+      kind <= request_kind;
+      tag <= request_tag;
+      station <= request_address[15:12];
+      register <= request_address[11:0];
+      write_data <= request_data;
+    end
+  end
+
+  // HANDSHAKE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
       answer_tag <= 5'd0;
       answer_error <= 1'b0;
       answer_data <= 32'd0;
@@ -143,11 +171,6 @@ module ring_core (
       case (state)
         STATE_IDLE: begin
           if (request_seen && !drain) begin
-            kind <= request_kind;
-            tag <= request_tag;
-            station <= request_address[15:12];
-            register <= request_address[11:0];
-            write_data <= request_data;
             state <= STATE_DECODE;
           end
         end
@@ -238,13 +261,21 @@ module ring_core (
   // INTERNAL RING IN
   assign returned = rn_in_valid & (receive_flit == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid comes straight from lane 3's output register.
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (rn_in_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_flit <= 2'd0;
       returned_kind <= 2'd0;
       returned_status <= 2'd0;
       returned_high <= 16'd0;
-    end else if (rn_in_valid) begin
+    end else begin
       receive_flit <= receive_flit + 2'd1;
       if (receive_flit == 2'd0) begin
         returned_kind <= rn_in_data[15:14];

@@ -11,6 +11,7 @@ module ring_master #(
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        ready,
 
   output logic        rn_out_valid,
@@ -73,6 +74,7 @@ module ring_master #(
   ring_core u_ring_core (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .ring_rst_n       (ring_rst_n),
     .ready            (ready),
     .request          (request),

@@ -210,6 +210,7 @@ module sst_top #(
   top_control u_control (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .seq_run         (seq_run),
     .seq_hold        (seq_hold),
     .seq_clear       (seq_clear),
@@ -255,6 +256,7 @@ module sst_top #(
   results_unit u_results (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .res_valid        (res_valid),
     .res_data         (res_data),
     .swap             (swap),
@@ -284,6 +286,7 @@ module sst_top #(
     .ring_out_data    (ring_out_data),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_sync_n),
+    .scan_en          (scan_en),
     .ready            (seq_ready),
     .rn_out_valid     (rn_valid[0]),
     .rn_out_data      (rn_data[0]),

@@ -2,6 +2,7 @@
 module top_control (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            seq_run,
   input  logic            seq_hold,
@@ -49,6 +50,9 @@ module top_control (
   logic        clear_start;
   logic        clear_finished;
   logic        swapped;
+  logic        slot_clk;
+  logic        count_clk;
+  logic        interval_clk;
 
   // FRAME TIMER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,12 +92,21 @@ module top_control (
   assign swap = fe_slot & seq_ready & due & ((interval_state == STATE_WAIT) | clear_finished);
 
   // INTERVAL SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate here also opens in reset, because a simulator that starts with
+  // the reset already low sees no reset edge.
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (fe_slot | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_state <= STATE_WAIT;
       fresh <= 1'b0;
       frames <= 16'd0;
-    end else if (fe_slot) begin
+    end else begin
       fresh <= swap | clear_start;
 
       if (swap) begin
@@ -118,12 +131,23 @@ module top_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swapped <= 1'b0;
-      swaps <= 32'd0;
     end else begin
       swapped <= swap;
-      if (swapped) begin
-        swaps <= swaps + 32'd1;
-      end
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (swapped | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swaps <= 32'd0;
+    end else begin
+      swaps <= swaps + 32'd1;
     end
   end
 
@@ -158,10 +182,18 @@ module top_control (
   end
 
   // INTERVAL REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The write strobe is decoded from the ring core's registers.
+  clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (interval_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval <= INTERVAL_MIN;
-    end else if (interval_write) begin
+    end else begin
       interval <= (write_data < INTERVAL_MIN) ? INTERVAL_MIN : write_data;
     end
   end
