@@ -978,8 +978,8 @@ layout (``flow/scan_stitch.tcl``), each within one clock domain, and none
 ends on a synchronizer stage. Links over 150 um got a buffer, 16 in the lane
 and 20 in the top in run 013. Shift runs at 25 MHz with ``scan_en`` and
 ``test_mode`` high. While ``scan_en`` is high the SRAMs' memory enables are
-held off, and the lane's eight clock gates (``sg13g2_slgcp_1``) take it as
-their test enable.
+held off, and the clock gates (``sg13g2_slgcp_1``, 21 in each lane and 8 in
+the top from release 1.4) take it as their test enable.
 
 The top has 36 chains. Bits 0 to 31 pass through the top's port buffers to
 the lanes' own chains, lane k on bits 8k to 8k+7 in the lane's order, and
