@@ -2,7 +2,9 @@ set stage_input 3_grid
 source flow/load.tcl
 set block [ord::get_db_block]
 
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer's timing passes would keep about 1,000 buffers and resized cells in the lane, which
+# the stages after the reset tree do not need, so it leaves the netlist alone.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # READ REGISTERS AT THE SRAM PINS
 # The SRAM's clock-to-output leaves about 1 ns, so each flop that takes a data output, straight or

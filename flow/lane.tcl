@@ -5,7 +5,6 @@ set slow_libs [list $kit_slow_lib $sram_slow_lib]
 set fast_libs [list $kit_fast_lib $sram_fast_lib]
 
 # FLOORPLAN
-set core_utilization 0.52
 set die_margin 3.78
 set sram_halo 5.0
 # Column from the south edge up: the fifth SRAM looks down on its own channel, then two face-to-face pairs.
@@ -45,8 +44,17 @@ set scan_chain_start 0
 # Synchronizer stages never end a chain, so the scan output is not taken from a crossing.
 set scan_end_exclude {*sync*}
 
+# RESET TREE
+# The reset is released through a synchronizer with a whole cycle for recovery, so the lane's
+# tree is built of small buffers.
+set reset_span 0
+set reset_leaf_buffer sg13g2_buf_2
+set reset_branch_buffer sg13g2_buf_4
+
 # CLOCK TREE
 set tree_max_skew 0.15
+# Clock pin slew aimed at the slow corner, about 0.10 ns at the typical one, under sign-off's 0.15 ns
+set tree_max_slew 0.15
 set tree_cluster_size 8
 set tree_buffer sg13g2_buf_8
 # Lead of the SRAM clock pins over the mean arrival at the flops, at the slow corner

@@ -60,19 +60,18 @@ foreach item $sram_column {
   set column_height [expr {$column_height + ($kind eq "sram" ? $sram_height : $value)}]
 }
 
-# The top's 5:1 outline sets the lane's shape: the row of lanes with its channels and the column
-# spans aspect times one lane plus the strip. What the SRAM column leaves over stays north of it.
+# The outline was frozen with the RTL of release 1.0 (doc/plan.rst): the top's 5:1 outline set the
+# lane's shape then, from its cells at 52% utilization. The core stays at that size, so the start
+# utilization is what the cells give in it.
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set core_area [expr {$cell_area / $core_utilization}]
-set linear [expr {$outline_aspect * ($south_gap + 2 * $margin_y + $north_strip) - 2 * $side_margin \
-  - $lane_count * 2 * $margin_x - 2 * $lane_channel - $column_min}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $outline_aspect * $lane_count * $core_area)) \
-  / (2 * $outline_aspect)}]
-set core_height [expr {ceil(max($core_height, $column_height) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "core %.2f x %.2f um for %.0f um2 of cells and macros at %.0f%%" \
-  $core_width $core_height $cell_area [expr {$core_utilization * 100}]]
+set core_width 1470.72
+set core_height 1092.42
+puts [format "core %.2f x %.2f um for %.0f um2 of cells and macros at %.1f%%" \
+  $core_width $core_height $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+if {$core_height < $column_height} {
+  error "the core is lower than the SRAM column"
+}
 if {$core_width < $sram_width + 2 * $sram_halo} {
   error "the core is narrower than the SRAM column"
 }

@@ -35,6 +35,34 @@ if {[info exists stage_input]} {
   link_design $design
 }
 read_sdc $::env(SDC)
+
+# IDEAL RESETS
+# Until 6_repair builds the reset trees, a reset root drives hundreds of pins alone. Its driver is
+# left untimed up to then, as an ideal net would be, so that a stage's slack is that of the data paths.
+set reset_drivers {}
+if {![info exists stage_input] || $stage_input in {1_floorplan 2_scan 3_grid 4_global}} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set reset_pin [$inst findITerm RESET_B]
+    if {$reset_pin eq "NULL" || [set net [$reset_pin getNet]] eq "NULL"} {
+      continue
+    }
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver ne "NULL"} {
+      dict set reset_drivers [[$driver getInst] getName] 1
+    }
+  }
+  puts "ideal resets: [dict size $reset_drivers] drivers untimed"
+  if {[dict size $reset_drivers]} {
+    set_disable_timing [get_cells [dict keys $reset_drivers]]
+  }
+}
+
 if {[info exists fast_corner]} {
   source $tech_dir/rc_corners.tcl
 } else {

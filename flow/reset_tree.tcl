@@ -1,8 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reset_fanout 8                     ;# the kit's Liberty fanout limit
-set reset_leaf_buffer sg13g2_buf_4
-set reset_branch_buffer sg13g2_buf_8
 set reset_root_buffer sg13g2_buf_16
 
 # Output of a buffer or inverter, or "" for any other cell
@@ -17,8 +15,22 @@ proc repeater_output {inst} {
   return ""
 }
 
-# Walks a net through buffers and inverters. Fills the named lists with the pins beyond them
-# and the repeaters passed, and stops on a sink that sees the net inverted.
+# Whether a net has a load other than a repeater or a reset pin
+proc drives_logic {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [repeater_output [$iterm getInst]] eq "" &&
+        [[$iterm getMTerm] getName] ne "RESET_B"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Walks a net through buffers and inverters. Fills the named lists with the pins beyond them and
+# the repeaters passed, and stops on a reset pin that sees the net inverted. An inverter into logic,
+# such as a clock gate's enable that opens in reset, stays for that logic and is a sink itself, and
+# the pins beyond it that see the net again uninverted join the tree. Logic that sees the net
+# inverted stays where it is.
 proc reset_cone {net sinks_name repeaters_name {inverted 0}} {
   upvar $sinks_name sinks $repeaters_name repeaters
   foreach iterm [$net getITerms] {
@@ -27,27 +39,40 @@ proc reset_cone {net sinks_name repeaters_name {inverted 0}} {
     }
     set inst [$iterm getInst]
     set output [repeater_output $inst]
+    set next [expr {$output eq "" ? "NULL" : [$output getNet]}]
     if {$output eq ""} {
-      if {$inverted} {
+      if {$inverted && [[$iterm getMTerm] getName] eq "RESET_B"} {
         error "reset tree: [load_names [list [list $iterm]]] sees [$net getName] inverted"
       }
-      lappend sinks $iterm
+      if {!$inverted} {
+        lappend sinks $iterm
+      }
+      continue
+    }
+    set inverter [string match sg13g2_inv_* [[$inst getMaster] getName]]
+    if {$next ne "NULL" && ($inverted ^ $inverter) && [drives_logic $next]} {
+      if {!$inverted} {
+        lappend sinks $iterm
+      }
+      reset_cone $next sinks repeaters [expr {$inverted ^ $inverter}]
       continue
     }
     lappend repeaters $inst
-    set next [$output getNet]
     if {$next ne "NULL"} {
-      reset_cone $next sinks repeaters [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
+      reset_cone $next sinks repeaters [expr {$inverted ^ $inverter}]
     }
   }
 }
 
-# Splits located pins {iterm x y} into groups of at most the fanout limit. A cut goes through the
-# widest gap of more than 20 um, so that no group spans an SRAM or takes in a far block pin, and
-# otherwise through the middle of the wider side.
-proc split_by_location {pins} {
+# Splits located pins {iterm x y} into groups of at most the fanout limit, each within a half
+# perimeter of span (0: any). A cut goes through the widest gap of more than 20 um, so that no group
+# spans an SRAM or takes in a far block pin, and otherwise through the middle of the wider side.
+proc split_by_location {pins {span 0}} {
   set count [llength $pins]
-  if {$count <= $::reset_fanout} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $::reset_fanout && ($span == 0 || $extent <= $span))} {
     return [list $pins]
   }
   set widest 20.0
@@ -70,7 +95,7 @@ proc split_by_location {pins} {
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
     set halves [list [lrange $sorted 0 [expr {$count / 2 - 1}]] [lrange $sorted [expr {$count / 2}] end]]
   }
-  concat [split_by_location [lindex $halves 0]] [split_by_location [lindex $halves 1]]
+  concat [split_by_location [lindex $halves 0] $span] [split_by_location [lindex $halves 1] $span]
 }
 
 proc pin_location {iterm} {
@@ -159,7 +184,7 @@ dict for {root_name root} $roots {
   while {[llength $loads] > $reset_fanout} {
     set cell [expr {$depth == 0 ? $reset_leaf_buffer : $reset_branch_buffer}]
     set next {}
-    foreach group [split_by_location $loads] {
+    foreach group [split_by_location $loads $reset_span] {
       lassign [centre $group] x y
       set buffer [insert_buffer -buffer_cell $cell -load_pins [load_names $group] \
         -buffer_name reset${tree}_level$depth -net_name reset${tree}_level$depth -location [list $x $y]]

@@ -44,8 +44,17 @@ set scan_link_max 150.0
 set scan_chain_start 32
 set scan_end_exclude {*sync* *u_core_reset.* *u_ring_reset.*}
 
+# RESET TREE
+# A group's loads lie within a half perimeter of reset_span, which bounds each buffer's wire and so
+# the tree's slew on the long north strip (doc/plan.rst).
+set reset_span 400.0
+set reset_leaf_buffer sg13g2_buf_4
+set reset_branch_buffer sg13g2_buf_8
+
 # CLOCK TREE
 set tree_max_skew 0.15
+# Clock pin slew aimed at the slow corner, about 0.10 ns at the typical one, under sign-off's 0.15 ns
+set tree_max_slew 0.15
 set tree_cluster_size 8
 set tree_buffer sg13g2_buf_8
 set lane_clock_pin core_clk

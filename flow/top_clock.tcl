@@ -23,7 +23,7 @@ foreach iterm $lane_pins {
   $iterm disconnect
 }
 clock_tree_synthesis -root_buf $tech_clock_root_buffer -buf_list $tech_clock_buffers \
-  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew -max_slew $tree_max_slew
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
