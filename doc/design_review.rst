@@ -11,7 +11,9 @@ R1.2-g come from a reading of release 1.2, the new base that takes the pin
 mask into the RTL and lays both levels out again, against the design of
 release 1.1. Rows R1.3-a to R1.3-e come from a reading of release 1.3,
 masked pins read as passing made as a metal-only ECO with the spare cells,
-against the design of release 1.2.
+against the design of release 1.2. Rows R1.4-a to R1.4-e come from a
+reading of release 1.4, the power and area recovery on a new base, against
+the design of release 1.3.
 
 Bench runs are named by their ``+test=`` value, and numbered runs are the
 records in runs/.
@@ -361,3 +363,53 @@ records in runs/.
        stays well under its 40 s. The drain fault is listed because that
        phase catches it.
      - ``ring_reset`` and sign-off's ``bench`` and ``faults``
+   * - R1.4-a
+     - serious
+     - Folding release 1.3's patches into ``rtl/`` rewrites the results
+       unit's mask lines, so the base fault cases on those lines
+       (``unmasked_results``, ``mask_01`` to ``mask_06``, ``mask_09``) no
+       longer apply, and a case that does not build is no catch. The clock
+       gates of release 1.4 then move the lines of most other cases.
+     - The rebased cases of release 1.3, ``masked_pass_zero`` included,
+       replace the base ones in the top's configuration, and every case is
+       rebased again on the gated RTL with the same fault. Each applies
+       without offset.
+     - Sign-off's ``faults`` on the top (25 cases)
+   * - R1.4-b
+     - serious
+     - A register behind a new clock gate whose reset value is not 0
+       (``INTERVAL``, the tolerances) sees no clock while the gate is
+       closed. A simulator that starts with the reset already low sees no
+       reset edge, so such a register keeps its initial value through
+       reset in the RTL simulation, unlike silicon.
+     - Every new gate also opens while its domain's reset is asserted, as
+       the ring node's configuration gate does.
+     - The bench's reset runs and ``make check-control-x-rtl``
+   * - R1.4-c
+     - moderate
+     - A goal on the top's whole power passes on the lanes' savings alone,
+       so the top's own cells could grow unseen.
+     - The top has a second goal on its own cells, ``power_mw`` less
+       ``macro_power_mw``, at 10% under release 1.3's 7.7 mW.
+     - Sign-off's ``goals`` on the top
+   * - R1.4-d
+     - moderate
+     - The clock tree's cluster size is already 8, the fanout limit of the
+       constraints and the library, so a larger cluster cannot fill the
+       leaves.
+     - The leaves were held at three or four flops by the tree builder's
+       slew aim of 83.6 ps, not by the cluster size (run 023). The tree now
+       aims at 0.15 ns at the slow corner, under sign-off's 150 ps at the
+       typical one, and the leaves drive seven flops on average with the
+       fanout limit of 8 kept.
+     - Runs 023 and 024, sign-off's ``clocks`` and ``electrical``
+   * - R1.4-e
+     - minor
+     - The first reading of the power table had wrong pointers: the bank
+       history registers load in every cycle, not at every event, the
+       spares take 7,820 um2 and not 15,100, and the small leaves were put
+       down to the cluster size.
+     - Run 023 measures release 1.3 again with ``scripts/power_audit.py``
+       before any change, and the changes are chosen from that record.
+     - Run 023
+

@@ -682,4 +682,14 @@ Release   Change            Reason
                             are patches in ``eco/``, and the top is changed
                             in metal with its spare cells. Review rows R1.3-a
                             to R1.3-e.
+1.4       clock gates and   The power table of run 023 (release 1.3 measured
+          the skipped       again): 1,533 lane flops that change in under 2%
+          port A read       of the workload's cycles took every clock edge
+                            (8.9 mW of 58.1), and each forwarded event still
+                            read its SRAM. Release 1.4 folds release 1.3's
+                            patches into the sources, gates the rarely loaded
+                            register groups of both levels and skips the
+                            forwarded reads. Function and the cycle behaviour
+                            at the ports do not change. Review rows R1.4-a to
+                            R1.4-e.
 ========= ================= ==================================================

@@ -18,7 +18,7 @@ remove_fillers
 global_route -start_incremental
 buffer_bare_ports $port_buffer
 repair_design
-repair_timing -setup -setup_margin [dict get $setup_margins 11_eco]
+repair_timing -setup -setup_margin [dict get $setup_margins 11_eco] {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -68,7 +68,7 @@ report_worst_slack -max
 report_worst_slack -min
 buffer_bare_ports $port_buffer
 repair_design
-repair_timing -setup -setup_margin [dict get $setup_margins 9_global]
+repair_timing -setup -setup_margin [dict get $setup_margins 9_global] {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -48,8 +48,8 @@ set scan_end_exclude {*sync*}
 # The reset is released through a synchronizer with a whole cycle for recovery, so the lane's
 # tree is built of small buffers.
 set reset_span 0
-set reset_leaf_buffer sg13g2_buf_2
-set reset_branch_buffer sg13g2_buf_4
+set reset_leaf_buffer sg13g2_buf_1
+set reset_branch_buffer sg13g2_buf_2
 
 # CLOCK TREE
 set tree_max_skew 0.15
@@ -60,7 +60,10 @@ set tree_buffer sg13g2_buf_8
 # Lead of the SRAM clock pins over the mean arrival at the flops, at the slow corner
 set sram_lead_min 0.8
 set sram_lead_max 1.0
-set hold_margin 0.1
+set hold_margin 0.05
+# Setup repair changes only the cells of failing paths. Unbounded, it resized some 1,900 cells a
+# stage on paths that met, for no slack that sign-off needed.
+set setup_repair_options -few_cells
 
 # ROUTING
 # Metal2 and Metal3 carry most of the pin access under the SRAM strips, so they keep the most room.
@@ -70,20 +73,21 @@ set route_top_layer Metal5
 set protect_block_pins 0
 
 # SETUP MARGINS
-# Each margin is the stage's worst setup slack less sign-off's, measured on trial run 016 (the tree stage
-# on trial run 017, the first with the reset tree), so a negative margin is a stage that reads
-# pessimistic (doc/plan.rst). The tree, global-route and ECO stages repair setup up to it.
+# Each margin is the stage's worst setup slack less sign-off's, rounded to 0.05 ns, measured on trial
+# layout t6 of release 1.4 (runs/024-release-1.4-trials.rst), so a negative margin is a stage that reads
+# pessimistic (doc/plan.rst). The tree, global-route and ECO stages repair setup up to their margin,
+# and keep release 1.2's values, because a new value there would change what they build.
 set setup_margins {
-  1_floorplan 0.40
-  2_scan      0.15
-  3_grid      0.15
-  4_global    -0.65
-  5_stitch    -0.70
-  6_repair    -0.85
-  7_detail    -0.80
+  1_floorplan 1.00
+  2_scan      0.85
+  3_grid      0.85
+  4_global    -0.40
+  5_stitch    -0.45
+  6_repair    -0.10
+  7_detail    -0.05
   8_clock     -0.05
   9_global    -0.30
-  10_route    0.05
+  10_route    0.15
   11_eco      0.05
-  final       0.05
+  final       0.15
 }

@@ -13,7 +13,7 @@ repair_tie_fanout -separation 5
 # Neighbouring inputs then share one tie, in groups cut as the reset tree's are, each within a short
 # span. Spare cells keep their own ties. The shared ties are dont_touch, because the tree builder
 # otherwise gives each pin its own cell again.
-set tie_span 20.0
+set tie_span 40.0
 set ties_removed 0
 foreach tie [list $tech_tie_high $tech_tie_low] {
   lassign $tie tie_master tie_port
@@ -31,6 +31,9 @@ foreach tie [list $tech_tie_high $tech_tie_low] {
         lappend loads [pin_location $iterm]
       }
     }
+  }
+  if {![llength $loads]} {
+    continue
   }
   foreach group [split_by_location $loads $tie_span] {
     set kept [[lindex $group 0 0] getNet]

@@ -184,7 +184,8 @@ dict for {root_name root} $roots {
   while {[llength $loads] > $reset_fanout} {
     set cell [expr {$depth == 0 ? $reset_leaf_buffer : $reset_branch_buffer}]
     set next {}
-    foreach group [split_by_location $loads $reset_span] {
+    # The span doubles with each level, so that the branches above the leaves still merge.
+    foreach group [split_by_location $loads [expr {$reset_span * (1 << $depth)}]] {
       lassign [centre $group] x y
       set buffer [insert_buffer -buffer_cell $cell -load_pins [load_names $group] \
         -buffer_name reset${tree}_level$depth -net_name reset${tree}_level$depth -location [list $x $y]]
@@ -192,6 +193,9 @@ dict for {root_name root} $roots {
       lappend tree_cells $inst
       lappend tree_nets [[$inst findITerm X] getNet]
       lappend next [list [$inst findITerm A] $x $y]
+    }
+    if {[llength $next] >= [llength $loads]} {
+      error "reset tree reset$tree: level $depth does not merge its [llength $loads] loads"
     }
     set loads $next
     incr depth

@@ -65,6 +65,7 @@ set trunk_layers Metal5-TopMetal1
 set balance_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set lane_balance_tolerance 0.02
 set hold_margin 0.1
+set setup_repair_options {}
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -6,7 +6,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin [dict get $setup_margins 8_clock]
+repair_timing -setup -setup_margin [dict get $setup_margins 8_clock] {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement

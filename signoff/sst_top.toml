@@ -273,3 +273,15 @@ fails = "bench"
 name = "ring_reset_no_drain"
 build = "patch -p1 -s < tests/cases/faults/drain_01.patch"
 fails = "bench"
+
+# GOALS
+# Release 1.4 recovers workload power: the top's own cells 10% under release 1.3's 7.7 mW, so that
+# the top's figure does not pass on the lanes alone, and the whole top 10% under 240.1 mW.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.9
+
+[[goal]]
+figure = "power_mw"
+max = 216.1
