@@ -73,17 +73,18 @@ set route_top_layer TopMetal1
 set protect_block_pins 1
 
 # SETUP MARGINS
-# As in the lane, from trial run 016, and the stages that steer no repair again from trial run 017,
-# whose new lane views moved them. Until the reset fan-out is built after global placement, the core
-# reset's scan mux drives 542 pins alone (11.6 ns), so the first stages read far below sign-off.
+# As in the lane, from trial layout t3 of release 1.4, whose top signed off at +0.752 ns. With the
+# reset drivers untimed until their trees exist, the ideal stages read the data paths. The placement
+# stages read 0.8 to 1.3 ns pessimistic, because the placer no longer buffers the long strip wires
+# and repair first comes at the tree stage. The repairing stages keep release 1.2's margins.
 set setup_margins {
-  1_floorplan -5.10
-  2_scan      -5.60
-  3_grid      -5.60
-  4_global    0.40
-  5_stitch    0.40
-  6_repair    0.40
-  7_detail    0.40
+  1_floorplan 0.10
+  2_scan      -0.05
+  3_grid      -0.05
+  4_global    -1.20
+  5_stitch    -1.25
+  6_repair    -0.85
+  7_detail    -0.85
   8_clock     0.10
   9_global    -0.10
   10_route    0.0
