@@ -99,7 +99,9 @@ Settings and their reasons:
   Metal1 rails run on across the gaps, and each piece is at least 80 um
   long, so that it crosses the supply stripes.
 * 4_global places timing- and routability-driven at a density of 0.55 in
-  the lane and 0.6 at the top. The register on each SRAM data output is
+  the lane and 0.6 at the top, and keeps none of the placer's timing
+  buffers or resized cells (release 1.4), since repair comes later.
+  Up to here the reset drivers are left untimed, as ideal nets. The register on each SRAM data output is
   pulled to its pin and given the stronger flop, because the SRAM's
   clock-to-output leaves about 1 ns.
 * 5_stitch first places the spare cells (doc/integration.rst, Spare cells)
@@ -113,22 +115,33 @@ Settings and their reasons:
   a placed buffer tree: the repeaters that placement left on it come out,
   the sinks are split by location into groups of at most 8, cut at a gap
   of over 20 um where one exists, and each group gets a buffer at the load
-  nearest its centre, ``buf_4`` for leaves and ``buf_8`` above, up to a
-  ``buf_16`` beside the reset's scan mux. The trees are dont_touch, but for
+  nearest its centre, ``buf_1`` for leaves and ``buf_2`` above in the lane
+  and ``buf_4`` and ``buf_8`` at the top, up to a ``buf_16`` beside the
+  reset's scan mux. At the top a leaf group also spans at most 400 um of
+  half perimeter, and the bound doubles with each level above, so the long
+  north-strip branches get more, shorter wires. An inverter on the reset
+  net into logic (a clock gate's enable that opens in reset) stays, as a
+  sink of the tree. The trees are dont_touch, but for
   the nets into a lane's pin, on which global route hangs a diode. 6_repair
   and 7_detail then repair slew, capacitance and fanout on the placement
-  estimate and legalize.
+  estimate and legalize. Tied inputs within 40 um of each other then share
+  one tie cell, up to 8 pins, and the shared ties are dont_touch, because
+  the tree builder splits them again otherwise.
 * 8_clock times both corners from here on. The lane's SRAM clock pins get a
   branch of their own that leads the flops by 0.8 to 1.0 ns, for the SRAMs'
   input hold and read path. The top's lanes hang on a fixed H-tree in the
   north strip on Metal5 and TopMetal1, levelled with the top's registers
-  within 20 ps at both corners. Trees use a skew bound of 0.15 ns and
-  clusters of 8, the Liberty fanout limit. The SDC is read again so that
+  within 20 ps at both corners. Trees use a skew bound of 0.15 ns,
+  clusters of 8, the Liberty fanout limit, and a clock-pin slew aim of
+  0.15 ns at the slow corner, about 0.10 ns at the typical one where
+  sign-off allows 0.15 ns. The tree builder's own aim of 84 ps had left
+  most leaves at three or four flops. The SDC is read again so that
   port budgets count from the built tree, then setup is repaired to the
-  margin and hold to 0.1 ns. A negative margin stops the repair short of
+  margin and hold to 0.1 ns (0.05 ns in the lane from release 1.4). In the
+  lane the setup repairs change the cells of failing paths alone. A negative margin stops the repair short of
   zero slack where the stage reads pessimistic (doc/plan.rst, Stage setup
-  margins). The router still sizes cells for slack and area in this repair
-  and in the next stage's, most of them on paths that meet.
+  margins). At the top the router still sizes cells for slack and area in
+  this repair and in the next stage's, most of them on paths that meet.
 * 9_global routes globally with layer adjustments of 0.65 on Metal2, 0.5 on
   Metal3 and 0.15 above, because Metal2 and Metal3 carry the pin access
   under the SRAM strips. It repairs timing and antennas on the global
