@@ -595,31 +595,32 @@ final       extracted   0.859   0.827   0.05     0.311   0.400   0
 =========== =========== ======= ======= ======== ======= ======= ========
 
 Release 1.4 sets the margins of the stages that steer no repair again, from
-trial t6 (lane, sign-off +0.229 ns) and trial t3 (top, sign-off +0.752 ns)
-of run 024. The repairing stages keep the margins above, because a new
-value there changes what they build. Until the reset trees are built in
-6_repair, the reset drivers are left untimed, as ideal nets would be, so
-the ideal and placement stages show data paths at both levels. The placer
-no longer keeps its timing buffers, so the placement stages read
-pessimistic until the tree stage repairs.
+trial t6 of run 024 for the lane (sign-off +0.229 ns), and from the first
+clean build of the final sources for the top (run 025, sign-off +0.319 ns),
+because the top's stages moved with each new lane view. The repairing
+stages keep the margins above, because a new value there changes what they
+build. Until the reset trees are built in 6_repair, the reset drivers are
+left untimed, as ideal nets would be, so the ideal and placement stages
+show data paths at both levels. The placer no longer keeps its timing
+buffers, so the placement stages read pessimistic until repair.
 
 =========== ======= ======== ======= ========
 Stage       Lane    Lane     Top     Top
-            t6      margin   t3      margin
+            t6      margin   025     margin
 =========== ======= ======== ======= ========
-sign-off    +0.229           +0.752
-1_floorplan 1.210   1.00     0.872   0.10
-2_scan      1.079   0.85     0.724   -0.05
-3_grid      1.079   0.85     0.724   -0.05
-4_global    -0.170  -0.40    -0.458  -1.20
-5_stitch    -0.211  -0.45    -0.523  -1.25
-6_repair    0.133   -0.10    -0.082  -0.85
-7_detail    0.158   -0.05    -0.074  -0.85
-8_clock     0.204   -0.05    0.816   0.10
-9_global    -0.177  -0.30    0.537   -0.10
-10_route    0.391   0.15     0.751   0.0
-11_eco      0.391   0.05     0.749   0.0
-final       0.391   0.15     0.749   0.0
+sign-off    +0.229           +0.319
+1_floorplan 1.210   1.00     0.894   0.60
+2_scan      1.079   0.85     0.750   0.45
+3_grid      1.079   0.85     0.750   0.45
+4_global    -0.170  -0.40    -0.200  -0.50
+5_stitch    -0.211  -0.45    -0.213  -0.55
+6_repair    0.133   -0.10    0.468   0.15
+7_detail    0.158   -0.05    0.473   0.15
+8_clock     0.204   -0.05    0.397   0.10
+9_global    -0.177  -0.30    0.261   -0.10
+10_route    0.391   0.15     0.357   0.05
+11_eco      0.391   0.05     0.356   0.0
+final       0.391   0.15     0.356   0.05
 =========== ======= ======== ======= ========
 
 The notes below are those of release 1.2.
