@@ -111,7 +111,7 @@ def unit_name(instance):
     name = re.sub(r"\[\d+\]", "", instance)
     parts = name.split(".")
     if len(parts) == 1:
-        return "(top cells)"
+        return "(layout cells)"
     if parts[0] == "g_bank":
         return "histogram banks"
     return parts[0]
@@ -247,6 +247,16 @@ def main():
                 [[k, kind_count[k], f"{kind_power[k] * 1e3:.2f}", f"{kind_area[k]:,.0f}" if k not in ("SRAM", "hardened blocks") else "-"]
                  for k in order] +
                 [["total", sum(kind_count.values()), f"{total_power * 1e3:.2f}", f"{cell_area:,.0f}"]]))
+
+    # POWER BY UNIT
+    unit_power = collections.Counter()
+    for inst, master in components.items():
+        if kind_of(inst, master, clock_cells, reset_cells) is not None:
+            unit_power[unit_name(inst)] += power[inst][1]
+    print("\nPower by unit\n-------------\n")
+    print("Cells that the layout put in (tree, repair, spares) count as layout cells.\n")
+    print(table(["Unit", "Power (mW)"], [[unit, f"{watts * 1e3:.2f}"]
+                                         for unit, watts in sorted(unit_power.items(), key=lambda item: -item[1])]))
 
     # FLOPS
     flops = []
