@@ -4,12 +4,32 @@ Integration notes
 The block is delivered as one hard macro, ``sst_top``, 6,312.48 x 1,262.52
 um, with its four lanes inside. It sits between the SiGe front end on its
 south edge and the pattern sequencer on its north edge, and joins the
-chip's ring on its west and east edges. These notes describe release 1.3,
-release 1.2's layout of run 018 with a metal-only change, as a clean ``make
-signoff`` of the commit that the README names builds it. A table that still
-rests on an earlier run names it. The
-outline, the pins, their shapes and order, the clock entry points and the
-power grid are those of release 1.0 (run 013).
+chip's ring on its west and east edges. These notes describe release 1.4,
+both levels laid out again from the RTL with release 1.3's function, as a
+clean ``make signoff`` of the commit that the README names builds it
+(run 025). The sections on release 1.3 describe the metal-only top that
+commit 34056ea builds. A table that still rests on an earlier run names it.
+The outline, the pins, their shapes and order, the clock entry points and
+the power grid are those of release 1.0 (run 013).
+
+Release 1.4
+-----------
+
+Release 1.4 recovers workload power and area. What the chip sees:
+
+* Function, ports, registers and cycle behaviour are release 1.3's. A
+  masked pin reads 1 on ``seq_pass``, as in release 1.3.
+* Both levels are new layouts on the same outline and pins. The abstract's
+  size, pins and supply straps are those of release 1.0, and every view
+  (GDS, LEF, Liberty, netlist, SPEF, SDC) is new (Views, below).
+* Workload power at the typical corner is 193.1 mW for the block (release
+  1.3: 240.1 mW), 46.84 mW a lane, and 5.73 mW in the top's own cells.
+  Static IR drop in the top is 0.981% on VDD and 0.804% on VSS.
+* The clock insertion delay at the top's registers is 3.188, 2.005 and
+  1.349 ns at the slow, typical and fast corners (release 1.3: 3.116,
+  1.957 and 1.318 ns), with 0.108 ns of skew.
+* The spare cells of release 1.2 stand again in each level, all free, at
+  new places (Spare cells, below, for the kinds and counts).
 
 Release 1.3
 -----------
