@@ -388,3 +388,53 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - 0 (sign-off drc, extra rules included; hierarchical, 272 rules, on run 021's GDS after the run)
      - 6.312 x 1.263 mm, 83.6%
+   * - 023
+     - lane and top, release 1.3
+     - 0d26da0
+     - clean make views, power and placement only: the measurement before release 1.4 (58.11 mW lane, 7.72 mW top's own cells)
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - lane 420,570 um2 of cells
+   * - 024
+     - lane, trial t6
+     - 940dc4f
+     - release 1.4 trials t1 to t6; t6 chosen: 46.84 mW, 398,408 um2
+     - +0.229 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - none
+     - not run
+     - 1.478 x 1.100 mm
+   * - 024
+     - top, trial t3
+     - 755a7e8
+     - first top of release 1.4, on trial t3's lane: 5.78 mW of its own
+     - +0.752 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - none
+     - not run
+     - 6.312 x 1.263 mm
+   * - 025
+     - lane, release 1.4
+     - 499eabb, 28be7f9
+     - clean build, SIGNOFF PASS with the goals, release run; RC result missed
+     - +0.229 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - none
+     - 0 (sign-off drc; hierarchical in run 025's record)
+     - 1.478 x 1.100 mm, 398,424 um2 of cells
+   * - 025
+     - top, release 1.4
+     - 499eabb, 28be7f9
+     - clean build, SIGNOFF PASS with the goals, release run; RC result missed
+     - +0.319 (sign-off)
+     - 0
+     - +0.134 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included; hierarchical in run 025's record)
+     - 6.312 x 1.263 mm
