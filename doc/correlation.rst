@@ -593,6 +593,21 @@ Not measured:
 * the effect of the clock nets' error on the global-route stage's slack,
   apart from that stage's repair.
 
+Release 1.4
+-----------
+
+Release 1.4 (run 025) keeps the set-up of release 1.2. The top's clock nets
+now pass, at -6.6% in capacitance and -0.3% in delay, but its signal nets
+read -12.4% and -14.9%, with Metal3 at -11.6% per um and the Metal5 nets
+that lie on it alone at +19.6%. The lane misses for the first time: its
+signal nets read -11.2% in capacitance and delay, and Metal4 -14.4% per um.
+Release 1.4's lane has 5% more wire, and the first track beside a Metal4
+signal wire is taken 36% of the time, against 25% on run 015. One trial
+with the surroundings measured on run 025 (trial t7) passed the lane's
+signal medians but missed Metal2 (+10.8%), Metal5 (+13.1%) and the clock
+delay (+11.8%), because the layout moved with the estimate. A fit over both
+layouts is left for the next one, and both misses stand in ``tb/pending``.
+
 To measure again, build the layout and sign it off, then run both checks
 (4 threads each, ``CHECK_THREADS``). ``make signoff`` does all of this in
 one go, with the other own checks:
