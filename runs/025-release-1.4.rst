@@ -120,8 +120,18 @@ layout that the estimate steers. The release keeps run 015's values, and the
 lane's miss stays open for a fit over both layouts. The top was not laid
 out on t7's lane, and t7 was not signed off.
 
-Not run
--------
+Release runs, hierarchical DRC and bad inputs
+---------------------------------------------
 
-The release runs, the hierarchical DRC and the bad-input cases are given in
-the sections below as they ended.
+* ``make release`` (9.6 minutes): SIGNOFF PASS for ``sst_lane`` and
+  ``sst_top``.
+* ``make check-drc-deep-lane``: the kit's whole deck, hierarchical, one
+  thread, 27.2 minutes, 0 markers in 272 rules.
+* ``make check-drc-deep-top``: see below.
+* ``make -k checks-fail-on-faults``: every bad input failed as expected but
+  the last one. The RC check's case raises the lane's Metal4 capacitance by
+  20% in the set-up and expects ``FAIL signal Metal4: capacitance``; with
+  the lane's Metal4 estimate now 14.4% low, the raised value lands within
+  10% and the check passes, so the target ends with a failure. The case
+  assumes a set-up that meets the result, which release 1.4's lane no
+  longer does. It stays as it is, listed with the RC miss.

@@ -105,7 +105,7 @@ another run.
 | Mutants caught, default draw | sign-off's bar | lane 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | met |
 | Seeded draws, seeds 2 to 5 | sign-off's bar | all pass but the lane's seed 3, 25 of 30 (run 024) | missed once |
 | Lines and branches | 90% | sign-off's coverage check passes at both levels | met |
-| DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers; hierarchical, all rules: see run 025 | met |
+| DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers; hierarchical, all rules, 0 in 272 (run 025) | met |
 | DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical: see run 025 | met |
 
 Release 1.3 against release 1.4, each from its own sign-off run (release
@@ -167,7 +167,8 @@ Closed:
   control output after reset, flat timing across both levels, the written
   SDC against its source, the write latency, the strict antenna check and
   the stage slack result at both levels;
-* the release runs of both levels (SIGNOFF PASS, run 025);
+* the release runs of both levels (SIGNOFF PASS, run 025), and the lane's
+  hierarchical DRC with the kit's whole deck, 0 markers in 272 rules;
 * the seeded mutant draws at seeds 2 to 5 at both levels on the final RTL,
   all at or above the bars but one (below).
 
@@ -185,6 +186,10 @@ Open:
   delay (Metal3 11.6% low, Metal5 alone 19.6% high), after three attempts
   of release 1.2 (doc/correlation.rst). Both misses stand in `tb/pending`,
   and `make signoff` ends with a failure for them;
+* `make checks-fail-on-faults` ends with a failure: its RC case raises the
+  lane's Metal4 capacitance by 20% and expects the RC check to fail, but
+  with the lane's Metal4 estimate now 14.4% low the raised value passes.
+  Every other bad input fails as expected (run 025);
 * the lane's mutant draw at seed 3 catches 25 of 30, under the bar of 26.
   Its survivor on a changed line, the crossing gate's enable stuck at 1,
   changes a result only when a swap or start meets a busy kernel, which
