@@ -39,8 +39,9 @@ read_sdc $::env(SDC)
 # IDEAL RESETS
 # Until 6_repair builds the reset trees, a reset root drives hundreds of pins alone. Its driver is
 # left untimed up to then, as an ideal net would be, so that a stage's slack is that of the data paths.
+# A session that loads 5_stitch does so too, and 6_repair times the drivers again once the trees stand.
 set reset_drivers {}
-if {![info exists stage_input] || $stage_input in {1_floorplan 2_scan 3_grid 4_global}} {
+if {![info exists stage_input] || $stage_input in {1_floorplan 2_scan 3_grid 4_global 5_stitch}} {
   foreach inst [[ord::get_db_block] getInsts] {
     set reset_pin [$inst findITerm RESET_B]
     if {$reset_pin eq "NULL" || [set net [$reset_pin getNet]] eq "NULL"} {

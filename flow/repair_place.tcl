@@ -3,6 +3,9 @@ source flow/load.tcl
 
 # RESET TREES
 source flow/reset_tree.tcl
+if {[dict size $reset_drivers]} {
+  unset_disable_timing [get_cells [dict keys $reset_drivers]]
+}
 
 estimate_parasitics -placement
 repair_design
