@@ -1,23 +1,36 @@
 025: release 1.4, clean build, sign-off and release
 ===================================================
 
-Release 1.4 was built from a fresh clone with an empty build folder, on 4
-threads, in three steps:
+Release 1.4 was built twice from a fresh clone with an empty build folder,
+on 4 threads.
+
+The first build recorded the figures:
 
 1. commit 499eabb: ``make views`` (4.3 minutes), then ``signoff run
    signoff/sst_lane.toml --record`` (4.1 minutes) and ``signoff run
    signoff/sst_top.toml --record`` (9.8 minutes), which gave SIGNOFF PASS at
    both levels and wrote the figures that ``runs/signoff.csv`` now holds;
-2. commit 28be7f9, pulled into the same clone: it changes the top's stage
-   margins, from this build's own stage slacks, and the recorded figures.
-   The margins of stages that steer no repair do not change what the flow
-   builds, and every top stage ran again: ``build/top/final.def`` came out
-   byte for byte the same (MD5 f375b5b32f523980526f003d0fc4c19c);
+2. commit 28be7f9, pulled into the same clone, sets the top's stage margins
+   from this build's own stage slacks. The margins of stages that steer no
+   repair do not change what the flow builds, and every top stage ran
+   again: ``build/top/final.def`` came out byte for byte the same (MD5
+   f375b5b32f523980526f003d0fc4c19c);
 3. ``make signoff`` (24.4 minutes), then ``make release``, the hierarchical
    DRC of both levels and ``make checks-fail-on-faults``, side by side.
 
-The lane equals trial t6 of run 024 byte for byte (``final.def`` MD5
-5eb87b62e235c6cb42d0d582c214040a).
+The stage slack check of that ``make signoff`` timed the saved 5_stitch
+database with the reset drivers timed and read -118.1 ns in the lane and
+-15.6 ns at the top through the unbuffered reset, where the stage's own log
+reads -0.211 and -0.213 ns. Commit 43ae405 leaves the drivers untimed
+wherever 5_stitch is loaded, and times them again in 6_repair once the
+trees stand. The second build, a fresh clone of 43ae405 with an empty build
+folder, ran ``make views`` (4.1 minutes), ``make signoff`` and ``make
+release``. Its DEFs equal the first build's byte for byte (lane
+5eb87b62e235c6cb42d0d582c214040a, top f375b5b32f523980526f003d0fc4c19c),
+and its GDS files equal them but for the timestamps of the library and
+cell records. The lane also equals trial t6 of run 024. The figures below
+are the second build's, which equal the first's; the hierarchical DRC and
+the bad-input cases ran on the first build's files.
 
 Verdicts
 --------
@@ -69,13 +82,8 @@ lane's largest clock-pin slew at the typical corner is 111 ps (limit 150),
 the top's 101 ps.
 
 Stage slack check (``make check-stage-slack``), less margin over sign-off:
-lane -0.106 to +0.112 ns, top -0.025 to +0.042 ns. Both pass, but the check
-times the saved 5_stitch database as a later stage does, with the reset
-drivers timed, and reads -118.1 ns in the lane and -15.6 ns at the top
-through the unbuffered reset, where the stage's own log reads -0.211 and
--0.213 ns with the drivers untimed. The check bounds only optimistic
-stages, so it passes there; the flow should leave the drivers untimed when
-it loads 5_stitch outside 6_repair.
+lane -0.106 to +0.112 ns, top -0.025 to +0.042 ns, with 5_stitch at +0.010
+and +0.018 ns on the second build.
 
 RC result
 ---------
