@@ -420,7 +420,7 @@ says sign-off. Commit is the commit the run was made from.
      - 6.312 x 1.263 mm
    * - 025
      - lane, release 1.4
-     - 499eabb, 28be7f9
+     - 499eabb, 28be7f9, 43ae405
      - clean build, SIGNOFF PASS with the goals, release run; RC result missed
      - +0.229 (sign-off)
      - 0
@@ -430,7 +430,7 @@ says sign-off. Commit is the commit the run was made from.
      - 1.478 x 1.100 mm, 398,424 um2 of cells
    * - 025
      - top, release 1.4
-     - 499eabb, 28be7f9
+     - 499eabb, 28be7f9, 43ae405
      - clean build, SIGNOFF PASS with the goals, release run; RC result missed
      - +0.319 (sign-off)
      - 0
