@@ -131,11 +131,11 @@ out on t7's lane, and t7 was not signed off.
 Release runs, hierarchical DRC and bad inputs
 ---------------------------------------------
 
-* ``make release`` (9.6 minutes): SIGNOFF PASS for ``sst_lane`` and
-  ``sst_top``.
+* ``make release`` (9.6 minutes on the first build, and again on the
+  second): SIGNOFF PASS for ``sst_lane`` and ``sst_top``.
 * ``make check-drc-deep-lane``: the kit's whole deck, hierarchical, one
   thread, 27.2 minutes, 0 markers in 272 rules.
-* ``make check-drc-deep-top``: see below.
+* ``make check-drc-deep-top``: the same, 48.5 minutes, 0 markers in 272 rules.
 * ``make -k checks-fail-on-faults``: every bad input failed as expected but
   the last one. The RC check's case raises the lane's Metal4 capacitance by
   20% in the set-up and expects ``FAIL signal Metal4: capacitance``; with

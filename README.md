@@ -107,7 +107,7 @@ another run.
 | Seeded draws, seeds 2 to 5 | sign-off's bar | all pass but the lane's seed 3, 25 of 30 (run 024) | missed once |
 | Lines and branches | 90% | sign-off's coverage check passes at both levels | met |
 | DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers; hierarchical, all rules, 0 in 272 (run 025) | met |
-| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical: see run 025 | met |
+| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, all rules, 0 in 272 (run 025) | met |
 
 Release 1.3 against release 1.4, each from its own sign-off run (release
 1.3: run 021, whose lane and top figures equal release 1.2's of run 018;
@@ -168,8 +168,9 @@ Closed:
   control output after reset, flat timing across both levels, the written
   SDC against its source, the write latency, the strict antenna check and
   the stage slack result at both levels;
-* the release runs of both levels (SIGNOFF PASS, run 025), and the lane's
-  hierarchical DRC with the kit's whole deck, 0 markers in 272 rules;
+* the release runs of both levels (SIGNOFF PASS, run 025), and the
+  hierarchical DRC with the kit's whole deck, 0 markers in 272 rules at
+  each level;
 * the seeded mutant draws at seeds 2 to 5 at both levels on the final RTL,
   all at or above the bars but one (below).
 
