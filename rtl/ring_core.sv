@@ -158,6 +158,13 @@ module ring_core (
     end
   end
 
+  // HELD REQUEST CHECK
+  // The request synchronizer took the request two edges before the capture,
+  // so the word taken must still be the one that was held then.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !capture || ({request_kind, request_tag, request_address, request_data}
+                 == $past({request_kind, request_tag, request_address, request_data}, 2)));
+
   // HANDSHAKE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

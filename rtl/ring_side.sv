@@ -178,6 +178,13 @@ module ring_side #(
 
   assign request_data = txn_word;
 
+  // HELD ANSWER CHECK
+  // The acknowledge synchronizer took the acknowledge two edges before the
+  // answer is taken, so the answer must still be the one that was held then.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(txn_state == TXN_CROSSING && ready && request && ack && answer_tag == request_tag)
+      || ({answer_tag, answer_error, answer_data} == $past({answer_tag, answer_error, answer_data}, 2)));
+
   // BUSY ANSWER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
