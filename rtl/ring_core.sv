@@ -118,7 +118,7 @@ module ring_core (
 
   assign local_write_ok = (register == 12'h002) | (register == 12'h003) | (register == 12'h004)
                         | (register == 12'h009);
-  assign refused = ~ready | kind[1] | (station > 4'd4)
+  assign refused = kind[1] | (station > 4'd4)
                  | ((station == 4'd0) & (kind == KIND_READ) & ~local_read_ok)
                  | ((station == 4'd0) & (kind == KIND_WRITE) & ~local_write_ok);
 
@@ -133,7 +133,10 @@ module ring_core (
   // REQUEST CAPTURE
   // Every gate here also opens in reset, because a simulator that starts with
   // the reset already low sees no reset edge.
-  assign capture = ~ring_clear & (state == STATE_IDLE) & request_seen & ~drain;
+  // A request waits while the block is not ready, and the ring side answers
+  // it with an error itself. Taking it would load a new answer while the ring
+  // side may still see the acknowledge from before a core reset.
+  assign capture = ready & ~ring_clear & (state == STATE_IDLE) & request_seen & ~drain;
 
   clock_gate u_capture_gate (
     .clk         (clk),
@@ -169,31 +172,22 @@ module ring_core (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      answer_tag <= 5'd0;
-      answer_error <= 1'b0;
-      answer_data <= 32'd0;
     end else if (ring_clear) begin
       state <= STATE_IDLE;
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (request_seen && !drain) begin
+          if (capture) begin
             state <= STATE_DECODE;
           end
         end
 
         STATE_DECODE: begin
-          answer_tag <= tag;
-          answer_error <= refused;
-          answer_data <= (!refused && station == 4'd0 && kind == KIND_READ) ? local_data : 32'd0;
           state <= launch ? STATE_WAIT : STATE_ANSWER;
         end
 
         STATE_WAIT: begin
           if (returned) begin
-            answer_error <= (returned_kind != 2'd3) | (returned_status != 2'd0);
-            answer_data <= (returned_kind == 2'd3 && returned_status == 2'd0 && kind == KIND_READ)
-                         ? {returned_high, rn_in_data} : 32'd0;
             state <= STATE_ANSWER;
           end
         end
@@ -208,6 +202,22 @@ module ring_core (
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // ANSWER WORD
+  // No reset: the ring side can take the answer for two of its edges after a
+  // core reset drops the acknowledge, so the word is loaded only with the
+  // acknowledge that qualifies it.
+  always_ff @(posedge clk) begin
+    if (decode_done) begin
+      answer_tag <= tag;
+      answer_error <= refused;
+      answer_data <= (!refused && station == 4'd0 && kind == KIND_READ) ? local_data : 32'd0;
+    end else if (!ring_clear && state == STATE_WAIT && returned) begin
+      answer_error <= (returned_kind != 2'd3) | (returned_status != 2'd0);
+      answer_data <= (returned_kind == 2'd3 && returned_status == 2'd0 && kind == KIND_READ)
+                   ? {returned_high, rn_in_data} : 32'd0;
     end
   end
 

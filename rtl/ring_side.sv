@@ -100,9 +100,6 @@ module ring_side #(
       payload_next <= 1'b0;
       take <= TAKE_NONE;
       txn_source <= 4'd0;
-      request_kind <= 2'd0;
-      request_tag <= 5'd0;
-      request_address <= 16'd0;
       busy_source <= 4'd0;
       busy_tag <= 5'd0;
       busy_address <= 16'd0;
@@ -114,9 +111,6 @@ module ring_side #(
 
       if (take_header == TAKE_TRANSACTION) begin
         txn_source <= ring_in_data[27:24];
-        request_kind <= ring_in_data[22:21];
-        request_tag <= ring_in_data[20:16];
-        request_address <= ring_in_data[15:0];
       end
 
       if (take_header == TAKE_BUSY) begin
@@ -127,6 +121,26 @@ module ring_side #(
     end
   end
 
+  // HELD REQUEST WORD
+  // No reset: the core half can still take the word for three of its edges
+  // after a ring reset drops the request, so the word changes only with the
+  // next request, and never while the ring side is in reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && take_header == TAKE_TRANSACTION) begin
+      request_kind <= ring_in_data[22:21];
+      request_tag <= ring_in_data[20:16];
+      request_address <= ring_in_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (txn_state == TXN_NONE && payload_taken && take == TAKE_TRANSACTION) begin
+      txn_word <= ring_in_data;
+    end else if (txn_state == TXN_CROSSING && ready && request && ack && answer_tag == request_tag) begin
+      txn_word <= answer_data;
+    end
+  end
+
   // TRANSACTION
   // The ready flag is first read in the cycle after the payload, when its
   // synchronizer has settled even for a request right after a ring reset.
@@ -134,13 +148,11 @@ module ring_side #(
     if (!rst_n) begin
       txn_state <= TXN_NONE;
       txn_status <= STATUS_DONE;
-      txn_word <= 32'd0;
       request <= 1'b0;
     end else begin
       case (txn_state)
         TXN_NONE: begin
           if (payload_taken && take == TAKE_TRANSACTION) begin
-            txn_word <= ring_in_data;
             txn_state <= TXN_CROSSING;
           end
         end
@@ -149,7 +161,6 @@ module ring_side #(
           if (!ready) begin
             request <= 1'b0;
             txn_status <= STATUS_ERROR;
-            txn_word <= 32'd0;
             txn_state <= TXN_ANSWER;
           end else if (!request) begin
             request <= ~ack;
@@ -157,7 +168,6 @@ module ring_side #(
             request <= 1'b0;
             if (answer_tag == request_tag) begin
               txn_status <= answer_error ? STATUS_ERROR : STATUS_DONE;
-              txn_word <= answer_data;
               txn_state <= TXN_ANSWER;
             end
           end
@@ -222,7 +232,7 @@ module ring_side #(
       if (sending) begin
         sending <= 1'b0;
         ring_out_valid <= 1'b1;
-        ring_out_data <= send_busy ? 32'd0 : txn_word;
+        ring_out_data <= (send_busy || txn_status == STATUS_ERROR) ? 32'd0 : txn_word;
         hold_valid <= pass_word;
         hold_data <= ring_in_data;
       end else if (answer_start) begin
