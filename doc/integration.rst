@@ -644,7 +644,7 @@ does alone in its Resets section, so the chip needs no order between them.
        ``scan_en``.
 
 ``fe_slot`` is first high in the cycle that begins at the third
-``core_clk`` edge after ``core_rst_n`` rises.
+``core_clk`` edge after ``core_rst_n`` rises (the first in ``test_mode``).
 
 After each synchronizer, and the scan mux that ``test_mode`` sets, the
 released reset reaches its registers through a buffer tree that the

@@ -33,7 +33,8 @@ Port                 Dir   Width  Function
 ``seq_run``          in    1      count events and run the interval timer
 ``seq_hold``         in    1      keep the frozen set: start no clear
 ``seq_clear``        in    1      restart tracking: offsets and loops to reset
-``seq_ready``        out   1      all banks cleared after core reset
+``seq_ready``        out   1      all banks cleared and the next slot marker
+                                  seen
 ``seq_locked``       out   1      the four strobe loops and the clock-pin loop
                                   are locked
 ``seq_readable``     out   1      the frozen set of every bank is stable
@@ -101,7 +102,8 @@ Port                 Dir   Width  Function
 ``rn_out_data``      out   16     internal ring flit
 ``res_valid``        out   1      result word valid
 ``res_data``         out   16     result word
-``sts_ready``        out   1      every bank of the lane cleared after reset
+``sts_ready``        out   1      all banks cleared and the next slot marker
+                                  seen
 ``sts_locked``       out   1      strobe loop locked
 ``sts_readable``     out   1      frozen set stable
 ``sts_passes_done``  out   1      both estimator passes done on the frozen set
@@ -111,6 +113,9 @@ Port                 Dir   Width  Function
 ``scan_in``          in    8      chain inputs
 ``scan_out``         out   8      chain outputs
 ==================== ===== ====== ===========================================
+
+``ctl_swap`` and ``ctl_clear`` never come with one ``ctl_slot``, and both are
+ignored with the ``ctl_slot`` that makes the lane ready.
 
 The lane takes the parameter ``KERNEL_TAPS`` (odd, 5 to 15). The top sets no
 parameter on it.
@@ -150,12 +155,15 @@ answer. It is 0 in other answers, and ignored in read requests.
   cycle. Passing words are never lost or reordered, and no answer is placed
   inside another message. A ring with no idle cycle gets no answer.
 * A request arrives with its header. A header whose next word is not valid
-  is ignored.
+  is dropped.
 * One transaction is in flight, from the request's arrival until its answer
   has left. A request that arrives meanwhile is answered busy, before ready
   too. One busy answer can wait, until its header leaves. A request that
   arrives while a busy answer is still waiting is dropped without an answer,
   and the requester must time out.
+  A request whose header arrives in the cycle in which the answer's payload,
+  or the waiting busy answer's header, is on ``ring_out_data`` finds that
+  answer gone.
 * When the transaction's answer and a busy answer both wait, the
   transaction's answer leaves first.
 * Until ready, every request for the block is answered with an error.
@@ -197,14 +205,18 @@ Flit  Request                                      Answer
 0     kind (15..14: 1 read, 2 write), hop count    kind 3, status in 13..12
       (13..11), zero                               (0 done, 1 error), zero
 1     register address (11..0)                     zero
-2     write data 31..16                            read data 31..16
-3     write data 15..0                             read data 15..0
+2     write data 31..16                            read data 31..16 (0 in write
+                                                   and error answers)
+3     write data 15..0                             read data 15..0 (0 in write
+                                                   and error answers)
 ===== ============================================ ============================
 
 A lane that receives a request with hop count 1 serves it and sends its
 answer once the request's last flit is in: answer flit 0 leaves three cycles
-after request flit 3 arrives, or for a histogram read two cycles after the
-free read's data. A request of kind 0 with hop count 1 is answered with an
+after request flit 3 arrives, or for a histogram read three cycles after the
+edge at which port A samples the free read. A histogram read takes the first
+free read whose port A edge is at least four cycles after request flit 3
+arrives. A request of kind 0 with hop count 1 is answered with an
 error. It passes any other request with the hop
 count less one, and passes answers unchanged. The master sends hop count
 k+1 for lane k. A lane delays a passing flit by two cycles (its input and
@@ -219,7 +231,8 @@ Address  Name          Type  Content (reset value)
 0x000    ID            RO    0x53535401
 0x001    STATUS        RO    0 ready, 1 locked, 2 readable, 3 result valid,
                              4 clock-pin loop locked, 6..5 interval state
-                             (0 passes, 1 clear, 2 waiting for the swap)
+                             (0 from the swap until the clear starts, 1 clear,
+                             2 waiting for the swap)
 0x002    INTERVAL      RW    15..0 frames per interval (400); a write below
                              400 stores 400
 0x003    CENTER_TOL    RW    5..0 crossing tolerance in bins (4)
@@ -282,7 +295,8 @@ MIN_EVENTS, WIDTH_SHIFT) return to their reset values on a core reset. The inter
 A read of an address not listed, a histogram read of pin 5 to 7, a write to
 a read-only or unlisted address, and any access to station 5 or above are
 answered with an error and change nothing. RESULT, EVENTS and OFFSET read 0
-before the first passes.
+before the first passes. A request answered with an error changes nothing. A
+write whose transaction a ring reset drops may have taken effect.
 
 Where requests meet
 -------------------
@@ -298,6 +312,8 @@ Where requests meet
   cleared or not. ``sts_readable`` and ``seq_readable`` tell whether the set
   is stable.
 * Back-to-back events on one bin are all counted, by forwarding.
+* Each result word is judged with ``CENTER_TOL`` and ``MIN_WIDTH`` as they
+  are in the cycle in which it arrives.
 * An event on the same bin, edge and set as one of the three events ahead of
   it does not read port A, because its count comes from the forwarded write.
 * A swap that falls due while ``seq_hold`` is high happens if the clear has

@@ -49,7 +49,7 @@ most 7 edges per 8 cycles (122.5 M edges/s at 140 MHz).
 
 * The top drives ``fe_slot`` high for one cycle in every eight. It is first
   high in the cycle that begins at the third ``core_clk`` edge after
-  ``core_rst_n`` rises.
+  ``core_rst_n`` rises (the first in ``test_mode``).
 * When ``fe_slot`` is high in cycle n, the window on ``fe_win`` in cycle n+2
   is the slot window. The block discards it whatever it holds. The front end
   registers ``fe_slot`` once and leaves that window empty.
@@ -137,14 +137,16 @@ Sets and the interval
 After core reset each bank writes zero to all 256 words through port B, one
 word per cycle, while windows are ignored. A lane becomes ready at the first
 slot marker after its five banks are done, and samples the windows of that
-frame. The block is ready (``seq_ready``) when all four lanes are. Set 0 then
+frame. The block is ready (``seq_ready``) when all four lanes are. With
+``ctl_slot`` in cycle s, ``sts_ready`` rises at edge s+3, and ``seq_ready``
+5 cycles after that frame's ``fe_slot``. Set 0 then
 accumulates and set 1 is frozen. ``ctl_swap`` and ``ctl_clear`` are ignored
 until ready.
 
 The top counts frames whose ``seq_run`` was high, once the block is ready,
 since the last swap (16 bits, stopping at 65,535). At the slot of frame F the
-count covers the frames from the last swap frame (or the first frame after
-ready) to F-1, so the swap frame counts toward the next interval. After
+count covers the frames from the last swap frame (or the frame after the
+one in which the lanes become ready) to F-1, so the swap frame counts toward the next interval. After
 ready the sequence waits for the first swap (interval state 2) with
 ``seq_readable`` low. The interval sequence, decided by the top at each
 slot:
@@ -168,9 +170,9 @@ slot:
 While ``seq_hold`` is high after the passes, no clear starts and so no swap
 happens: the frozen set stays readable. Ring reads of histogram words go on
 in any state and see the word as it is at the read. ``INTERVAL`` is 400 to
-65,535 frames (reset value 400). One frame of guard, two passes of 128 frames
-and the clear of 128 take 385 frames, so 400 leaves 15 frames for ring reads
-that delay the passes. With more delay the swap waits for the clear, and the
+65,535 frames (reset value 400). One frame of guard, two passes of 128 frames,
+one frame in which the results reach the top and the clear of 128 take 386
+frames, so 400 leaves 14 frames for ring reads that delay the passes. With more delay the swap waits for the clear, and the
 interval stretches. Each histogram read delays only its own lane's passes,
 by one frame, and the clear waits for the slowest lane.
 
@@ -210,10 +212,11 @@ exceeds 32.
 A pin whose event total is below ``MIN_EVENTS`` has no transitions: its
 result carries the flag, its offset is kept, and it fails the eye check.
 
-EVENTS holds the running total during pass 1 and the total until the next
+EVENTS holds the running total during pass 1, stepping once per bin, after
+its rise word, and the total until the next
 pass 1. RESULT is loaded when pass 2 ends, with the width and crossing as
 computed even for a pin without transitions. OFFSET changes at the swap. The five result words are sent once per
-pass 2, strobe included, and ``sts_passes_done`` rises with the last one.
+pass 2, strobe included, and ``sts_passes_done`` rises in the cycle after the last one.
 
 Offsets
 -------
@@ -233,10 +236,11 @@ histogram is counted under one offset. A pin 10 bins off at the minimum
 interval settles within two intervals. After reset, and on a restart, all
 three are 0. The pending offset is computed from the counted offset at the
 end of pass 1, so after a restart in mid-pass it starts from 0. Pass 1 ends
-when the estimator's kernel has flushed, 23 to 26 core cycles after its last
-bank read, so a restart within four frames of that read also clears the
-counted offset first, and the pending offset is then computed from 0
-(run 009).
+when the estimator's kernel has flushed, 7K + 9 to 7K + 12 core cycles after
+its last bank read (23 to 26 at 5 taps, 58 to 61 at 15), so a restart before
+then also clears the counted offset first, and the pending offset is then
+computed from 0 (run 009). With the swap's ``ctl_slot`` in cycle s, the
+offsets that it loads reach ``fe_code`` from edge s+5, as a restart's.
 
 Strobe loop and clock-pin loop
 ------------------------------
@@ -262,7 +266,9 @@ cycles without an event leave it. A restart clears it.
 
 The strobe loop of each lane gives the lane's base code. The clock-pin loop
 in the top gives the clock pin's code, and its correction
-``corr_value = P[21:12] - 512`` (modulo 1024) goes to every lane.
+``corr_value = P[21:12] - 512`` (modulo 1024) goes to every lane. The clock-pin loop uses
+the windows from the cycle before ``seq_ready`` rises on, and discards
+earlier ones.
 
 Codes
 -----
