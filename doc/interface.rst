@@ -166,7 +166,9 @@ answer. It is 0 in other answers, and ignored in read requests.
   answer gone.
 * When the transaction's answer and a busy answer both wait, the
   transaction's answer leaves first.
-* Until ready, every request for the block is answered with an error.
+* Until ready, every request for the block is answered with an error. A
+  transaction that the block had already answered in the handshake when a
+  core reset came can instead get that answer.
 
 Ring reset
 ----------

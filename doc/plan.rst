@@ -334,6 +334,13 @@ maps are in the interface note. One transaction is in flight at a time.
   request/acknowledge handshake with a 5-bit tag. The request word stays
   stable while the request is high, and the answer while the acknowledge
   is high.
+* The held words also stay stable through either reset. The ring side's
+  request word (kind, tag, address and data) and the core half's answer
+  (tag, error and data) have no reset, and each is loaded only with a new
+  request or answer, before its request or acknowledge rises. The other
+  side can still see a request or acknowledge for up to two edges of its
+  own clock after a reset has dropped it, and then takes the word as it
+  was.
 * Until the block is ready (seen through a synchronizer in ``ring_clk``)
   every request for it is answered with an error by the ring side.
 * A histogram read waits in its lane for the next free read, so it takes
@@ -341,9 +348,11 @@ maps are in the interface note. One transaction is in flight at a time.
 * The crossing carries the request's own ring tag. On a tag mismatch the
   ring side lowers its request, waits for the acknowledge to fall, and
   raises the request again.
-* Before ready the core half answers with an error itself, so nothing enters
-  the internal ring. Unknown kinds and stations 5 and above are refused after
-  the crossing.
+* Before ready the core half takes no request, so nothing enters the
+  internal ring, and the ring side answers with an error once it sees the
+  block not ready. A new answer before ready could replace a held one that
+  the ring side still sees acknowledged from before a core reset. Unknown
+  kinds and stations 5 and above are refused after the crossing.
 
 Resets
 ------
@@ -362,6 +371,9 @@ Core reset alone:
 * afterwards every bank clears its 256 words, then the block reports ready;
 * the ring keeps passing words; requests for this block are answered with an
   error until ready, including a transaction whose crossing was under way.
+  A transaction whose answer the core half had already acknowledged may
+  instead be answered with that answer, which the ring side still takes
+  through its acknowledge synchronizer.
 
 Ring reset alone:
 

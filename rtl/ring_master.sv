@@ -37,7 +37,8 @@ module ring_master #(
 
   // CROSSING
   // The request word is held while request is high and the answer while
-  // acknowledge is high, so only the two handshake bits are synchronized.
+  // acknowledge is high, through either reset too, so only the two handshake
+  // bits are synchronized.
   logic        request;
   logic [1:0]  request_kind;
   logic [4:0]  request_tag;

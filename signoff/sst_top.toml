@@ -134,12 +134,12 @@ reason = "ready, request and acknowledge are levels of the four-phase handshake,
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_ring_core.answer_data", "u_ring.u_ring_core.answer_error", "u_ring.u_ring_core.answer_tag"]
-reason = "the answer is held while the acknowledge is high, and the ring side takes it only after the synchronized acknowledge"
+reason = "the answer has no reset and is loaded only with the acknowledge that qualifies it, so it stays as it was while the ring side can still see the acknowledge, also after a core reset has dropped it, and the ring side takes it only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_ring_side.txn_word", "u_ring.u_ring_side.request_tag", "u_ring.u_ring_side.request_address", "u_ring.u_ring_side.request_kind"]
-reason = "the request word is held while the request is high, and the core half takes it only after the synchronized request"
+reason = "the request word has no reset and is loaded only with a new request, before the request rises and never in the ring reset, so it stays as it was while the core half can still see the request, also after a ring reset has dropped it, and the core half takes it only after the synchronized request"
 
 # FAULTS
 # The results unit must fail the bench in the mask run with a masked pin read as 0 in the pass
