@@ -188,6 +188,12 @@ module ring_side #(
 
   assign request_data = txn_word;
 
+  // HELD REQUEST CHECK
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(request && $past(request))
+      || ({request_kind, request_tag, request_address, txn_word}
+          == $past({request_kind, request_tag, request_address, txn_word})));
+
   // HELD ANSWER CHECK
   // The acknowledge synchronizer took the acknowledge two edges before the
   // answer is taken, so the answer must still be the one that was held then.
