@@ -274,6 +274,25 @@ name = "ring_reset_no_drain"
 build = "patch -p1 -s < tests/cases/faults/drain_01.patch"
 fails = "bench"
 
+# The held words of the ring crossing must fail the reset runs: the answer cleared by the
+# core reset, the request word cleared by the ring reset or loaded by a header that arrives
+# in the ring reset, and a request taken before ready, whose new answer replaces the held
+# one while the ring side can still see the acknowledge from before the core reset.
+[[fault]]
+name = "answer_word_reset"
+build = "patch -p1 -s < tests/cases/faults/answer_word_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "request_word_reset"
+build = "patch -p1 -s < tests/cases/faults/request_word_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "answer_before_ready"
+build = "patch -p1 -s < tests/cases/faults/answer_before_ready.patch"
+fails = "bench"
+
 # GOALS
 # Release 1.4 recovers workload power: the top's own cells 10% under release 1.3's 7.7 mW, so that
 # the top's figure does not pass on the lanes alone, and the whole top 10% under 240.1 mW.
