@@ -51,24 +51,26 @@ and saves ``build/LEVEL/STAGE.odb`` and ``.def``, with ``STAGE.log``
 beside them. 5_stitch also writes the stitched netlist ``5_stitch.v``, and
 final writes ``final.v``, ``final.sdc`` and ``clock_latency.tsv``. When a
 stage saves, it prints its worst setup slack and its setup margin, declared
-in ``setup_margins`` of ``flow/lane.tcl`` or ``flow/top.tcl``.
+in ``setup_margins`` of ``flow/lane.tcl`` or ``flow/top.tcl``. The margins
+below are release 1.5's, read from its trial layouts (doc/plan.rst, Stage
+setup margins).
 
 =========== ================================================ ========== ==========
 Stage       Script                                           Margin,    Margin,
                                                              lane (ns)  top (ns)
 =========== ================================================ ========== ==========
-1_floorplan ``lane_floorplan.tcl``, ``top_floorplan.tcl``    0.40       -5.10
-2_scan      ``scan_swap.tcl``                                0.15       -5.60
-3_grid      ``lane_grid.tcl``, ``top_grid.tcl``              0.15       -5.60
-4_global    ``global_place.tcl``                             -0.65      0.40
-5_stitch    ``spares.tcl``, ``scan_stitch.tcl``              -0.70      0.40
-6_repair    ``reset_tree.tcl``, ``repair_place.tcl``         -0.85      0.40
-7_detail    ``detail_place.tcl``                             -0.80      0.40
+1_floorplan ``lane_floorplan.tcl``, ``top_floorplan.tcl``    1.05       0.60
+2_scan      ``scan_swap.tcl``                                0.95       0.45
+3_grid      ``lane_grid.tcl``, ``top_grid.tcl``              0.95       0.45
+4_global    ``global_place.tcl``                             -0.50      0.0
+5_stitch    ``spares.tcl``, ``scan_stitch.tcl``              -0.50      -0.05
+6_repair    ``reset_tree.tcl``, ``repair_place.tcl``         0.10       0.10
+7_detail    ``detail_place.tcl``                             0.10       0.10
 8_clock     ``lane_clock.tcl``, ``top_clock.tcl``            -0.05      0.10
 9_global    ``global_route.tcl``                             -0.30      -0.10
-10_route    ``detail_route.tcl``                             0.05       0
-11_eco      ``eco.tcl``                                      0.05       0
-final       ``final.tcl``                                    0.05       0
+10_route    ``detail_route.tcl``                             0.20       0.05
+11_eco      ``eco.tcl``                                      0.05       0.0
+final       ``final.tcl``                                    0.20       0.05
 =========== ================================================ ========== ==========
 
 Settings and their reasons:

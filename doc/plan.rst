@@ -575,93 +575,62 @@ of ``flow/lane.tcl`` and ``flow/top.tcl``. A stage prints its worst setup
 slack and margin when it saves its database, and the tree, global-route and
 ECO stages repair setup up to their margin. The stage slack check requires
 each stage's worst slack less its margin to stand at most 0.2 ns above the
-sign-off setup slack.
+sign-off setup slack, and the repairing stages also at most 0.2 ns below it,
+because a margin too far below sign-off makes them repair paths that meet.
 
-Release 1.2 sets the margins again, after the per-layer RC of each level
-changed every stage's estimate. They come from trial run 016, the layout of
-release 1.2's RTL and RC set-up, against its sign-off setup slacks of
-+0.795 ns (lane) and +0.305 ns (top). Each margin is the stage's worst slack
-less sign-off's, rounded to the nearest 0.05 ns, so a stage that reads
-pessimistic gets a negative margin. The tree, global-route and ECO stages
-repair to their margin, so the stage slack check also holds them within
-0.2 ns on the pessimistic side. A margin too far below sign-off makes these
-stages repair paths that meet. On run 013 the lane's global-route stage
-read 0.51 ns pessimistic at a 0.10 ns margin, and its repair resized 1,811
-cells and added 299 buffers.
+Margins judged on the layout they were read from always pass, so they are
+read from trial layouts and judged on the final one. The trials are the
+final sources laid out at other placement densities, which moves every cell,
+wire and tree while the netlist and the rest of the flow stay. A stage that
+steers no repair takes the largest of its worst slack less sign-off's over
+the trials, rounded up to 0.05 ns, so that no trial reads optimistic. The
+repairing stages keep the margins that release 1.2 read from its trial
+run 016, because a new value there changes what they build.
 
-Stage slacks in ns, with each run's sign-off setup slack beneath the run.
-Run 017 is its second pass, the layout that run 018 rebuilds.
+=========== ========== ========== ========== ==========
+Stage       Lane       Lane       Top        Top
+            trials     margin     trials     margin
+=========== ========== ========== ========== ==========
+1_floorplan +0.88 to   1.05       +0.12 to   0.60
+            +1.03                 +0.57
+2_scan      +0.74 to   0.95       -0.03 to   0.45
+            +0.90                 +0.42
+3_grid      +0.74 to   0.95       -0.03 to   0.45
+            +0.90                 +0.42
+4_global    -3.48 to   -0.50      -0.49 to   0.0
+            -0.52                 -0.04
+5_stitch    -3.51 to   -0.50      -0.50 to   -0.05
+            -0.55                 -0.06
+6_repair    -0.37 to   0.10       -0.50 to   0.10
+            +0.09                 +0.07
+7_detail    -0.34 to   0.10       -0.48 to   0.10
+            +0.10                 +0.08
+8_clock     -0.15 to   -0.05      +0.03 to   0.10
+            +0.13                 +0.08
+9_global    -0.40 to   -0.30      -0.13 to   -0.10
+            -0.23                 -0.06
+10_route    +0.10 to   0.20       -0.05 to   0.05
+            +0.17                 +0.04
+11_eco      +0.10 to   0.05       -0.05 to   0.0
+            +0.17                 +0.04
+final       +0.10 to   0.20       -0.05 to   0.05
+            +0.17                 +0.04
+=========== ========== ========== ========== ==========
 
-=========== =========== ======= ======= ======== ======= ======= ========
-Stage       Parasitics  Lane    Lane    Lane     Top     Top     Top
-                        016     017     margin   016     017     margin
-=========== =========== ======= ======= ======== ======= ======= ========
-sign-off                +0.795  +0.759           +0.305  +0.369
-1_floorplan ideal       1.192   1.192   0.40     -4.973  -4.748  -5.10
-2_scan      ideal       0.941   0.941   0.15     -5.436  -5.210  -5.60
-3_grid      ideal       0.941   0.941   0.15     -5.436  -5.210  -5.60
-4_global    placement   0.164   0.164   -0.65    0.451   0.778   0.40
-5_stitch    placement   0.114   0.114   -0.70    0.445   0.772   0.40
-6_repair    placement   -0.052  -0.051  -0.85    0.445   0.772   0.40
-7_detail    placement   -0.013  -0.013  -0.80    0.453   0.780   0.40
-8_clock     placement   0.947   0.579   -0.05    0.380   0.468   0.10
-9_global    global      0.473   0.371   -0.30    0.208   0.242   -0.10
-            route
-10_route    extracted   0.859   0.827   0.05     0.311   0.400   0
-11_eco      extracted   0.859   0.827   0.05     0.311   0.400   0
-final       extracted   0.859   0.827   0.05     0.311   0.400   0
-=========== =========== ======= ======= ======== ======= ======= ========
+The trial columns give each stage's worst slack less sign-off's, in ns,
+over six lane trials at densities 0.51 to 0.59 (the final lane is at 0.55)
+and four top trials at 0.56 to 0.64 on the final lane (the final top is at
+0.6), all of release 1.5's sources (runs/026-release-1.5.rst).
 
-Release 1.4 sets the margins of the stages that steer no repair again, from
-trial t6 of run 024 for the lane (sign-off +0.229 ns), and from the first
-clean build of the final sources for the top (run 025, sign-off +0.319 ns),
-because the top's stages moved with each new lane view. The repairing
-stages keep the margins above, because a new value there changes what they
-build. Until the reset trees are built in 6_repair, the reset drivers are
-left untimed, as ideal nets would be, so the ideal and placement stages
-show data paths at both levels. The placer no longer keeps its timing
-buffers, so the placement stages read pessimistic until repair.
-
-=========== ======= ======== ======= ========
-Stage       Lane    Lane     Top     Top
-            t6      margin   025     margin
-=========== ======= ======== ======= ========
-sign-off    +0.229           +0.319
-1_floorplan 1.210   1.00     0.894   0.60
-2_scan      1.079   0.85     0.750   0.45
-3_grid      1.079   0.85     0.750   0.45
-4_global    -0.170  -0.40    -0.200  -0.50
-5_stitch    -0.211  -0.45    -0.213  -0.55
-6_repair    0.133   -0.10    0.468   0.15
-7_detail    0.158   -0.05    0.473   0.15
-8_clock     0.204   -0.05    0.397   0.10
-9_global    -0.177  -0.30    0.261   -0.10
-10_route    0.391   0.15     0.357   0.05
-11_eco      0.391   0.05     0.356   0.0
-final       0.391   0.15     0.356   0.05
-=========== ======= ======== ======= ========
-
-The notes below are those of release 1.2.
-
-The lane's ideal stages are optimistic by the wire delay that they leave
-out, and the floorplan stage also times the flops before they become scan
-flops (0.25 ns). The lane's placement stages read 0.6 to 0.85 ns
-pessimistic because setup is first repaired at the tree stage. Their worst
-paths (on trial run 016, ``u_ring_node.width_shift[0]`` to
-``u_estimator.busy[2][6]``, -0.052 ns at 6_repair) are mended there. The top's
-ideal stages read several ns short because the core reset synchronizer's
-output drives 542 pins through its scan mux unbuffered (11.6 ns to the
-lanes' ``core_rst_n``) until the reset fan-out is built.
-
-Two sets of margins come from run 017 instead. The lane's tree stage
-read +0.705 ns on run 017's first pass, against sign-off's +0.764 ns,
-because of the reset tree, which run 016 did not have, so its margin is
--0.05 ns. The top's stages up to 7_detail, which steer no repair, moved
-with the lane's new views and were set again from run 017's second pass.
-The margins of the repairing stages change what those stages build, so the
-final layout differs from trial run 016 from the lane's tree stage on, and
-the stage slack check judges the margins on the final layout
-(doc/correlation.rst).
+The ideal stages are optimistic by the wire delay that they leave out. The
+placement stages before repair are the least predictable: their worst path
+is the unbuffered fan-out of a few control nets (in the lane the slot
+marker ``u_control.slot`` into ``u_estimator.best``), whose delay follows
+where the placer puts each cell of the synthesized fan-out tree. In the lane
+that stage read from -3.48 to -0.52 ns against sign-off over the trials,
+and the final layout reads -0.40 ns, so a layout with better luck there can
+read more than 0.2 ns optimistic with these margins. From 6_repair on the
+fan-out is buffered and the stages move by 0.6 ns or less.
 
 Power
 -----

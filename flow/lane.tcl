@@ -73,21 +73,22 @@ set route_top_layer Metal5
 set protect_block_pins 0
 
 # SETUP MARGINS
-# Each margin is the stage's worst setup slack less sign-off's, rounded to 0.05 ns, measured on trial
-# layout t6 of release 1.4 (runs/024-release-1.4-trials.rst), so a negative margin is a stage that reads
-# pessimistic (doc/plan.rst). The tree, global-route and ECO stages repair setup up to their margin,
-# and keep release 1.2's values, because a new value there would change what they build.
+# A stage that steers no repair takes the largest of its worst setup slack less sign-off's over
+# six trial layouts of release 1.5 at placement densities 0.51 to 0.59, rounded up to 0.05 ns
+# (runs/026-release-1.5.rst), so the final layout at 0.55 is judged on margins it did not set.
+# The tree, global-route and ECO stages repair setup up to their margin and keep release 1.2's
+# values, because a new value there would change what they build.
 set setup_margins {
-  1_floorplan 1.00
-  2_scan      0.85
-  3_grid      0.85
-  4_global    -0.40
-  5_stitch    -0.45
-  6_repair    -0.10
-  7_detail    -0.05
+  1_floorplan 1.05
+  2_scan      0.95
+  3_grid      0.95
+  4_global    -0.50
+  5_stitch    -0.50
+  6_repair    0.10
+  7_detail    0.10
   8_clock     -0.05
   9_global    -0.30
-  10_route    0.15
+  10_route    0.20
   11_eco      0.05
-  final       0.15
+  final       0.20
 }

@@ -73,19 +73,16 @@ set route_top_layer TopMetal1
 set protect_block_pins 1
 
 # SETUP MARGINS
-# As in the lane, from the first clean build of release 1.4's final sources (run 025, commit 499eabb),
-# whose top signed off at +0.319 ns. With the reset drivers untimed until their trees exist, the
-# ideal stages read the data paths. The placement stages read 0.5 ns pessimistic, because the placer
-# no longer buffers the strip's long wires and repair first comes at 6_repair. The repairing
-# stages keep release 1.2's margins.
+# As in the lane, from four trial layouts of release 1.5 at placement densities 0.56 to 0.64
+# on the final lane, against the final layout at 0.6 (runs/026-release-1.5.rst).
 set setup_margins {
   1_floorplan 0.60
   2_scan      0.45
   3_grid      0.45
-  4_global    -0.50
-  5_stitch    -0.55
-  6_repair    0.15
-  7_detail    0.15
+  4_global    0.0
+  5_stitch    -0.05
+  6_repair    0.10
+  7_detail    0.10
   8_clock     0.10
   9_global    -0.10
   10_route    0.05
