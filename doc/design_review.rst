@@ -13,7 +13,9 @@ release 1.1. Rows R1.3-a to R1.3-e come from a reading of release 1.3,
 masked pins read as passing made as a metal-only ECO with the spare cells,
 against the design of release 1.2. Rows R1.4-a to R1.4-e come from a
 reading of release 1.4, the power and area recovery on a new base, against
-the design of release 1.3.
+the design of release 1.3. Rows R1.5-a to R1.5-d come from a reading of
+release 1.5, the ring crossing's held words and the stage margins, against
+the design of release 1.4.
 
 Bench runs are named by their ``+test=`` value, and numbered runs are the
 records in runs/.
@@ -412,4 +414,45 @@ records in runs/.
      - Run 023 measures release 1.3 again with ``scripts/power_audit.py``
        before any change, and the changes are chosen from that record.
      - Run 023
+   * - R1.5-a
+     - serious
+     - A core reset in the two ring edges after the ring side's acknowledge
+       synchronizer has taken the acknowledge clears the answer's tag,
+       error and data, and the ring side still takes the word: a read of ID
+       with tag 0 is answered done with data 0, and a write to an unlisted
+       register is answered done.
+     - The answer word has no reset and is loaded only with the acknowledge
+       that qualifies it (doc/plan.rst, Ring).
+     - ``core_reset`` (core reset swept over a read's answer in 3 ns steps),
+       the ring side's held-answer assertion, fault case
+       ``answer_word_reset``
+   * - R1.5-b
+     - serious
+     - A ring reset in the core edges between the request synchronizer
+       taking the request and the capture clears the request word while
+       the core half takes it, so the core half carries out a request that
+       nobody sent (all zero in simulation, and in silicon possibly a write
+       with part of its address or data cleared).
+     - The request word has no reset and is loaded only with the next
+       request's header, never in the ring reset.
+     - ``ring_reset`` (ring reset swept over a write's handshake in 3 ns
+       steps), the core half's held-request assertion, fault case
+       ``request_word_reset``
+   * - R1.5-c
+     - moderate
+     - With the answer word held, a core half that decodes a request right
+       after a core reset, before ready, loads a new error answer while the
+       ring side can still see the acknowledge from before the reset, so
+       the word changes under the edge that takes it.
+     - The core half takes no request before ready, and the ring side
+       answers it with the error when it sees the block not ready.
+     - ``core_reset`` with the held-answer assertion, fault case
+       ``answer_before_ready``
+   * - R1.5-d
+     - moderate
+     - Stage margins read from the layout that the stage slack check then
+       judges pass by construction, so the result measures nothing.
+     - The margins are read from trial layouts at other placement densities
+       and judged on the final layout (doc/plan.rst, Stage setup margins).
+     - Run 026, ``make check-stage-slack``
 

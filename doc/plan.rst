@@ -710,4 +710,13 @@ Release   Change            Reason
                             forwarded reads. Function and the cycle behaviour
                             at the ports do not change. Review rows R1.4-a to
                             R1.4-e.
+1.5       held crossing     A core or ring reset cleared the word that one
+          words             domain held for the other while the other side
+                            could still take it. The held words leave their
+                            domain's reset, and the core half takes no
+                            request before ready (Ring). The ports change
+                            only in that a transaction already answered in
+                            the handshake when a core reset comes may get
+                            that answer in place of an error. Review rows
+                            R1.5-a to R1.5-c.
 ========= ================= ==================================================
