@@ -338,9 +338,13 @@ maps are in the interface note. One transaction is in flight at a time.
   request word (kind, tag, address and data) and the core half's answer
   (tag, error and data) have no reset, and each is loaded only with a new
   request or answer, before its request or acknowledge rises. The other
-  side can still see a request or acknowledge for up to two edges of its
-  own clock after a reset has dropped it, and then takes the word as it
-  was.
+  side can still see a request or acknowledge for up to three edges of
+  its own clock after a reset has dropped it (two synchronizer stages, one
+  of which may resolve to the old level, and the edge that takes the
+  word), and then takes the word as it was. The ring side loads no request
+  word while it is in reset. That matters only with ``core_clk`` slow or
+  held, since at 7.14 ns the core half has taken a dropped request before
+  the next ring edge.
 * Until the block is ready (seen through a synchronizer in ``ring_clk``)
   every request for it is answered with an error by the ring side.
 * A histogram read waits in its lane for the next free read, so it takes

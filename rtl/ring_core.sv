@@ -206,8 +206,8 @@ module ring_core (
   end
 
   // ANSWER WORD
-  // No reset: the ring side can take the answer for two of its edges after a
-  // core reset drops the acknowledge, so the word is loaded only with the
+  // No reset: the ring side can take the answer for three of its edges after
+  // a core reset drops the acknowledge, so the word is loaded only with the
   // acknowledge that qualifies it.
   always_ff @(posedge clk) begin
     if (decode_done) begin

@@ -289,6 +289,11 @@ build = "patch -p1 -s < tests/cases/faults/request_word_reset.patch"
 fails = "bench"
 
 [[fault]]
+name = "request_word_in_reset"
+build = "patch -p1 -s < tests/cases/faults/request_word_in_reset.patch"
+fails = "bench"
+
+[[fault]]
 name = "answer_before_ready"
 build = "patch -p1 -s < tests/cases/faults/answer_before_ready.patch"
 fails = "bench"
