@@ -10,6 +10,10 @@ installed kit. The flow is delivered with two measured results:
 * no stage's worst setup slack, less the setup margin it declares, is more
   than 0.2 ns optimistic against sign-off, at either level.
 
+Release 1.5 meets the stage slack result at both levels, with margins read
+from trial layouts and judged on the final one (Stage setup margins,
+below), and misses the RC result at both levels (Release 1.4, below).
+
 Release 1.2 gives each level its own per-layer RC. The values were set from
 the routed layout of run 015 (release 1.0's flow on the 1.2 RTL, whose lane
 is run 013's byte for byte). They are judged on run 018, the release layout,
@@ -497,56 +501,45 @@ estimated or extracted. ``make check-stage-slack`` opens each saved database
 again, times it the same way, subtracts the stage's margin from
 ``setup_margins`` in ``flow/lane.tcl`` or ``flow/top.tcl``, and compares the
 result with the setup slack in the level's sign-off ``report.json``. A stage
-passes when it stands at most 0.2 ns above sign-off.
+passes when it stands at most 0.2 ns above sign-off, and a repairing stage
+(tree, global route, ECO) also at most 0.2 ns below it.
 
-The tree, global-route and ECO stages repair setup to their margin, so
-the check also holds them within 0.2 ns on the pessimistic side. Release
-1.0's lane failed that (tree stage 0.386 ns and global-route stage
-0.508 ns pessimistic, run 015).
-
-The margins were set again for release 1.2 (doc/plan.rst, Stage setup
-margins): most from trial run 016, the lane's tree stage from the first
-pass of trial run 017, and the top's first seven stages from the second
-pass of run 017. Run 018 rebuilt that second pass unchanged, so those seven
-margins were set on the layout that judges them. Every other margin was set
-on another layout.
-
-Run 018, ``make check-stage-slack`` in its own checks, against sign-off
-setup slacks of +0.759 ns (lane) and +0.369 ns (top):
+The margins of release 1.5 are read from trial layouts of its own sources
+at other placement densities and judged on the final layout (doc/plan.rst,
+Stage setup margins). Run 026, ``make check-stage-slack`` in its own checks,
+against sign-off setup slacks of +0.229 ns (lane) and +0.369 ns (top):
 
 =========== ============== ======= ======= ========= ======= ======= =========
 Stage       Parasitics     Lane    Lane    Lane over Top     Top     Top over
                            WNS     margin  sign-off  WNS     margin  sign-off
 =========== ============== ======= ======= ========= ======= ======= =========
-1_floorplan ideal          1.192   0.40    +0.033    -4.748  -5.10   -0.017
-2_scan      ideal          0.941   0.15    +0.032    -5.210  -5.60   +0.021
-3_grid      ideal          0.941   0.15    +0.032    -5.210  -5.60   +0.021
-4_global    placement      0.164   -0.65   +0.055    0.778   0.40    +0.009
-5_stitch    placement      0.114   -0.70   +0.055    0.772   0.40    +0.003
-6_repair    placement      -0.051  -0.85   +0.040    0.772   0.40    +0.003
-7_detail    placement      -0.013  -0.80   +0.028    0.780   0.40    +0.011
-8_clock     placement      0.579   -0.05   -0.130    0.483   0.10    +0.014
-9_global    global route   0.371   -0.30   -0.088    0.242   -0.10   -0.027
-10_route    extracted      0.795   0.05    -0.014    0.400   0       +0.031
-11_eco      extracted      0.795   0.05    -0.014    0.400   0       +0.031
-final       extracted      0.795   0.05    -0.014    0.400   0       +0.031
+1_floorplan ideal          1.210   1.05    -0.069    0.799   0.60    -0.170
+2_scan      ideal          1.079   0.95    -0.100    0.651   0.45    -0.168
+3_grid      ideal          1.079   0.95    -0.100    0.651   0.45    -0.168
+4_global    placement      -0.170  -0.50   +0.101    0.253   0.0     -0.116
+5_stitch    placement      -0.211  -0.50   +0.060    0.233   -0.05   -0.086
+6_repair    placement      0.133   0.10    -0.196    0.325   0.10    -0.144
+7_detail    placement      0.158   0.10    -0.171    0.337   0.10    -0.132
+8_clock     placement      0.204   -0.05   +0.025    0.415   0.10    -0.054
+9_global    global route   -0.177  -0.30   -0.106    0.272   -0.10   +0.003
+10_route    extracted      0.391   0.20    -0.038    0.401   0.05    -0.018
+11_eco      extracted      0.391   0.05    +0.112    0.400   0.0     +0.031
+final       extracted      0.391   0.20    -0.038    0.400   0.05    -0.019
 =========== ============== ======= ======= ========= ======= ======= =========
 
 No stage reads more than 0.2 ns over sign-off, and no repairing stage more
-than 0.2 ns under it. The most optimistic is the lane's 4_global and
-5_stitch (+0.055 ns), and the most pessimistic the lane's tree stage
-(-0.130 ns). Notes:
+than 0.2 ns under it. Notes:
 
-* The lane's final stage printed +0.827 ns when it saved, and the check's
-  own timing of the same database reads +0.795 ns. The check judges its
-  own figure.
-* The lane's tree and global-route repairs, aimed at -0.05 and -0.30 ns,
-  still resized 1,616 and 1,870 cells and added 392 and 288 buffers, most
-  on paths that meet, because the router sizes every cell for slack and
-  area before detailed routing. The margins no longer add to it.
-* The top's ideal stages read about 5 ns below sign-off until the reset
-  tree is built at 6_repair, since the core reset's scan mux drives 542
-  pins alone before that.
+* The lane's pre-repair placement stages are the nearest to the limit
+  (+0.101 and +0.060 ns). Over the six lane trials and the final layout
+  their worst slack ranged from -3.20 to -0.17 ns against sign-off figures
+  of +0.18 to +0.33 ns, so their margin holds the final layout only because
+  one trial (0.56) came near it. With the two trials at 0.53 and 0.57 alone
+  the final would read +0.65 ns over.
+* The lane's 11_eco stage reads +0.112 ns over sign-off at release 1.2's
+  margin of 0.05 ns, and its global-route stage -0.106 ns under it at
+  -0.30 ns. These stages repair to their margin, so their values were not
+  read again.
 * Each stage's worst slack is set against one figure, sign-off's worst slack
   on the final layout, whose path may differ from the stage's.
 
@@ -570,10 +563,10 @@ Stage slacks, RC section     stage logs of runs 015 and 016            runs 015
                                                                        and 016
 RC, release layout           ``make check-rc`` in the own checks of    run 018,
                              run 018                                   d75031f
-Stage slacks and margins     ``make check-stage-slack`` in the own     run 018,
-                             checks of run 018                         d75031f
-Sign-off setup slack         sign-off runs of run 018,                 run 018,
-                             ``build/signoff/*/report.json``           d75031f
+Stage slacks and margins     ``make check-stage-slack`` in the own     run 026
+                             checks of run 026
+Sign-off setup slack         sign-off runs of runs 018 and 026,        runs 018
+                             ``build/signoff/*/report.json``           and 026
 ============================ ========================================= ===============
 
 Run 015 is release 1.0's flow on the 1.2 RTL, with the lane of run 013 byte
