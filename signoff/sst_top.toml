@@ -274,10 +274,11 @@ name = "ring_reset_no_drain"
 build = "patch -p1 -s < tests/cases/faults/drain_01.patch"
 fails = "bench"
 
-# The held words of the ring crossing must fail the reset runs: the answer cleared by the
-# core reset, the request word cleared by the ring reset or loaded by a header that arrives
-# in the ring reset, and a request taken before ready, whose new answer replaces the held
-# one while the ring side can still see the acknowledge from before the core reset.
+# The held words of the ring crossing must fail the bench: the answer cleared by the core
+# reset, the request word cleared by the ring reset, loaded by a header that arrives in the
+# ring reset or overwritten by the answer before the acknowledge is seen, and a request
+# taken before ready, whose new answer replaces the held one while the ring side can still
+# see the acknowledge from before the core reset.
 [[fault]]
 name = "answer_word_reset"
 build = "patch -p1 -s < tests/cases/faults/answer_word_reset.patch"
@@ -291,6 +292,11 @@ fails = "bench"
 [[fault]]
 name = "request_word_in_reset"
 build = "patch -p1 -s < tests/cases/faults/request_word_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "answer_into_request"
+build = "patch -p1 -s < tests/cases/faults/answer_into_request.patch"
 fails = "bench"
 
 [[fault]]
