@@ -15,17 +15,17 @@ sst_lane,timed_endpoints,22094
 sst_lane,wire_length_um,1.4409e+06
 sst_top,bench_clock_pin_latency_cycles,7
 sst_top,bench_pin_edge_rate_meps,122.55
-sst_top,cell_area_um2,110354
+sst_top,cell_area_um2,111303
 sst_top,core_area_um2,7.91227e+06
 sst_top,die_area_um2,7.96963e+06
-sst_top,excepted_endpoints,1840
+sst_top,excepted_endpoints,1702
 sst_top,exceptions,12
-sst_top,hold_slack_ns,0.134051
+sst_top,hold_slack_ns,0.126607
 sst_top,max_delays_ns,47.14
-sst_top,own_power_mw,5.72634
+sst_top,own_power_mw,6.03739
 sst_top,period_ns,7.14
-sst_top,power_mw,193.085
-sst_top,setup_slack_ns,0.318509
-sst_top,synth_cells,2909
-sst_top,timed_endpoints,7796
-sst_top,wire_length_um,873891
+sst_top,power_mw,193.396
+sst_top,setup_slack_ns,0.368831
+sst_top,synth_cells,2929
+sst_top,timed_endpoints,7611
+sst_top,wire_length_um,872788
