@@ -438,3 +438,43 @@ says sign-off. Commit is the commit the run was made from.
      - none
      - 0 (sign-off drc, extra rules included; hierarchical in run 025's record)
      - 6.312 x 1.263 mm
+   * - 026
+     - lane, trials
+     - a1ea42f
+     - six layouts at placement densities 0.51 to 0.59, for the stage margins
+     - +0.177 to +0.334 (sign-off)
+     - 0
+     - +0.075 to +0.100 (sign-off)
+     - none
+     - not run
+     - 1.478 x 1.100 mm
+   * - 026
+     - top, trials
+     - a1ea42f
+     - four layouts at placement densities 0.56 to 0.64 on the final lane, for the stage margins
+     - +0.230 to +0.682 (sign-off)
+     - 0
+     - +0.123 to +0.129 (sign-off)
+     - none
+     - not run
+     - 6.312 x 1.263 mm
+   * - 026
+     - lane, release 1.5
+     - 3f0c172, c4f8334
+     - clean build, SIGNOFF PASS with the goals, release run; RC result missed; the layout of run 025
+     - +0.229 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - none
+     - 0 (sign-off drc; hierarchical in run 025's record, same DEF)
+     - 1.478 x 1.100 mm, 398,424 um2 of cells
+   * - 026
+     - top, release 1.5
+     - 3f0c172, c4f8334
+     - clean build, SIGNOFF PASS with the goals, release run; RC result missed
+     - +0.369 (sign-off)
+     - 0
+     - +0.127 (sign-off)
+     - none
+     - 0 (sign-off drc, extra rules included; hierarchical, 0 in 272)
+     - 6.312 x 1.263 mm

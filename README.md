@@ -39,8 +39,8 @@ Against release 1.4:
   ring side's request word stays stable while the request is high. The
   testbench sweeps a core reset over a read's answer (59 steps of 3 ns), a
   ring reset over a write's handshake (21 steps), and a ring reset that
-  falls just before a request header arrives (12 steps), and four new fault
-  cases fail it.
+  falls just before a request header arrives (12 steps), and holds
+  `core_clk` while a write waits, and five new fault cases fail it.
 * Each stage that steers no repair takes the largest of its worst setup
   slack less sign-off's over trial layouts of the release's sources at
   other placement densities (six of the lane, four of the top), rounded up
@@ -52,8 +52,10 @@ core reset comes may now get that answer in place of an error. Every other
 port behaviour, the registers, the outline and the lane's layout stay as in
 release 1.4: the lane's DEF equals run 025's byte for byte.
 
-Release 1.5 is built and judged at commit COMMIT in run 026: a clean
-`make views`, `make signoff` and `make release` on a fresh clone. Sign-off
+Release 1.5 is built and judged in run 026: a clean `make views` on a
+fresh checkout of commit 3f0c172 with an empty build folder, the recorded
+figures, and then `make signoff` and `make release` at commit c4f8334,
+which adds a bench case, a fault case and those figures. Sign-off
 gives SIGNOFF PASS for `sst_lane` and `sst_top` with the goals, and both
 release runs give SIGNOFF PASS. Every own check passes but the pre-route RC
 result, which misses at both levels (Status, below), so `make signoff` ends
@@ -78,7 +80,7 @@ in `build/top_metal`, and `make signoff` judges the lane and both tops.
 
 ## Targets and results
 
-Figures come from run 026 on commit COMMIT
+Figures come from run 026 on commit c4f8334
 ([runs/026-release-1.5.rst](runs/026-release-1.5.rst)), unless a row names
 another run. The lane's layout is run 025's, byte for byte.
 
@@ -106,10 +108,10 @@ another run. The lane's layout is run 025's, byte for byte.
 | Stage slack against sign-off, margins from trial layouts | at most 0.2 ns optimistic, repairing stages at most 0.2 ns pessimistic | lane -0.196 to +0.112 ns, top -0.170 to +0.031 ns | met |
 | Strict antenna, top GDS | ratio within the kit's limit | 0 markers | met |
 | Mutants caught, default draw | sign-off's bar | lane 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | met |
-| Seeded draws, seeds 2 to 5 | sign-off's bar | all pass but the lane's seed 3, 25 of 30 (run 024) | missed once |
+| Seeded draws, seeds 2 to 5 | sign-off's bar | all pass but the lane's seed 3, 25 of 30 | missed once |
 | Lines and branches | 90% | sign-off's coverage check passes at both levels | met |
 | DRC, lane | no marker, extra rules out over 10,000 cells | 0 markers; hierarchical, all rules, 0 in 272 (run 025, the same DEF) | met |
-| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, all rules, 0 in 272 (run 025) | met |
+| DRC, top | no marker, with the kit's extra rules | 0 markers; hierarchical, all rules, 0 in 272 | met |
 
 Release 1.4 against release 1.5 at the top, each from its own sign-off run
 (runs 025 and 026) and `scripts/power_audit.py` on it. The lane is the same
@@ -145,7 +147,7 @@ Closed:
 * the RTL of both levels, with release 1.5's held crossing words listed as
   a change after freeze in doc/plan.rst, RTL freeze;
 * the testbench, with the three reset sweeps of the crossing. Sign-off
-  plants 29 fault cases in the top, each caught;
+  plants 30 fault cases in the top, each caught;
 * the layout of both levels to GDS with the hand-off views, from a clean
   checkout in run 026, with the four power and area goals met;
 * sign-off of the lane and the top (SIGNOFF PASS, run 026) and every own
@@ -179,12 +181,16 @@ Open:
   their worst slack, on the unbuffered fan-out of the slot marker, ranged
   from -3.20 to -0.17 ns over the trials and the final layout. Another
   layout can read more than 0.2 ns optimistic there (doc/correlation.rst);
-* MUTANT_STATUS
-* two survivors of the top's default draw lie on lines that release 1.5
+* the lane's mutant draw at seed 3 catches 25 of 30, under the bar of 26,
+  with release 1.4's five survivors. The one on a changed line of release
+  1.4, the crossing gate's enable stuck at 1, changes a result only when a
+  swap or start meets a busy kernel, which the top never sends, so no
+  stimulus at the ports reaches it (runs 024 and 026). Every other draw at
+  seeds 2 to 5 and the default passes at both levels;
+* the top's default draw keeps one survivor on a line that release 1.5
   changed: the capture enable's `state == STATE_IDLE` stuck at 1, whose
-  extra loads take the same held word, and the acknowledge inverted in the
-  ring side's load of the answer into `txn_word`, which the ring side's
-  held-request assertion now catches;
+  extra loads take the same held word while the decode's values are in
+  use, so no port shows it (run 026);
 * the ring reset sweep ends before a lane write's acknowledge, which the
   drain cases cover with a ring reset during a lane access;
 * 465 bank data bits of each lane (`data_word`, `written_data`,
@@ -216,7 +222,7 @@ and the open flow's IHP platform through `FLOW_HOME`, as the machine sets
 them; `.ci/run` gives both a default.
 
 * `make` (or `make views`) builds both levels from the RTL to GDS with the
-  hand-off views, in about 20 minutes on 4 threads (run 025). Every view,
+  hand-off views, in about 5 minutes on 4 threads (run 026). Every view,
   with its target and path, is listed in
   [doc/integration.rst](doc/integration.rst), Views.
 * `make signoff` runs `make views`, the sign-off command on the lane and on
