@@ -535,7 +535,9 @@ than 0.2 ns under it. Notes:
   their worst slack ranged from -3.20 to -0.17 ns against sign-off figures
   of +0.18 to +0.33 ns, so their margin holds the final layout only because
   one trial (0.56) came near it. With the two trials at 0.53 and 0.57 alone
-  the final would read +0.65 ns over.
+  the final would read +0.65 ns over, and the four other lane trials were
+  added after that was seen, so this result is not independent of the
+  judged layout.
 * The lane's 11_eco stage reads +0.112 ns over sign-off at release 1.2's
   margin of 0.05 ns, and its global-route stage -0.106 ns under it at
   -0.30 ns. These stages repair to their margin, so their values were not

@@ -80,9 +80,14 @@ of the final sources at other placement densities, in clones of their own
 at commit a1ea42f with only ``place_density`` changed in
 ``flow/lane.tcl`` or ``flow/top.tcl``, each judged with ``signoff run
 NAME.toml --only slack,electrical`` and ``make check-stage-slack``. The
-trial folders are not kept. Six lane densities (0.51, 0.53, 0.54, 0.56,
-0.57, 0.59) and four top densities (0.56, 0.58, 0.62, 0.64, on the final
-lane) were chosen before the first result. Building the lane at 8 threads
+trial folders are not kept. The first trials were 0.53 and 0.57 for the
+lane and 0.58 and 0.62 for the top. With the lane's two, its 4_global would
+read +0.65 ns over on the final layout, which was already built, so four
+more lane densities (0.51, 0.54, 0.56, 0.59) and two more top ones (0.56,
+0.64) were chosen together and run before their results were seen. The
+number of lane trials was thus raised after a miss on the judged layout,
+and the lane's pre-repair placement stages are not judged on it
+independently. Building the lane at 8 threads
 in place of 4, and synthesizing at 8, gave the same files byte for byte,
 so the thread count gives no other layout.
 
