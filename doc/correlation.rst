@@ -537,7 +537,10 @@ than 0.2 ns under it. Notes:
   one trial (0.56) came near it. With the two trials at 0.53 and 0.57 alone
   the final would read +0.65 ns over, and the four other lane trials were
   added after that was seen, so this result is not independent of the
-  judged layout.
+  judged layout. Four further layouts chosen beforehand and used for no
+  margin (lane at 0.52 and 0.58, top at 0.57 and 0.63) pass with these
+  margins, at most +0.096 ns over sign-off, but the two lane layouts read
+  2.0 and 2.9 ns pessimistic at 4_global (run 026).
 * The lane's 11_eco stage reads +0.112 ns over sign-off at release 1.2's
   margin of 0.05 ns, and its global-route stage -0.106 ns under it at
   -0.30 ns. These stages repair to their margin, so their values were not

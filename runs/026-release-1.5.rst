@@ -142,6 +142,28 @@ where each inverter of the synthesized tree is placed. With the trials at
 0.53 and 0.57 alone the final would read +0.65 ns there, and with the five
 other than 0.56, +0.30 ns.
 
+Four further layouts, chosen before their results and not used for any
+margin, were then built at the final commit b3615f7 in the same way (lane
+at 0.52 and 0.58, top at 0.57 and 0.63 on the final lane) and judged with
+the release's margins. All four pass the stage slack check:
+
+======= ======== ====================== ======================== ==================
+Layout  Sign-off Most optimistic stage  Lane's 4_global          Repairing stages,
+        (ns)     (ns over sign-off)     (ns over sign-off)       least (ns)
+======= ======== ====================== ======================== ==================
+lane    +0.278   +0.083 (8_clock)       -2.910                   -0.084 (9_global)
+0.52
+lane    +0.174   +0.096 (8_clock)       -2.021                   -0.006 (9_global)
+0.58
+top     +0.361   +0.015 (11_eco)        -0.138 (top's)           -0.036 (8_clock)
+0.57
+top     +0.234   +0.052 (9_global)      -0.040 (top's)           -0.009 (11_eco)
+0.63
+======= ======== ====================== ======================== ==================
+
+The two lane layouts read pessimistic at 4_global, so they do not test the
+side on which the final layout came near the limit.
+
 Verdicts
 --------
 

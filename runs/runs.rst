@@ -459,6 +459,26 @@ says sign-off. Commit is the commit the run was made from.
      - not run
      - 6.312 x 1.263 mm
    * - 026
+     - lane, checks
+     - b3615f7
+     - two layouts at placement densities 0.52 and 0.58, used for no margin, judged with the release's margins
+     - +0.174 to +0.278 (sign-off)
+     - 0
+     - not read
+     - none
+     - not run
+     - 1.478 x 1.100 mm
+   * - 026
+     - top, checks
+     - b3615f7
+     - two layouts at placement densities 0.57 and 0.63 on the final lane, used for no margin
+     - +0.234 to +0.361 (sign-off)
+     - 0
+     - not read
+     - none
+     - not run
+     - 6.312 x 1.263 mm
+   * - 026
      - lane, release 1.5
      - 3f0c172, c4f8334
      - clean build, SIGNOFF PASS with the goals, release run; RC result missed; the layout of run 025

@@ -182,8 +182,10 @@ Open:
   from -3.20 to -0.17 ns over the trials and the final layout. The four
   later lane trials were added after the first two left the final layout
   0.65 ns over there, so that part of the result is not independent of the
-  judged layout, and another layout can read more than 0.2 ns optimistic
-  (doc/correlation.rst);
+  judged layout. Four further layouts used for no margin pass with them,
+  at most +0.096 ns over sign-off, but the two lane layouts among them read
+  pessimistic at 4_global, and another layout can read more than 0.2 ns
+  optimistic there (doc/correlation.rst);
 * the lane's mutant draw at seed 3 catches 25 of 30, under the bar of 26,
   with release 1.4's five survivors. The one on a changed line of release
   1.4, the crossing gate's enable stuck at 1, changes a result only when a
