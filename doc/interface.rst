@@ -193,7 +193,10 @@ The ring side can then see:
   tag is answered done with data 0.
 
 A next request with another tag sees the tag differ, lowers its request and
-is answered correctly once the acknowledge has fallen.
+is answered correctly once the acknowledge has fallen. A next request with
+another tag that rises while the acknowledge of a dropped access that the
+core half completed is still in the ring side's synchronizer can take its
+own answer while the core half loads it, so that answer is not defined.
 
 Internal ring
 -------------
