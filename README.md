@@ -219,8 +219,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels,
 the lane through global placement with the placed-design checker, an
 equivalence proof of that netlist against the RTL, and the early
-constraint checks of both levels. It took 5.2 minutes on a clean clone of
-commit b3615f7 with an empty home folder.
+constraint checks of both levels. It took 5.0 minutes on a clean clone of
+commit 20a7d50 with an empty home folder.
 
 The kit is found through `PDK_ROOT` (the folder that holds `ihp-sg13g2`)
 and the open flow's IHP platform through `FLOW_HOME`, as the machine sets
